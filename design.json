@@ -1,0 +1,44 @@
+{
+  "top": "alyssum_dli",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/async_fifo.sv",
+    "rtl/bus_handshake.sv",
+    "rtl/link_framer.sv",
+    "rtl/lane_deskew.sv",
+    "rtl/deskew_control.sv",
+    "rtl/link_unpacker.sv",
+    "rtl/link_packer.sv",
+    "rtl/injection_select.sv",
+    "rtl/capture_writer.sv",
+    "rtl/replay_engine.sv",
+    "rtl/axil_regs.sv",
+    "rtl/pass_through.sv",
+    "rtl/alyssum_dli.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 12.195, "target_ns": 12.195},
+    {"port": "clk_pix", "period_ns": 13.333, "target_ns": 13.333}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_pix_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "alyssum_dli_tb",
+    "files": ["tb/alyssum_dli_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/reference.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_capture_pairs_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

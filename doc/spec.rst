@@ -1,0 +1,239 @@
+Alyssum-DLI specification
+=========================
+
+Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display hardware-in-the-loop chip. It sits between a vehicle ECU's display output and its panel, behind an LVDS PHY that lies outside the block. It logs the ECU's frames to host memory over a write link and can replace the live frames with recorded ones, which it fetches over a read link, on the way back to the panel. The block also carries the host bridge's request and response buses across the chip with two flop stages each.
+
+The block is one flat level, ``alyssum_dli``, in sky130hd, with eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Everything that can be seen at its ports and registers is given in the interface document (Alyssum-DLI interface). This document gives the structure behind it, the clocking, the floorplan and the sizes and margins that follow from them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Timed period
+     - Setup / hold uncertainty
+   * - ``clk_core``
+     - port, east edge, 82 MHz
+     - 12.195 ns
+     - 0.366 / 0.040 ns
+   * - ``clk_pix``
+     - port, west edge, 25 to 75 MHz from the PHY
+     - 13.333 ns
+     - 0.400 / 0.040 ns
+   * - ``clk_axi``
+     - clock gate ``u_axi_clock_gate`` on ``clk_core``
+     - 24.390 ns
+     - 0.732 / 0.040 ns
+   * - every clock in scan shift
+     - the same sources
+     - 50.000 ns
+     - 1.500 / 0.040 ns
+
+The setup uncertainty is 3% of each period. ``clk_pix`` is timed at its fastest rate. ``clk_axi`` is a generated clock on the gate's output, made of edges 1, 2 and 5 of ``clk_core``, so it shares the core tree and no synchronizer sits between the AXI and core domains. The gate's enable is a flop that samples ``axil_phase``. Without that input the phase of the two 41 MHz clocks would be chosen by each reset, and an AXI input launched with its 12 ns budget could arrive 0.195 ns before the capturing edge.
+
+The block has two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, every clock port runs at 20 MHz, every clock gate is open (the gates' test enable is ``scan_en``) and every reset synchronizer passes its port straight through (``scan_mode``).
+
+Resets
+------
+
+``rst_core_n`` resets the core and AXI domains and ``rst_pix_n`` the pixel domain. Each is asserted asynchronously and released through ``reset_sync``, two flops in its own domain. Each domain also takes a copy of the other domain's synchronized reset through ``sync_2ff``, and uses it only to clear its own side of a crossing synchronously. No reset crosses a domain unsynchronized, and each FIFO or handshake side is reset asynchronously only by its own domain.
+
+A Gray pointer crosses in three stages, ``sync_2ff`` and one more register, while a reset copy crosses in two. When one side is reset, its pointer falls to zero at once, but the other side sees the reset copy at least one cycle before it sees the zero pointer, and it blocks its push or pop combinationally from that cycle until the copy ends. The other side therefore never compares a new zero pointer with an old pointer of its own, and never moves a stale entry.
+
+The minimum reset length, 320 ns with both clocks running, is eight periods of the slowest pixel clock. The longest chain that a reset must clear is the pixel domain's copy of the core reset, which takes up to three pixel clocks to arrive, followed by the three-stage pointer synchronizer and the four-phase handshakes, which take up to four more. Eight periods cover the seven with a period to spare. The core, at 82 MHz, sees either reset for at least 26 of its cycles.
+
+What each reset alone does is given in the interface document (Clocks and resets). After a core reset and after the end of a pixel reset, the register file sends every pixel-domain setting again, so the pixel domain never runs on values that the registers do not show.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Domain
+     - Job
+   * - ``link_framer``
+     - 2
+     - pixel
+     - registers the PHY words of its link, finds the framing from the clock lane and rotates all five lanes
+   * - ``lane_deskew``
+     - 8
+     - pixel
+     - a delay line of ``DESKEW_WINDOW`` words and ``DESKEW_WINDOW`` correlators, gated off outside training
+   * - ``deskew_control``
+     - 1
+     - pixel
+     - the PRBS7 reference, the training sequence, the choice of each lane's offset and the blanking of DE, HS and VS
+   * - ``link_unpacker``, ``link_packer``
+     - 2 each
+     - pixel
+     - VESA or JEIDA mapping to and from RGB888 with DE, HS and VS, and the clock lane pattern
+   * - ``injection_select``
+     - 1
+     - pixel
+     - the per-frame choice, the replay release at VSYNC plus the offset, underruns, slips and the return to live
+   * - ``async_fifo``
+     - 2
+     - both
+     - capture pairs into the core and replay pairs out of it, 16 entries of flops each
+   * - ``bus_handshake``
+     - 3
+     - both
+     - settings to the pixel domain, VSYNC events and pixel status to the core
+   * - ``capture_writer``
+     - 1
+     - core
+     - frame and line counters, slots, the capture ring and the drain over the write link
+   * - ``replay_engine``
+     - 1
+     - core
+     - sessions, read requests, the replay ring and its pointer manager, frame flags and counters
+   * - ``axil_regs``
+     - 1
+     - AXI
+     - AXI4-Lite slave and register file
+   * - ``pass_through``
+     - 1
+     - core
+     - two 152-bit buses with exactly two flop stages each
+
+The live path stays on ``clk_pix``. A word passes the PHY input register and the framing register in ``link_framer``, the delay line and its output register in ``lane_deskew``, the pixel register of ``link_unpacker``, the output register of ``injection_select`` and the PHY output register of ``link_packer``. The two pixels of a pair leave ``lane_deskew`` on the same clock because all eight lanes are delayed to the latest lane of both links.
+
+Each live pair is pushed into the capture FIFO on every pixel clock, and the core pops one entry in every cycle in which the FIFO is not empty. Because the core clock is faster than the fastest pixel clock, the capture FIFO never fills in operation, and a full ring is handled in the core by discarding the rest of the frame.
+
+Training
+--------
+
+The training sequence is given in the interface document (Training and deskew). The reference generator is seeded from link 0 lane 0 as it was ``DESKEW_WINDOW/2`` words earlier, which is the middle tap of that lane's delay line, so lanes may lead or lag that lane by about half the window. A PRBS7 word holds seven consecutive bits of the sequence, which is the whole state of the generator, so one word seeds it. Correlator ``k`` of a lane counts the bits of the lane's word ``k`` clocks ago that equal the reference. A true offset matches every bit. Any other offset inside the window matches about half of them, because the sequence's period of 127 words is longer than the window, so a threshold of seven bits in eight tells the two apart with a wide margin.
+
+DE, HS and VS are held low from the training command until link 0 lane 0 leaves the sequence after the count, so a PRBS7 bit in the VS position never reads as a VSYNC. The command is applied at once, not at a VSYNC, because no VSYNC can occur while the links are not locked.
+
+Memories
+--------
+
+Each ring holds 1,024 entries of 64 bits in two banks. A bank is a pair of macros, the low one for bits 31 to 0 and the high one for bits 63 to 32, and entry address bit 9 selects the bank. Port 0 of each macro only writes and port 1 only reads, so each ring takes one write and one read in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring
+     - Macros
+     - Port 0 writes from
+     - Port 1 reads to
+   * - capture
+     - ``u_cap_b0_lo``, ``u_cap_b0_hi``, ``u_cap_b1_lo``, ``u_cap_b1_hi``
+     - the capture FIFO, through ``capture_writer``
+     - the write link
+   * - replay
+     - ``u_rep_b0_lo``, ``u_rep_b0_hi``, ``u_rep_b1_lo``, ``u_rep_b1_hi``
+     - read link responses
+     - the replay FIFO, through ``replay_engine``
+
+The macros have typical Liberty only, and their read data is valid after the falling edge of the clock, so a read has half a cycle. Every ``dout1`` pin drives one flop placed beside the macro, because the pin may drive only 27.6 fF. Figures that rest on the SRAM model are estimates.
+
+The replay ring's read guard compares the read pointer with the refill pointer, and its result drives the bank read enable (``csb1``). By requirement this path is one core cycle, because replay cannot slip a cycle without losing frame lock. It starts at registered pointers and has only the compare, and the pointer registers sit in the middle channel between the two banks of the replay ring. An entry becomes readable in the cycle after it is written, so a read never meets a write of the same address.
+
+The capture ring keeps a first-entry flag and the frame's slot number in the entry's spare bits, so the drain, which runs behind the writer by up to 1,024 entries, addresses each frame from its own slot. The spare bits are written to memory as zero.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - capture FIFO
+     - pixel, core
+     - Gray pointers in three stages, words held in flops
+   * - replay FIFO
+     - core, pixel
+     - Gray pointers in three stages, words held in flops
+   * - settings
+     - AXI, pixel
+     - four-phase handshake, data held in the source domain
+   * - VSYNC events
+     - pixel, core
+     - four-phase handshake, one per live frame
+   * - pixel status
+     - pixel, core
+     - four-phase handshake, repeated continuously
+   * - reset copies
+     - each way
+     - ``sync_2ff``
+
+A VSYNC event carries the replay choice sampled at that VSYNC and the underruns and slips counted since the last event. A round of the handshake takes at most about ten pixel clocks, far less than any frame.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - core throughput
+     - 82 M pairs/s
+     - one pair per core cycle, against 75 M pairs/s for a 75 MHz dual link, a margin of 9%
+   * - capture ring
+     - 13.7 us
+     - 1,024 entries hold the full 75 MHz stream for 13.7 us while the write link is stopped
+   * - FIFO depth
+     - 16 entries
+     - the pointer round trip is about three cycles of each clock plus two, well under 16
+   * - correlator counters
+     - 11 bits
+     - 7 bits a word times at most 256 words is 1,792
+   * - deskew reach
+     - W/2 words
+     - with W = 16, from 7 words ahead of link 0 lane 0 to 8 words behind it
+   * - PHY input path
+     - 8.23 ns
+     - 13.333 ns less the 4.7 ns budget and 0.4 ns of uncertainty, counted from the clock pin
+   * - memory link paths
+     - 6.33 ns
+     - 12.195 ns less 5.5 ns and 0.366 ns
+   * - pass-through port paths
+     - 5.13 ns
+     - 12.195 ns less 6.7 ns and 0.366 ns, which is why each stage sits where its bus enters or leaves
+   * - minimum reset
+     - 320 ns
+     - eight periods of the 25 MHz pixel clock
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1 with its long edges north and south, sized for 44% utilization at the floorplan, counting the synthesized cells and the macros over the core area. The eight macros, 683.1 by 416.54 um each and 2.28 mm2 in all, stand in two rows of four, the capture row in the north and the replay row in the south.
+
+::
+
+                 north: pt_req_in, pt_rsp_out (centre)
+   +------+-------------------------------------------------+------+
+   |      |  north channel: capture write bus, pt stages    |      |
+   | west | [cap b0 lo][cap b0 hi]  pt  [cap b1 lo][cap b1 hi] | east |
+   | pixel|  middle channel: read flops, drain, replay read |  AXI |
+   | logic| [rep b0 lo][rep b0 hi]  pt  [rep b1 lo][rep b1 hi] | links|
+   |      |  south channel: refill write bus, pt stages     |      |
+   +------+-------------------------------------------------+------+
+                 south: pt_req_out, pt_rsp_in (centre)
+
+The capture row is mirrored about the x axis and the replay row is not, so the read data of both rings faces the middle channel and the write data faces the outer channels. In each bank the high macro is also mirrored about the y axis, so that the port 1 side pins (``addr1[6:2]``, ``csb1``) of both macros share the channel between them. The capture row is therefore MX (low) and R180 (high), and the replay row R0 (low) and MY (high). The read address, including ``addr1[8:7]`` on the write-data edge, reaches each macro through the channel beside it.
+
+The pixel domain fills a strip along the west edge beside the PHY pins. The AXI registers, the link ports and the drain and refill request logic sit in a strip along the east edge. A channel of about 250 um between bank 0 and bank 1 of both rings carries the pass-through buses from north to south. The first stage of each bus sits where the bus enters and the second where it leaves, so the long hop lies between the two flops and each port path is short. Channels between macros are at least 60 um, and the macros are placed by script from their instance names.
+
+Power
+-----
+
+The grid has met1 rails, met4 straps and met5 straps. met5 belongs to the chip grid and carries no signal, so signal and clock routing stops at met4, and the met5 straps are the block's supply pins. Over each macro the met5 straps connect to its met4 supply pins. The static IR drop must stay within 2% of the supply on VDD and on VSS, with 3 mW assumed for each SRAM.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop. Eight chains are planned, each in one clock domain (``clk_pix``, or ``clk_core`` with ``clk_axi``), shared between the domains in proportion to their flops and balanced within 10% inside a domain. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched. Register groups with an enable are clock gated through ``clock_gate``, whose test enable is ``scan_en``. The correlators are gated off outside training.
