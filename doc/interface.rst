@@ -204,11 +204,11 @@ The HIL rig trains the links with a PRBS7 burst. The bit sequence follows b[n] =
 You train the links as follows:
 
 1. Set ``TRAIN.WORDS`` (the correlation window, in words) and write 1 to ``TRAIN.START``. From that write on, DE, HS and VS are held low on the live path and in capture, ``STATUS.TRAINING`` is 1 and ``STATUS.DESKEW_LOCKED`` is 0.
-2. Start the burst. The block waits until link 0 lane 0 has followed the PRBS7 sequence for eight words in a row. It then seeds its reference from that lane as it was ``DESKEW_WINDOW/2`` words earlier, waits ``DESKEW_WINDOW`` words, and counts, for every lane and every offset ``k`` from 0 to ``DESKEW_WINDOW-1``, the bits of the lane's word ``k`` clocks ago that match the reference over ``WORDS`` words.
+2. Start the burst. The block waits until link 0 lane 0 has followed the PRBS7 sequence for eight words in a row. It then seeds its reference from that lane as it was floor(``DESKEW_WINDOW``/2) words earlier, waits ``DESKEW_WINDOW`` words, and counts, for every lane and every offset ``k`` from 0 to ``DESKEW_WINDOW-1``, the bits of the lane's word ``k`` clocks ago that match the reference over ``WORDS`` words.
 3. An offset matches when at most one bit in eight differed over the window, that is, at most 7 x ``WORDS`` / 8 bits (rounded down). A lane is good when exactly one offset matches. When every lane is good, the block delays each lane so that all eight lanes line up with the latest one, and sets ``STATUS.DESKEW_LOCKED``. When a lane has no match, ``TRAIN_FAILED`` is set, and when a lane has more than one, ``TRAIN_AMBIGUOUS`` is set. Either leaves the block unlocked.
 4. End the burst. DE, HS and VS stay low until link 0 lane 0 leaves the PRBS7 sequence after the count, and ``STATUS.TRAINING`` then returns to 0.
 
-With ``DESKEW_WINDOW`` = W, the reference lies W/2 words behind link 0 lane 0, so every lane may lead link 0 lane 0 by up to W/2 - 1 words or lag it by up to W/2 words. The burst must last at least 8 + W + ``WORDS`` + 4 words. The applied delay of each lane, from 0 to W - 1, reads back in ``DESKEW_LINK0`` and ``DESKEW_LINK1``. A lane with no delay was the latest one. Training again while locked keeps the old delays until a new result locks. A failed or ambiguous result leaves the block unlocked, with DE, HS and VS low, and the old delays stay applied and readable.
+With ``DESKEW_WINDOW`` = W, the reference lies R = floor(W/2) words behind link 0 lane 0, so every lane may lead link 0 lane 0 by up to W - 1 - R words or lag it by up to R words. The block is built with W = 19, which gives 9 words each way. The burst must last at least 8 + W + ``WORDS`` + 4 words. The applied delay of each lane, from 0 to W - 1, reads back in ``DESKEW_LINK0`` and ``DESKEW_LINK1``. A lane with no delay was the latest one. Training again while locked keeps the old delays until a new result locks. A failed or ambiguous result leaves the block unlocked, with DE, HS and VS low, and the old delays stay applied and readable.
 
 Until the first lock after a pixel reset, ``phy_tx`` carries the live pixels with DE, HS and VS low.
 
@@ -259,7 +259,7 @@ The capture ring holds 1,024 entries and drains over the write link one beat per
 Replay
 ------
 
-Frame ``f`` of the recording starts at ``REPLAY_BASE + f * REPLAY_STRIDE`` and holds ``REPLAY_ENTRIES`` entries. The first replay sample after a live sample starts a session at frame 0, and each further replay sample takes the next frame, wrapping after ``REPLAY_FRAMES`` frames. The engine fetches a frame only after the sample that takes it, and holds at most two taken frames that have not yet been read into the replay FIFO. A replay sample that finds two waiting is not taken. ``REPLAY_BASE``, ``REPLAY_STRIDE``, ``REPLAY_FRAMES`` and ``REPLAY_ENTRIES`` are read at the first request of each frame.
+Frame ``f`` of the recording starts at ``REPLAY_BASE + f * REPLAY_STRIDE`` and holds ``REPLAY_ENTRIES`` entries. The first replay sample after a live sample starts a session at frame 0, and each further replay sample takes the next frame, wrapping after ``REPLAY_FRAMES`` frames. The engine fetches a frame only after the sample that takes it, and holds at most sixteen taken frames that have not yet been read into the replay FIFO. A replay sample that finds sixteen waiting is not taken. ``REPLAY_BASE``, ``REPLAY_STRIDE``, ``REPLAY_FRAMES`` and ``REPLAY_ENTRIES`` are read at the first request of each frame.
 
 The replay engine issues one read request per entry, one per core cycle when the ring has room, and keeps the requests that are outstanding plus the entries in the ring at or below 1,024. It accepts every response in the cycle it arrives. The first live sample ends the session once the frames already taken have been read into the replay FIFO, so no response is owed then. A pixel reset ends a session at once. The taken frames are dropped, requests stop, every response still owed is accepted and discarded, the ring is emptied, and no new request is issued until the last discarded response has arrived. ``REPLAY_PLAYED`` counts the frames taken, at the sample that takes each one.
 

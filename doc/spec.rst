@@ -109,7 +109,7 @@ Each live pair is pushed into the capture FIFO on every pixel clock, and the cor
 Training
 --------
 
-The training sequence is given in the interface document (Training and deskew). The reference generator is seeded from link 0 lane 0 as it was ``DESKEW_WINDOW/2`` words earlier, which is the middle tap of that lane's delay line, so lanes may lead or lag that lane by about half the window. A PRBS7 word holds seven consecutive bits of the sequence, which is the whole state of the generator, so one word seeds it. Correlator ``k`` of a lane counts the bits of the lane's word ``k`` clocks ago that equal the reference. A true offset matches every bit. Any other offset inside the window matches about half of them, because the sequence's period of 127 words is longer than the window, so a threshold of seven bits in eight tells the two apart with a wide margin.
+The training sequence is given in the interface document (Training and deskew). The reference generator is seeded from link 0 lane 0 as it was floor(``DESKEW_WINDOW``/2) words earlier, which is the middle tap of that lane's delay line, so lanes may lead or lag that lane by about half the window. A PRBS7 word holds seven consecutive bits of the sequence, which is the whole state of the generator, so one word seeds it. Correlator ``k`` of a lane counts the bits of the lane's word ``k`` clocks ago that equal the reference. A true offset matches every bit. Any other offset inside the window matches about half of them, because the sequence's period of 127 words is longer than the window, so a threshold of seven bits in eight tells the two apart with a wide margin.
 
 DE, HS and VS are held low from the training command until link 0 lane 0 leaves the sequence after the count, so a PRBS7 bit in the VS position never reads as a VSYNC. The command is applied at once, not at a VSYNC, because no VSYNC can occur while the links are not locked.
 
@@ -192,8 +192,8 @@ Sizes and margins
      - 11 bits
      - 7 bits a word times at most 256 words is 1,792
    * - deskew reach
-     - W/2 words
-     - with W = 16, from 7 words ahead of link 0 lane 0 to 8 words behind it
+     - 9 words each way
+     - with W = 19 the reference sits 9 words behind link 0 lane 0 and the window spans 19 offsets
    * - PHY input path
      - 8.23 ns
      - 13.333 ns less the 4.7 ns budget and 0.4 ns of uncertainty, counted from the clock pin
@@ -227,6 +227,11 @@ The outline is a rectangle of about 2:1 with its long edges north and south, siz
 The capture row is mirrored about the x axis and the replay row is not, so the read data of both rings faces the middle channel and the write data faces the outer channels. In each bank the high macro is also mirrored about the y axis, so that the port 1 side pins (``addr1[6:2]``, ``csb1``) of both macros share the channel between them. The capture row is therefore MX (low) and R180 (high), and the replay row R0 (low) and MY (high). The read address, including ``addr1[8:7]`` on the write-data edge, reaches each macro through the channel beside it.
 
 The pixel domain fills a strip along the west edge beside the PHY pins. The AXI registers, the link ports and the drain and refill request logic sit in a strip along the east edge. A channel of about 250 um between bank 0 and bank 1 of both rings carries the pass-through buses from north to south. The first stage of each bus sits where the bus enters and the second where it leaves, so the long hop lies between the two flops and each port path is short. Channels between macros are at least 60 um, and the macros are placed by script from their instance names.
+
+Size
+----
+
+The cells are counted as the logic cells of the synthesized netlist, buffers, clock buffers and ties aside. With ``DESKEW_WINDOW`` at 16 the first synthesis gave 33,300 logic cells, of which the eight ``lane_deskew`` units and ``deskew_control`` are about half. Each step of the window adds about 900 cells. A window of 19 gives 36,018 logic cells, the nearest to the planned 36,000, so the block is built with ``DESKEW_WINDOW`` = 19. The counts of every window tried are kept with the run records.
 
 Power
 -----

@@ -1,7 +1,7 @@
 // Alyssum-DLI top
 
 module alyssum_dli #(
-    parameter int DESKEW_WINDOW = 16
+    parameter int DESKEW_WINDOW = 19
 ) (
     input  logic         clk_pix,
     input  logic         rst_pix_n,

@@ -1,0 +1,31 @@
+# Project checks outside the sign-off command
+
+XCHECK_DIR = $(BUILD)/xcheck
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: xcheck xcheck-bad reference-test
+
+# Copy the SRAM model with its access messages emptied, since Icarus cannot bind their memory index
+$(XCHECK_DIR)/sram_model.v: $(SRAM_MODEL)
+	@mkdir -p $(@D)
+	sed -e 's/\$$display(.*);/;/' $< > $@
+
+$(XCHECK_DIR)/xcheck.vvp: $(RTL_FILES) scripts/xcheck_tb.sv $(XCHECK_DIR)/sram_model.v
+	@echo "xcheck: compiling with Icarus"
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s xcheck_tb -o $@ \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(XCHECK_DIR)/sram_model.v $(RTL_FILES) scripts/xcheck_tb.sv
+
+# Run with both resets applied: every control output must be known
+xcheck: $(XCHECK_DIR)/xcheck.vvp
+	vvp -n $< | tee $(XCHECK_DIR)/xcheck.log | grep -v "Reading\|Writing"
+	@grep -qx "XCHECK PASS" $(XCHECK_DIR)/xcheck.log && ! grep -q "XCHECK FAIL" $(XCHECK_DIR)/xcheck.log
+
+# Run with the resets left unknown: the check must fail
+xcheck-bad: $(XCHECK_DIR)/xcheck.vvp
+	vvp -n $< +no_reset > $(XCHECK_DIR)/xcheck_bad.log
+	@grep -qx "XCHECK FAIL" $(XCHECK_DIR)/xcheck_bad.log && echo "xcheck-bad: failed as it must"
+
+reference-test:
+	$(PYTHON) tests/test_reference.py
