@@ -199,14 +199,14 @@ A live VSYNC is the pixel clock at which VS of pixel 0 rises, while the deskew i
 Training and deskew
 -------------------
 
-The HIL rig trains the links with a PRBS7 burst. The bit sequence follows b[n] = b[n-6] xor b[n-7]. It is cut into 7-bit words with the earlier bit in bit 6, and the rig sends the same word sequence on all eight data lanes, each lane with its own delay in whole words. The clock lanes keep their pattern during the burst.
+The HIL rig trains the links with a PRBS7 burst. The bit sequence follows b[n] = b[n-6] xor b[n-7] and is the maximal-length one, so it never holds seven zeros in a row, and an all-zero word never counts as following it. It is cut into 7-bit words with the earlier bit in bit 6, and the rig sends the same word sequence on all eight data lanes, each lane with its own delay in whole words. The clock lanes keep their pattern during the burst.
 
 You train the links as follows:
 
 1. Set ``TRAIN.WORDS`` (the correlation window, in words) and write 1 to ``TRAIN.START``. From that write on, DE, HS and VS are held low on the live path and in capture, ``STATUS.TRAINING`` is 1 and ``STATUS.DESKEW_LOCKED`` is 0.
 2. Start the burst. The block waits until link 0 lane 0 has followed the PRBS7 sequence for eight words in a row. It then seeds its reference from that lane as it was floor(``DESKEW_WINDOW``/2) words earlier, waits ``DESKEW_WINDOW`` words, and counts, for every lane and every offset ``k`` from 0 to ``DESKEW_WINDOW-1``, the bits of the lane's word ``k`` clocks ago that match the reference over ``WORDS`` words.
-3. An offset matches when at most one bit in eight differed over the window, that is, at most 7 x ``WORDS`` / 8 bits (rounded down). A lane is good when exactly one offset matches. When every lane is good, the block delays each lane so that all eight lanes line up with the latest one, and sets ``STATUS.DESKEW_LOCKED``. When a lane has no match, ``TRAIN_FAILED`` is set, and when a lane has more than one, ``TRAIN_AMBIGUOUS`` is set. Either leaves the block unlocked.
-4. End the burst. DE, HS and VS stay low until link 0 lane 0 leaves the PRBS7 sequence after the count, and ``STATUS.TRAINING`` then returns to 0.
+3. An offset matches when at most one bit in eight differed over the window, that is, at most 7 x ``WORDS`` / 8 bits (rounded down). Within the window no two offsets of a true burst can both match once ``WORDS`` is 2 or more, so ``TRAIN_AMBIGUOUS`` shows a lane whose data repeat within the window, such as a looped lane seen over a window of one word. A lane is good when exactly one offset matches. When every lane is good, the block delays each lane so that all eight lanes line up with the latest one, and sets ``STATUS.DESKEW_LOCKED``. When a lane has no match, ``TRAIN_FAILED`` is set, and when a lane has more than one, ``TRAIN_AMBIGUOUS`` is set. Either leaves the block unlocked.
+4. End the burst. DE, HS and VS stay low until the burst has left every lane: link 0 lane 0 must leave the PRBS7 sequence after the count, and the block then waits that lane's applied delay plus three clocks, since lanes later than link 0 lane 0 still carry the burst. ``STATUS.TRAINING`` then returns to 0.
 
 With ``DESKEW_WINDOW`` = W, the reference lies R = floor(W/2) words behind link 0 lane 0, so every lane may lead link 0 lane 0 by up to W - 1 - R words or lag it by up to R words. The block is built with W = 19, which gives 9 words each way. The burst must last at least 8 + W + ``WORDS`` + 4 words. The applied delay of each lane, from 0 to W - 1, reads back in ``DESKEW_LINK0`` and ``DESKEW_LINK1``. A lane with no delay was the latest one. Training again while locked keeps the old delays until a new result locks. A failed or ambiguous result leaves the block unlocked, with DE, HS and VS low, and the old delays stay applied and readable.
 

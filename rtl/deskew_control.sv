@@ -34,7 +34,8 @@ module deskew_control #(
         SETTLE,
         CORRELATE,
         RESULT,
-        DRAIN
+        DRAIN,
+        TAIL
     } phase_t;
 
     phase_t                phase;
@@ -47,6 +48,7 @@ module deskew_control #(
     logic [2:0]            run_length;
     logic                  run_found;
     logic                  burst_left;
+    logic [7:0]            tail_last;
     logic                  commit;
 
     logic [8*WINDOW-1:0]   matched_stage;
@@ -132,7 +134,15 @@ module deskew_control #(
                 end
                 DRAIN: begin
                     if (burst_left) begin
+                        phase <= TAIL;
+                        step <= '0;
+                    end
+                end
+                TAIL: begin
+                    if (step == tail_last) begin
                         phase <= IDLE;
+                    end else begin
+                        step <= step + 8'd1;
                     end
                 end
                 default: begin
@@ -152,6 +162,9 @@ module deskew_control #(
             burst_left <= 1'b1;
         end
     end
+
+    // Hold the blanking while the lanes behind link 0 lane 0 still carry the burst, which the deskew delays by that lane's own delay
+    assign tail_last = {3'd0, delay[4:0]} + 8'd2;
 
     // Latch the correlation length and threshold
     always_ff @(posedge clk or negedge rst_n) begin
@@ -253,7 +266,7 @@ module deskew_control #(
             training <= 1'b0;
         end else if (train_start) begin
             training <= 1'b1;
-        end else if ((phase == DRAIN) && burst_left) begin
+        end else if ((phase == TAIL) && (step == tail_last)) begin
             training <= 1'b0;
         end
     end

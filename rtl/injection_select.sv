@@ -35,8 +35,14 @@ module injection_select (
     logic        live_suppressed;
     logic        suppress_slot;
 
-    logic        release_armed;
-    logic [23:0] release_countdown;
+    logic [1:0]  release_armed;
+    logic [23:0] release_countdown [2];
+    logic [1:0]  timer_due;
+    logic [1:0]  timer_busy;
+    logic        timer_oldest;
+    logic        timed_release;
+    logic        forced_release;
+    logic        load_index;
     logic        release_due;
     logic        release_pending;
 
@@ -107,25 +113,39 @@ module injection_select (
 
     assign frame_replay = live_vsync ? mode_next : mode_current;
 
-    // Time the release from the VSYNC. A release still waiting at the next VSYNC is made at once.
-    always_comb begin
-        if (live_vsync) begin
-            release_due = release_armed | (mode_next & offset_received_zero);
-        end else begin
-            release_due = release_armed & (release_countdown == 24'd0);
+    // Time each release from its VSYNC. Two timers cover an offset of up to two frames, and a release
+    // still waiting for a timer at a third VSYNC is made at once.
+    for (genvar i = 0; i < 2; i++) begin : g_release_timer
+        assign timer_due[i] = release_armed[i] & (release_countdown[i] == 24'd0);
+        assign timer_busy[i] = release_armed[i] & ~timer_due[i];
+    end
+
+    assign timed_release = live_vsync & mode_next & ~offset_received_zero;
+    assign forced_release = timed_release & (&timer_busy);
+    assign load_index = forced_release ? timer_oldest : timer_busy[0];
+    assign release_due = (|timer_due) | (live_vsync & mode_next & offset_received_zero) | forced_release;
+
+    for (genvar i = 0; i < 2; i++) begin : g_release_count
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                release_armed[i] <= 1'b0;
+                release_countdown[i] <= '0;
+            end else if (timed_release && load_index == 1'(i)) begin
+                release_armed[i] <= 1'b1;
+                release_countdown[i] <= offset_received - 24'd1;
+            end else if (release_armed[i]) begin
+                release_armed[i] <= (release_countdown[i] != 24'd0);
+                release_countdown[i] <= release_countdown[i] - 24'd1;
+            end
         end
     end
 
+    // Track the timer loaded first
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            release_armed <= 1'b0;
-            release_countdown <= '0;
-        end else if (live_vsync) begin
-            release_armed <= mode_next & ~offset_received_zero;
-            release_countdown <= offset_received - 24'd1;
-        end else if (release_armed) begin
-            release_armed <= (release_countdown != 24'd0);
-            release_countdown <= release_countdown - 24'd1;
+            timer_oldest <= 1'b0;
+        end else if (timed_release) begin
+            timer_oldest <= timer_busy[~load_index] ? ~load_index : load_index;
         end
     end
 
@@ -159,11 +179,11 @@ module injection_select (
         if (!rst_n) begin
             live_suppressed <= 1'b0;
         end else if (live_vsync) begin
-            live_suppressed <= continuing;
+            live_suppressed <= continuing | release_pending | (|timer_busy);
         end
     end
 
-    assign suppress_slot = live_vsync ? continuing : live_suppressed;
+    assign suppress_slot = live_vsync ? (continuing | release_pending | (|timer_busy)) : live_suppressed;
 
     // Select the pair for this slot
     always_ff @(posedge clk or negedge rst_n) begin

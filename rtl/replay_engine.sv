@@ -77,7 +77,7 @@ module replay_engine (
     logic [23:0] request_entry;
     logic [23:0] request_limit;
     logic [23:0] frame_entries_last;
-    logic [2:0]  base_stale;
+    logic [3:0]  base_stale;
     logic        frame_restart;
     logic [8:0]  frame_index;
     logic [8:0]  following_index;
@@ -93,6 +93,9 @@ module replay_engine (
     logic [28:0] level_5_sum;
     logic [28:0] level_5_carry;
     logic [28:0] base_sum;
+    logic [15:0] base_low;
+    logic [13:0] base_high_sum;
+    logic [13:0] base_high_carry;
     logic [28:0] base_carry;
     logic [28:0] next_frame_base;
     logic [28:0] start_address;
@@ -296,7 +299,7 @@ module replay_engine (
             base_stale <= '0;
         end else begin
             mem_rd_req_valid <= request_issue | (mem_rd_req_valid & ~mem_rd_req_ready);
-            base_stale <= {base_stale[1:0], request_issue & request_first};
+            base_stale <= {base_stale[2:0], request_issue & request_first};
             if (request_issue) begin
                 request_pointer <= request_pointer + 11'd1;
                 request_first <= request_last;
@@ -321,7 +324,7 @@ module replay_engine (
         end
     end
 
-    // Form the next frame's start as base plus index times stride over three cycles, and hold
+    // Form the next frame's start as base plus index times stride over four cycles, and hold
     // the first request of a frame until the sum has caught up
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -351,11 +354,17 @@ module replay_engine (
         if (!rst_n) begin
             base_sum <= '0;
             base_carry <= '0;
+            base_low <= '0;
+            base_high_sum <= '0;
+            base_high_carry <= '0;
             next_frame_base <= '0;
         end else begin
             base_sum <= level_5_sum;
             base_carry <= level_5_carry;
-            next_frame_base <= base_sum + base_carry;
+            base_low <= {1'b0, base_sum[14:0]} + {1'b0, base_carry[14:0]};
+            base_high_sum <= base_sum[28:15];
+            base_high_carry <= base_carry[28:15];
+            next_frame_base <= {base_high_sum + base_high_carry + {13'd0, base_low[15]}, base_low[14:0]};
         end
     end
 
