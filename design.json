@@ -28,11 +28,25 @@
   "more_resets": [{"port": "rst_pix_n", "active": "low", "sync": false}],
   "bench": {
     "top": "alyssum_dli_tb",
-    "files": ["tb/alyssum_dli_tb.sv"],
+    "files": ["tb/dli_bench_pkg.sv", "tb/openldi_phy.sv", "tb/write_link_partner.sv", "tb/read_link_partner.sv", "tb/axil_master.sv", "tb/dli_scoreboard.sv", "tb/alyssum_dli_tb.sv"],
     "inc": [],
     "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=training",
+      "+test=capture",
+      "+test=replay +pix_ns=40",
+      "+test=replay +pix_ns=13.333",
+      "+test=select",
+      "+test=registers",
+      "+test=links",
+      "+test=overflow",
+      "+test=reset_alone",
+      "+test=reset_sweep +pix_ns=40",
+      "+test=reset_sweep +kinds=pixel,both"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/reference.py",

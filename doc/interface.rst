@@ -222,7 +222,7 @@ Injection select
 
 The choice between live and replayed pixels is made per frame. At each live VSYNC the pixel domain samples ``CONTROL.REPLAY_SELECT`` as it has received it, and that sample chooses the source of the next frame, the one that starts at the following live VSYNC. The same sample is sent to the core with the VSYNC event, and the replay engine fetches one frame for each replay sample. The core therefore always has one frame period to fill the replay ring before the frame is released. While the core domain is in reset, and until the registers have sent their values again, the pixel domain takes the choice as live.
 
-In a replay frame the first replayed pair is sent in the slot of the live pair that follows the live VSYNC pair by ``REPLAY_OFFSET`` pixel clocks. The pairs of the frame then follow one per pixel clock until the frame's last entry is sent, and blanking (all bits zero) fills the slots until the next release. A replayed frame longer than the live frame plays on to its end, the next frame is released right after it, and ``REPLAY_SLIPS`` counts one. A slip is judged in time, so an underrun that delays a frame past the next release slot also counts as one. When the replay FIFO is empty in a slot where a replayed pair is due, blanking is sent in that slot, ``REPLAY_UNDERRUNS`` counts one, and the pair is sent in the next slot in which it is available.
+In a replay frame the first replayed pair is sent in the slot of the live pair that follows the live VSYNC pair by ``REPLAY_OFFSET`` pixel clocks. The offset may be up to two live frames long. A release that is still waiting when a third live VSYNC arrives is made at that VSYNC. The pairs of the frame then follow one per pixel clock until the frame's last entry is sent, and blanking (all bits zero) fills the slots until the next release. A replayed frame longer than the live frame plays on to its end, the next frame is released right after it, and ``REPLAY_SLIPS`` counts one. A slip is judged in time, so an underrun that delays a frame past the next release slot also counts as one. When the replay FIFO is empty in a slot where a replayed pair is due, blanking is sent in that slot, ``REPLAY_UNDERRUNS`` counts one, and the pair is sent in the next slot in which it is available.
 
 On a return to live, a replayed frame that is still playing at the live VSYNC is played to its last entry, blanking follows until the next live VSYNC, and live pixels resume there. A live frame is never cut into, so with an offset above 0 a return to live shows one frame of blanking. A frame that was taken but still waits behind a slipped frame is played too.
 
