@@ -1,0 +1,1563 @@
+// Alyssum-DLI top-level testbench
+
+`timescale 1ns/1ps
+
+module alyssum_dli_tb;
+  import dli_bench_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID                 = 12'h000;
+  localparam logic [11:0] REG_CONTROL            = 12'h004;
+  localparam logic [11:0] REG_TRAIN              = 12'h008;
+  localparam logic [11:0] REG_STATUS             = 12'h00C;
+  localparam logic [11:0] REG_DESKEW_LINK0       = 12'h010;
+  localparam logic [11:0] REG_DESKEW_LINK1       = 12'h014;
+  localparam logic [11:0] REG_REPLAY_OFFSET      = 12'h018;
+  localparam logic [11:0] REG_CAPTURE_BASE       = 12'h020;
+  localparam logic [11:0] REG_CAPTURE_STRIDE     = 12'h024;
+  localparam logic [11:0] REG_CAPTURE_SLOTS      = 12'h028;
+  localparam logic [11:0] REG_CAPTURE_FRAMES     = 12'h02C;
+  localparam logic [11:0] REG_CAPTURE_LINES      = 12'h030;
+  localparam logic [11:0] REG_CAPTURE_INCOMPLETE = 12'h034;
+  localparam logic [11:0] REG_CAPTURE_LAST       = 12'h038;
+  localparam logic [11:0] REG_REPLAY_BASE        = 12'h040;
+  localparam logic [11:0] REG_REPLAY_STRIDE      = 12'h044;
+  localparam logic [11:0] REG_REPLAY_FRAMES      = 12'h048;
+  localparam logic [11:0] REG_REPLAY_ENTRIES     = 12'h04C;
+  localparam logic [11:0] REG_REPLAY_UNDERRUNS   = 12'h050;
+  localparam logic [11:0] REG_REPLAY_PLAYED      = 12'h054;
+  localparam logic [11:0] REG_REPLAY_SLIPS       = 12'h058;
+
+  localparam logic [31:0] ID_VALUE = 32'h444C_4931;
+  localparam logic [1:0]  OKAY = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+
+  localparam int STATUS_FRAMER0   = 0;
+  localparam int STATUS_FRAMER1   = 1;
+  localparam int STATUS_LOCKED    = 2;
+  localparam int STATUS_TRAINING  = 3;
+  localparam int STATUS_FAILED    = 4;
+  localparam int STATUS_AMBIGUOUS = 5;
+  localparam int STATUS_CAPTURE   = 6;
+  localparam int STATUS_REPLAY    = 7;
+  localparam int STATUS_IN_RESET  = 8;
+
+  //------------------------------------------------------------------
+  // Clocks, resets and the device
+  //------------------------------------------------------------------
+
+  real    core_period_ns = 12.195;
+  real    pixel_period_ns = 13.333;
+  string  test_name = "workload";
+  int     seed = 1;
+  real    watchdog_us = 2000.0;
+
+  logic   clk_core = 1'b0;
+  logic   clk_pix = 1'b0;
+  logic   rst_core_n = 1'b1;
+  logic   rst_pix_n = 1'b1;
+  longint core_edge = 0;
+  longint pixel_edge = 0;
+  bit     clocks_ready = 0;
+
+  logic [55:0]  phy_rx_data;
+  logic [13:0]  phy_rx_clk_lane;
+  logic [55:0]  phy_tx_data;
+  logic [13:0]  phy_tx_clk_lane;
+  logic         mem_wr_valid;
+  logic         mem_wr_ready;
+  logic [31:3]  mem_wr_addr;
+  logic [63:0]  mem_wr_data;
+  logic         mem_rd_req_valid;
+  logic         mem_rd_req_ready;
+  logic [31:3]  mem_rd_req_addr;
+  logic         mem_rd_rsp_valid;
+  logic         mem_rd_rsp_ready;
+  logic [63:0]  mem_rd_rsp_data;
+  logic         axil_awvalid;
+  logic         axil_awready;
+  logic [11:0]  axil_awaddr;
+  logic [2:0]   axil_awprot;
+  logic         axil_wvalid;
+  logic         axil_wready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_bvalid;
+  logic         axil_bready;
+  logic [1:0]   axil_bresp;
+  logic         axil_arvalid;
+  logic         axil_arready;
+  logic [11:0]  axil_araddr;
+  logic [2:0]   axil_arprot;
+  logic         axil_rvalid;
+  logic         axil_rready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+  logic         axil_phase;
+  logic [151:0] pt_req_in;
+  logic [151:0] pt_req_out;
+  logic [151:0] pt_rsp_in;
+  logic [151:0] pt_rsp_out;
+  logic [7:0]   scan_out;
+
+  logic         feed_valid;
+  longint       feed_index;
+  logic [55:0]  feed_words;
+  logic [1:0]   feed_kind;
+  logic         panel_valid;
+  longint       panel_slot;
+  logic [55:0]  panel_words;
+  logic         panel_in_reset;
+  logic         beat_valid;
+  logic [31:0]  beat_address;
+  logic [63:0]  beat_data;
+
+  alyssum_dli dut (
+    .clk_pix          (clk_pix),
+    .rst_pix_n        (rst_pix_n),
+    .phy_rx_data      (phy_rx_data),
+    .phy_rx_clk_lane  (phy_rx_clk_lane),
+    .phy_tx_data      (phy_tx_data),
+    .phy_tx_clk_lane  (phy_tx_clk_lane),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .mem_wr_valid     (mem_wr_valid),
+    .mem_wr_ready     (mem_wr_ready),
+    .mem_wr_addr      (mem_wr_addr),
+    .mem_wr_data      (mem_wr_data),
+    .mem_rd_req_valid (mem_rd_req_valid),
+    .mem_rd_req_ready (mem_rd_req_ready),
+    .mem_rd_req_addr  (mem_rd_req_addr),
+    .mem_rd_rsp_valid (mem_rd_rsp_valid),
+    .mem_rd_rsp_ready (mem_rd_rsp_ready),
+    .mem_rd_rsp_data  (mem_rd_rsp_data),
+    .axil_awvalid     (axil_awvalid),
+    .axil_awready     (axil_awready),
+    .axil_awaddr      (axil_awaddr),
+    .axil_awprot      (axil_awprot),
+    .axil_wvalid      (axil_wvalid),
+    .axil_wready      (axil_wready),
+    .axil_wdata       (axil_wdata),
+    .axil_wstrb       (axil_wstrb),
+    .axil_bvalid      (axil_bvalid),
+    .axil_bready      (axil_bready),
+    .axil_bresp       (axil_bresp),
+    .axil_arvalid     (axil_arvalid),
+    .axil_arready     (axil_arready),
+    .axil_araddr      (axil_araddr),
+    .axil_arprot      (axil_arprot),
+    .axil_rvalid      (axil_rvalid),
+    .axil_rready      (axil_rready),
+    .axil_rdata       (axil_rdata),
+    .axil_rresp       (axil_rresp),
+    .axil_phase       (axil_phase),
+    .pt_req_in        (pt_req_in),
+    .pt_req_out       (pt_req_out),
+    .pt_rsp_in        (pt_rsp_in),
+    .pt_rsp_out       (pt_rsp_out),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out)
+  );
+
+  openldi_phy u_phy (
+    .clk_pix         (clk_pix),
+    .rst_pix_n       (rst_pix_n),
+    .pixel_edge      (pixel_edge),
+    .phy_rx_data     (phy_rx_data),
+    .phy_rx_clk_lane (phy_rx_clk_lane),
+    .phy_tx_data     (phy_tx_data),
+    .phy_tx_clk_lane (phy_tx_clk_lane),
+    .feed_valid      (feed_valid),
+    .feed_index      (feed_index),
+    .feed_words      (feed_words),
+    .feed_kind       (feed_kind),
+    .panel_valid     (panel_valid),
+    .panel_slot      (panel_slot),
+    .panel_words     (panel_words),
+    .panel_in_reset  (panel_in_reset)
+  );
+
+  write_link_partner u_write (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .core_edge    (core_edge),
+    .mem_wr_valid (mem_wr_valid),
+    .mem_wr_ready (mem_wr_ready),
+    .mem_wr_addr  (mem_wr_addr),
+    .mem_wr_data  (mem_wr_data),
+    .beat_valid   (beat_valid),
+    .beat_address (beat_address),
+    .beat_data    (beat_data)
+  );
+
+  read_link_partner u_read (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .core_edge        (core_edge),
+    .mem_rd_req_valid (mem_rd_req_valid),
+    .mem_rd_req_ready (mem_rd_req_ready),
+    .mem_rd_req_addr  (mem_rd_req_addr),
+    .mem_rd_rsp_valid (mem_rd_rsp_valid),
+    .mem_rd_rsp_ready (mem_rd_rsp_ready),
+    .mem_rd_rsp_data  (mem_rd_rsp_data)
+  );
+
+  axil_master u_axi (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .core_edge    (core_edge),
+    .axil_phase   (axil_phase),
+    .axil_awvalid (axil_awvalid),
+    .axil_awready (axil_awready),
+    .axil_awaddr  (axil_awaddr),
+    .axil_awprot  (axil_awprot),
+    .axil_wvalid  (axil_wvalid),
+    .axil_wready  (axil_wready),
+    .axil_wdata   (axil_wdata),
+    .axil_wstrb   (axil_wstrb),
+    .axil_bvalid  (axil_bvalid),
+    .axil_bready  (axil_bready),
+    .axil_bresp   (axil_bresp),
+    .axil_arvalid (axil_arvalid),
+    .axil_arready (axil_arready),
+    .axil_araddr  (axil_araddr),
+    .axil_arprot  (axil_arprot),
+    .axil_rvalid  (axil_rvalid),
+    .axil_rready  (axil_rready),
+    .axil_rdata   (axil_rdata),
+    .axil_rresp   (axil_rresp)
+  );
+
+  dli_scoreboard u_board (
+    .clk_pix         (clk_pix),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .pixel_edge      (pixel_edge),
+    .feed_valid      (feed_valid),
+    .feed_index      (feed_index),
+    .feed_words      (feed_words),
+    .feed_kind       (feed_kind),
+    .panel_valid     (panel_valid),
+    .panel_slot      (panel_slot),
+    .panel_words     (panel_words),
+    .panel_in_reset  (panel_in_reset),
+    .beat_valid      (beat_valid),
+    .beat_address    (beat_address),
+    .beat_data       (beat_data)
+  );
+
+  // Read the run's settings
+  initial begin
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("pix_ns=%f", pixel_period_ns));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    clocks_ready = 1;
+  end
+
+  // Run both clocks, the pixel clock from a phase that the seed picks
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #(core_period_ns / 2.0) clk_core = 1'b1;
+      #(core_period_ns / 2.0) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_ready);
+    #(0.37 + real'(seed % 7) * 1.13);
+    forever begin
+      #(pixel_period_ns / 2.0) clk_pix = 1'b1;
+      #(pixel_period_ns / 2.0) clk_pix = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) core_edge++;
+  always @(posedge clk_pix) pixel_edge++;
+
+  //------------------------------------------------------------------
+  // Pass-through buses, checked on every cycle
+  //------------------------------------------------------------------
+
+  logic [151:0] request_sent [4];
+  logic [151:0] response_sent [4];
+  int           pass_errors = 0;
+  longint       pass_checked = 0;
+  bench_random  pass_random;
+
+  function automatic logic [151:0] random_bus();
+    logic [159:0] value;
+    for (int i = 0; i < 5; i++) value[i*32 +: 32] = pass_random.next32();
+    return value[151:0];
+  endfunction
+
+  initial begin
+    pass_random = new(64'h7054 + 64'(seed));
+    pt_req_in = '0;
+    pt_rsp_in = '0;
+  end
+
+  always @(negedge clk_core) begin
+    logic [151:0] request;
+    logic [151:0] response;
+    if (core_edge >= 3) begin
+      pass_checked++;
+      if (pt_req_out !== request_sent[(core_edge - 2) % 4]) begin
+        pass_errors++;
+        $display("%0t ERROR pass-through: pt_req_out %h, expected %h", $time, pt_req_out,
+                 request_sent[(core_edge - 2) % 4]);
+      end
+      if (pt_rsp_out !== response_sent[(core_edge - 2) % 4]) begin
+        pass_errors++;
+        $display("%0t ERROR pass-through: pt_rsp_out %h, expected %h", $time, pt_rsp_out,
+                 response_sent[(core_edge - 2) % 4]);
+      end
+    end
+    request = random_bus();
+    response = random_bus();
+    request_sent[core_edge % 4] = request;
+    response_sent[core_edge % 4] = response;
+    pt_req_in <= request;
+    pt_rsp_in <= response;
+  end
+
+  //------------------------------------------------------------------
+  // Reporting
+  //------------------------------------------------------------------
+
+  int errors = 0;
+
+  function automatic int total_errors();
+    return errors + pass_errors + u_phy.errors + u_axi.errors + u_write.errors + u_read.errors + u_board.errors;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("%0t ERROR %s: %s", $time, test_name, text);
+  endfunction
+
+  function automatic void step(string text);
+    $display("%0t [%s] %s", $time, test_name, text);
+  endfunction
+
+  task automatic finish_run();
+    step($sformatf("%0d core cycles, %0d pixel clocks, %0d frames and %0d slots judged on the panel", core_edge,
+                   pixel_edge, u_board.output_frames, u_board.slot_checks));
+    step($sformatf("%0d write beats, %0d read requests", u_write.beats, u_read.requests));
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Stop early once the log has enough to go on
+  int max_errors = 40;
+
+  initial void'($value$plusargs("max_errors=%d", max_errors));
+
+  always @(posedge clk_core) begin
+    if (total_errors() > max_errors) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Give up on a run that stops making progress
+  initial begin
+    wait (clocks_ready);
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_us * 1000.0) begin
+        $display("%0t ERROR watchdog: run %s did not finish within %0.0f us", $time, test_name, watchdog_us);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  //------------------------------------------------------------------
+  // Register access
+  //------------------------------------------------------------------
+
+  // Hand the AXI master to one process at a time, in order of arrival
+  int axi_ticket_next = 0;
+  int axi_ticket_serving = 0;
+
+  task automatic axi_claim();
+    int ticket;
+    ticket = axi_ticket_next;
+    axi_ticket_next++;
+    wait (axi_ticket_serving == ticket);
+  endtask
+
+  task automatic axi_release();
+    axi_ticket_serving++;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input logic [1:0] want = OKAY);
+    logic [1:0] response;
+    axi_claim();
+    u_axi.write(address, data, strobe, response);
+    axi_release();
+    if (response !== want)
+      fail($sformatf("write of %h to %h answered %b, expected %b", data, address, response, want));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY);
+    logic [1:0] response;
+    axi_claim();
+    u_axi.read(address, data, response);
+    axi_release();
+    if (response !== want) fail($sformatf("read of %h answered %b, expected %b", address, response, want));
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input logic [31:0] expected, input string name,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s reads %h, expected %h (mask %h)", name, value, expected, mask));
+  endtask
+
+  //------------------------------------------------------------------
+  // Settings that the model follows
+  //------------------------------------------------------------------
+
+  task automatic set_control(input bit capture, input bit jeida, input bit select_replay);
+    reg_write(REG_CONTROL, {29'd0, select_replay, jeida, capture});
+    u_board.note_select(int'(select_replay));
+    u_board.note_jeida(int'(jeida));
+    u_board.note_capture(capture);
+  endtask
+
+  task automatic set_offset(input int offset);
+    reg_write(REG_REPLAY_OFFSET, offset);
+    u_board.note_offset(offset);
+  endtask
+
+  task automatic program_capture(input logic [31:0] base, input logic [31:0] stride, input int slots);
+    reg_write(REG_CAPTURE_BASE, base);
+    reg_write(REG_CAPTURE_STRIDE, stride);
+    reg_write(REG_CAPTURE_SLOTS, slots);
+    u_board.capture_base = base & 32'hFFFF_FFF8;
+    u_board.capture_stride = stride & 32'hFFFF_FFF8;
+    u_board.capture_slots = slots & 32'h3FF;
+  endtask
+
+  task automatic program_replay(input logic [31:0] base, input logic [31:0] stride, input int frames,
+                                input int entries);
+    reg_write(REG_REPLAY_BASE, base);
+    reg_write(REG_REPLAY_STRIDE, stride);
+    reg_write(REG_REPLAY_FRAMES, frames);
+    reg_write(REG_REPLAY_ENTRIES, entries);
+    u_board.replay_base = base & 32'hFFFF_FFF8;
+    u_board.replay_stride = stride & 32'hFFFF_FFF8;
+    u_board.replay_frames = frames & 32'h3FF;
+    u_board.replay_entries = entries & 32'hFF_FFFF;
+    u_read.replay_base = base & 32'hFFFF_FFF8;
+    u_read.replay_stride = stride & 32'hFFFF_FFF8;
+    u_read.replay_frames = frames & 32'h3FF;
+    u_read.replay_entries = entries & 32'hFF_FFFF;
+  endtask
+
+  //------------------------------------------------------------------
+  // Waiting on the stream
+  //------------------------------------------------------------------
+
+  task automatic wait_pixels(input int count);
+    repeat (count) @(posedge clk_pix);
+  endtask
+
+  task automatic wait_cores(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Wait until the PHY is about to send the pair at this line and column
+  task automatic wait_position(input int line, input int column);
+    forever begin
+      @(posedge clk_pix);
+      if (u_phy.kind == KIND_VIDEO && u_phy.y == line && u_phy.x == column) break;
+    end
+  endtask
+
+  // Wait for the next frame's middle, where writes cannot meet a VSYNC
+  task automatic wait_mid_frame();
+    wait_position(u_phy.frame_lines / 2, 0);
+  endtask
+
+  task automatic wait_frames(input int count);
+    repeat (count) wait_mid_frame();
+  endtask
+
+  //------------------------------------------------------------------
+  // Resets
+  //------------------------------------------------------------------
+
+  longint core_release_edge = 0;
+
+  // Assert both resets just after time 0 so that every asynchronous reset sees its edge
+  task automatic power_up(input real length_ns);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    #(length_ns);
+    rst_pix_n = 1'b1;
+    rst_core_n = 1'b1;
+    core_release_edge = core_edge;
+    step($sformatf("both resets released after %0.1f ns", length_ns));
+  endtask
+
+  task automatic core_reset(input real length_ns, input bit flip_phase = 0);
+    u_board.core_reset_begin();
+    rst_core_n = 1'b0;
+    if (flip_phase) u_axi.phase_select = !u_axi.phase_select;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    core_release_edge = core_edge;
+    u_board.core_reset_end();
+  endtask
+
+  task automatic pixel_reset(input real length_ns);
+    u_board.pixel_reset_begin();
+    rst_pix_n = 1'b0;
+    #(length_ns);
+    rst_pix_n = 1'b1;
+    u_board.pixel_reset_end();
+  endtask
+
+  // Assert both resets at the same instant and release them together
+  task automatic both_reset(input real length_ns);
+    u_board.core_reset_begin();
+    u_board.pixel_reset_begin();
+    rst_core_n = 1'b0;
+    rst_pix_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    rst_pix_n = 1'b1;
+    core_release_edge = core_edge;
+    u_board.core_reset_end();
+    u_board.pixel_reset_end();
+  endtask
+
+  //------------------------------------------------------------------
+  // Training
+  //------------------------------------------------------------------
+
+  // Set word lags of the eight data lanes and the bit phase of each link
+  task automatic set_skew(input int lags [8], input int phase0, input int phase1);
+    foreach (lags[k]) u_phy.lag[k] = lags[k];
+    u_phy.bit_phase[0] = phase0;
+    u_phy.bit_phase[1] = phase1;
+  endtask
+
+  function automatic logic [31:0] expected_deskew(int link);
+    logic [31:0] value;
+    int          latest;
+    latest = u_phy.highest_lag();
+    value = '0;
+    for (int k = 0; k < 4; k++) value[8*k +: 5] = 5'(latest - u_phy.lag[4*link + k]);
+    return value;
+  endfunction
+
+  int live_latency = -1;
+
+  task automatic train(input int words, input string label, input int pattern = KIND_PRBS,
+                       input int bad_lane = -1, input bit expect_lock = 1, input bit restart = 0);
+    logic [31:0] status;
+    logic [31:0] before0;
+    logic [31:0] before1;
+    int          burst;
+    int          polls;
+
+    // Let the last frame leave the pipeline before the panel must hold DE, HS and VS low
+    u_board.live_enable = 0;
+    u_phy.kind = KIND_NOISE;
+    wait_pixels(24);
+    u_board.checking = 0;
+    u_board.latency_search = 0;
+    u_board.latency_known = 0;
+    u_board.sync_quiet = 1;
+    reg_read(REG_DESKEW_LINK0, before0);
+    reg_read(REG_DESKEW_LINK1, before1);
+
+    // Start training and see it reported at once
+    reg_write(REG_TRAIN, 32'h8000_0000 | 32'(words & 8'hFF));
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_TRAINING] || status[STATUS_LOCKED])
+      fail($sformatf("%s: STATUS %h right after TRAIN.START, expected TRAINING 1 and DESKEW_LOCKED 0", label, status));
+    wait_pixels(8);
+
+    // Send the burst
+    burst = 8 + 24 + ((words == 0) ? 256 : words) + 4 + 24;
+    step($sformatf("%s: burst of %0d words, WORDS %0d, lags %p, bit phases %0d and %0d", label, burst, words,
+                   u_phy.lag, u_phy.bit_phase[0], u_phy.bit_phase[1]));
+    u_phy.bad_lane = bad_lane;
+    u_phy.kind = pattern;
+    if (restart) begin
+      wait_pixels(burst / 2);
+      reg_write(REG_TRAIN, 32'h8000_0000 | 32'(words & 8'hFF));
+      step($sformatf("%s: TRAIN.START written again in the middle of the burst", label));
+    end
+    wait_pixels(burst);
+    u_phy.kind = KIND_NOISE;
+    u_phy.bad_lane = -1;
+
+    // Wait for the end of training
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_TRAINING] && polls < 60);
+    if (status[STATUS_TRAINING]) fail($sformatf("%s: training never ended, STATUS %h", label, status));
+    if (!status[STATUS_FRAMER0] || !status[STATUS_FRAMER1])
+      fail($sformatf("%s: framers not locked, STATUS %h", label, status));
+
+    if (expect_lock) begin
+      if (!status[STATUS_LOCKED]) fail($sformatf("%s: deskew did not lock, STATUS %h", label, status));
+      reg_check(REG_DESKEW_LINK0, expected_deskew(0), $sformatf("%s: DESKEW_LINK0", label), 32'h1F1F_1F1F);
+      reg_check(REG_DESKEW_LINK1, expected_deskew(1), $sformatf("%s: DESKEW_LINK1", label), 32'h1F1F_1F1F);
+      u_board.latency_search = 1;
+      for (int i = 0; i < 400 && !u_board.latency_known; i++) @(posedge clk_pix);
+      if (!u_board.latency_known) begin
+        fail($sformatf("%s: live output never matched the input at one latency on all eight lanes", label));
+      end else begin
+        live_latency = u_board.latency;
+        step($sformatf("%s: locked, STATUS %h, live latency %0d pixel clocks from the latest lane", label, status,
+                       live_latency));
+        if (live_latency > 7) fail($sformatf("%s: live latency %0d exceeds 7", label, live_latency));
+      end
+    end else begin
+      if (status[STATUS_LOCKED]) fail($sformatf("%s: deskew locked on a bad burst, STATUS %h", label, status));
+      reg_check(REG_DESKEW_LINK0, before0, $sformatf("%s: DESKEW_LINK0 kept", label), 32'h1F1F_1F1F);
+      reg_check(REG_DESKEW_LINK1, before1, $sformatf("%s: DESKEW_LINK1 kept", label), 32'h1F1F_1F1F);
+      step($sformatf("%s: not locked as expected, STATUS %h", label, status));
+    end
+  endtask
+
+  task automatic start_video(input int length, input int lines);
+    u_board.sync_quiet = 0;
+    u_board.live_enable = 1;
+    u_phy.line_length = length;
+    u_phy.frame_lines = lines;
+    u_phy.x = 0;
+    u_phy.y = 0;
+    u_phy.kind = KIND_VIDEO;
+  endtask
+
+  // Switch the ECU's mapping at the top of the next frame, inside vertical blanking
+  task automatic stream_mapping(input bit jeida);
+    wait_position(0, 0);
+    u_phy.jeida = jeida;
+  endtask
+
+  //------------------------------------------------------------------
+  // Checkpoints
+  //------------------------------------------------------------------
+
+  task automatic check_capture_done(input string label);
+    logic [31:0] value;
+    u_board.capture_judge(u_board.last_fed);
+    reg_read(REG_CAPTURE_INCOMPLETE, value);
+    if (value != 32'(u_board.incomplete_seen))
+      fail($sformatf("%s: CAPTURE_INCOMPLETE %0d, but %0d frames were cut short", label, value,
+                     u_board.incomplete_seen));
+    if (u_board.incomplete_seen > 0)
+      reg_check(REG_CAPTURE_LAST, u_board.last_incomplete_slot, $sformatf("%s: CAPTURE_LAST_INCOMPLETE", label),
+                32'h1FF);
+    step($sformatf("%s: capture checked, %0d frames recorded, %0d beats, %0d cut short", label,
+                   u_board.capture_frames.size(), u_board.capture_beats, u_board.incomplete_seen));
+  endtask
+
+  task automatic check_replay_done(input string label);
+    logic [31:0] played;
+    logic [31:0] value;
+    reg_read(REG_REPLAY_PLAYED, played);
+    if (played != 32'(u_board.played_total))
+      fail($sformatf("%s: REPLAY_PLAYED %0d, but %0d replay samples were taken", label, played,
+                     u_board.played_total));
+    if (played != 32'(u_read.frames_started))
+      fail($sformatf("%s: REPLAY_PLAYED %0d, but %0d frames were requested", label, played, u_read.frames_started));
+    if (u_read.frame_now >= 0 && u_read.entry_now != u_read.frame_entries)
+      fail($sformatf("%s: frame %0d was requested only up to entry %0d", label, u_read.frame_now, u_read.entry_now));
+    reg_read(REG_REPLAY_UNDERRUNS, value);
+    if (u_board.underruns_uncertain ? value < 32'(u_board.underruns_seen) : value != 32'(u_board.underruns_seen))
+      fail($sformatf("%s: REPLAY_UNDERRUNS %0d, but %0d underruns were seen on the panel", label, value,
+                     u_board.underruns_seen));
+    reg_check(REG_REPLAY_SLIPS, u_board.slips_seen, $sformatf("%s: REPLAY_SLIPS", label));
+    step($sformatf("%s: replay checked, %0d frames played, %0d shown replayed, %0d underruns, %0d slips", label,
+                   played, u_board.replay_shown, u_board.underruns_seen, u_board.slips_seen));
+  endtask
+
+  // Read the frame and line counters in the middle of a line
+  task automatic check_capture_counters(input int line);
+    wait_position(line, u_phy.line_length / 2 + 8);
+    reg_check(REG_CAPTURE_FRAMES, u_board.capture_frames_in_session(), $sformatf("CAPTURE_FRAMES in line %0d", line));
+    reg_check(REG_CAPTURE_LINES, line, $sformatf("CAPTURE_LINES in line %0d", line), 32'hFFFF);
+  endtask
+
+  //------------------------------------------------------------------
+  // Common start
+  //------------------------------------------------------------------
+
+  int default_lags [8] = '{4, 6, 3, 5, 2, 7, 4, 5};
+
+  // Take other lane lags from +lags=LLLLLLLL, one digit per lane from link 0 lane 0
+  function automatic void read_lags();
+    string text;
+    if ($value$plusargs("lags=%s", text) && text.len() == 8)
+      foreach (default_lags[k]) default_lags[k] = text.getc(k) - "0";
+  endfunction
+
+  task automatic bring_up(input real reset_ns = 400.0);
+    read_lags();
+    set_skew(default_lags, 1, 4);
+    u_phy.kind = KIND_NOISE;
+    power_up(reset_ns);
+    wait_pixels(16);
+    reg_check(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  //------------------------------------------------------------------
+  // Workload
+  //------------------------------------------------------------------
+
+  bit poll_stop = 0;
+
+  // Keep the register file busy with reads while the stream runs
+  task automatic poll_registers();
+    logic [31:0] value;
+    logic [11:0] addresses [6] = '{REG_STATUS, REG_CAPTURE_LINES, REG_CAPTURE_FRAMES, REG_REPLAY_PLAYED,
+                                   REG_DESKEW_LINK0, REG_REPLAY_UNDERRUNS};
+    int          i;
+    i = 0;
+    while (!poll_stop) begin
+      reg_read(addresses[i % 6], value);
+      i++;
+      wait_cores(6);
+    end
+  endtask
+
+  task automatic run_workload();
+    int          lags [8] = '{5, 3, 4, 2, 5, 2, 4, 3};
+    int          capture_figure;
+    int          replay_figure;
+    logic [31:0] status;
+    watchdog_us = 400.0;
+    set_skew(lags, 3, 1);
+    u_phy.kind = KIND_NOISE;
+    power_up(400.0);
+    wait_pixels(16);
+    reg_check(REG_ID, ID_VALUE, "ID");
+    u_read.latency = 8;
+    program_capture(32'h0100_0000, 32'h0000_2000, 4);
+    program_replay(32'h0200_0000, 32'h0000_2000, 3, 768);
+    set_offset(3);
+    train(32, "training");
+    step($sformatf("link 0 lane 0 is the latest lane, so its applied deskew is %0d", expected_deskew(0) & 32'h1F));
+
+    // Run capture and replay together on 64 by 12 frames
+    start_video(64, 12);
+    fork
+      poll_registers();
+    join_none
+    wait_position(6, 0);
+    u_read.start_measure(768);
+    set_control(1, 0, 1);
+    step("capture and replay enabled; the first replayed frame is fetched into an empty ring");
+
+    // Stall the write link to leave a backlog, then drain it
+    wait_position(2, 0);
+    u_write.stalled = 1;
+    step("write link stalled for 880 pixel clocks");
+    wait_pixels(880);
+    u_write.start_measure(768);
+    u_write.stalled = 0;
+    step("write link released with the backlog in the capture ring");
+    for (int i = 0; i < 4000 && !(u_write.measure_done && u_read.measure_done); i++) @(posedge clk_core);
+    if (!u_write.measure_done) fail("the write link window of 768 beats never completed");
+    if (!u_read.measure_done) fail("the read link window of 768 responses never completed");
+
+    // Switch both directions to JEIDA for the later frames
+    wait_mid_frame();
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_CAPTURE] || !status[STATUS_REPLAY])
+      fail($sformatf("STATUS %h while capture and replay run, expected CAPTURE_ACTIVE and REPLAY_ACTIVE", status));
+    set_control(1, 1, 1);
+    stream_mapping(1);
+    step("JEIDA selected for the next frames");
+    wait_frames(3);
+    set_control(0, 1, 0);
+    step("capture and replay stopped");
+    wait_frames(3);
+    poll_stop = 1;
+    wait_pixels(40);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_CAPTURE] || status[STATUS_REPLAY])
+      fail($sformatf("STATUS %h after capture and replay ended, expected both idle", status));
+    check_capture_done("workload");
+    check_replay_done("workload");
+
+    // Report the figures
+    capture_figure = u_write.measured_figure();
+    replay_figure = u_read.measured_figure();
+    step($sformatf("capture window %0d beats in %0d cycles, replay window %0d responses in %0d cycles",
+                   u_write.measure_window, u_write.measure_last - u_write.measure_first + 1,
+                   u_read.measure_window, u_read.measure_last - u_read.measure_first + 1));
+    $display("FIGURE capture_pairs_per_kcycle %0d", capture_figure);
+    $display("FIGURE replay_pairs_per_kcycle %0d", replay_figure);
+    $display("FIGURE live_latency_pixclk %0d", live_latency);
+    if (capture_figure != 1000)
+      fail($sformatf("capture drains %0d pairs per 1000 core cycles, not 1000", capture_figure));
+    if (replay_figure != 1000)
+      fail($sformatf("replay refills %0d pairs per 1000 core cycles, not 1000", replay_figure));
+  endtask
+
+  //------------------------------------------------------------------
+  // Training
+  //------------------------------------------------------------------
+
+  task automatic run_training();
+    int          review_lags [8] = '{2, 3, 2, 2, 1, 1, 1, 1};
+    int          wide_lags [8] = '{3, 0, 6, 4, 7, 2, 5, 1};
+    logic [31:0] status;
+    watchdog_us = 500.0;
+    set_skew(review_lags, 2, 5);
+    u_phy.kind = KIND_NOISE;
+    power_up(400.0);
+    wait_pixels(16);
+    reg_check(REG_ID, ID_VALUE, "ID");
+    reg_check(REG_DESKEW_LINK0, 0, "DESKEW_LINK0 after reset");
+    reg_check(REG_DESKEW_LINK1, 0, "DESKEW_LINK1 after reset");
+
+    // Arm capture and replay so that a false VSYNC during the burst would show
+    program_capture(32'h0010_0000, 32'h0000_2000, 2);
+    program_replay(32'h0040_0000, 32'h0000_2000, 2, 200);
+    set_offset(5);
+    set_control(1, 0, 1);
+    step("capture and replay armed before training");
+
+    // Train with link 0 at lags 2, 3, 2, 2 and link 1 at 1, 1, 1, 1
+    train(32, "first training");
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_FAILED] || status[STATUS_AMBIGUOUS])
+      fail($sformatf("STATUS %h after a good first training", status));
+    if (u_write.beats != 0) fail($sformatf("%0d write beats during training", u_write.beats));
+    if (u_read.requests != 0) fail($sformatf("%0d read requests during training", u_read.requests));
+    reg_check(REG_CAPTURE_FRAMES, 0, "CAPTURE_FRAMES after training");
+    reg_check(REG_CAPTURE_LINES, 0, "CAPTURE_LINES after training");
+    reg_check(REG_REPLAY_PLAYED, 0, "REPLAY_PLAYED after training");
+    step("no VSYNC event, counter step or replay sample during the burst");
+
+    // Check frames with pairs taken from one pixel clock
+    start_video(48, 12);
+    check_capture_counters(3);
+    step("first frame: live pairs and captured entries checked");
+    wait_frames(2);
+    set_control(1, 0, 0);
+    wait_frames(1);
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_capture_done("first training");
+    check_replay_done("first training");
+
+    // A lane with no match
+    train(32, "failed training", KIND_PRBS, 6, 0);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_FAILED]) fail($sformatf("STATUS %h, expected TRAIN_FAILED", status));
+
+    // Lanes that match at every offset: the all-zero solution of the PRBS7 recurrence
+    train(32, "ambiguous training", KIND_ZERO, -1, 0);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_AMBIGUOUS]) fail($sformatf("STATUS %h, expected TRAIN_AMBIGUOUS", status));
+
+    // Retrain with new skews, WORDS 0 for 256 words, and a restart in the burst
+    set_skew(wide_lags, 6, 0);
+    train(0, "second training", KIND_PRBS, -1, 1, 1);
+    reg_check(REG_TRAIN, 0, "TRAIN after WORDS 0");
+    start_video(48, 12);
+    wait_mid_frame();
+    set_control(1, 0, 1);
+    wait_frames(1);
+    set_control(1, 0, 0);
+    wait_frames(1);
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_capture_done("second training");
+    check_replay_done("second training");
+  endtask
+
+  //------------------------------------------------------------------
+  // Capture
+  //------------------------------------------------------------------
+
+  task automatic run_capture();
+    logic [31:0] status;
+    watchdog_us = 500.0;
+    bring_up();
+    program_capture(32'h0020_0000, 32'h0000_1000, 3);
+    train(16, "training");
+    start_video(40, 10);
+
+    // VESA into three slots, wrapping
+    wait_mid_frame();
+    set_control(1, 0, 0);
+    step("capture enabled in VESA, 3 slots of 512 entries");
+    for (int f = 0; f < 4; f++) begin
+      wait_position(0, 0);
+      check_capture_counters(1 + 2 * f);
+    end
+
+    // JEIDA from the next VSYNC, with the ECU switching at the same frame
+    wait_mid_frame();
+    set_control(1, 1, 0);
+    stream_mapping(1);
+    step("JEIDA selected");
+    for (int f = 0; f < 3; f++) begin
+      wait_position(0, 0);
+      check_capture_counters(2 + 2 * f);
+    end
+    wait_mid_frame();
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_CAPTURE]) fail($sformatf("STATUS %h while capturing, expected CAPTURE_ACTIVE", status));
+    set_control(0, 1, 0);
+    step("capture disabled; the frame in progress finishes");
+    wait_frames(2);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_CAPTURE]) fail($sformatf("STATUS %h after capture ended, expected CAPTURE_ACTIVE 0", status));
+    check_capture_done("VESA and JEIDA");
+
+    // CAPTURE_SLOTS 0 means one slot; counters restart at enable
+    program_capture(32'h0030_0000, 32'h0000_1000, 0);
+    wait_mid_frame();
+    set_control(1, 1, 0);
+    step("capture enabled again with CAPTURE_SLOTS 0");
+    for (int f = 0; f < 3; f++) begin
+      wait_position(0, 0);
+      check_capture_counters(3 + f);
+    end
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    stream_mapping(0);
+    wait_frames(2);
+    check_capture_done("one slot");
+
+    // Slot counts above 512 read back as written
+    reg_write(REG_CAPTURE_SLOTS, 32'hFFFF_FFFF);
+    reg_check(REG_CAPTURE_SLOTS, 32'h3FF, "CAPTURE_SLOTS");
+  endtask
+
+  //------------------------------------------------------------------
+  // Replay
+  //------------------------------------------------------------------
+
+  task automatic run_replay();
+    watchdog_us = 1200.0;
+    bring_up();
+    program_replay(32'h0300_0000, 32'h0000_1000, 3, 300);
+    set_offset(0);
+    train(16, "training");
+    start_video(40, 10);
+
+    // Offsets 0, 37 and 123, three recorded frames, wrapping
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    step("replay selected, offset 0, 300 entries per frame");
+    wait_frames(3);
+    set_offset(37);
+    step("offset 37 from the next VSYNC");
+    wait_mid_frame();
+    set_offset(123);
+    step("offset 123, so the frame plays past the next VSYNC");
+
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    step("live selected");
+    wait_frames(3);
+
+    // Frames longer than the live frame slip
+    set_offset(5);
+    program_replay(32'h0300_0000, 32'h0000_1000, 3, 430);
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    step("replay of 430 entries in frames of 400 pixel clocks");
+    wait_frames(2);
+    set_control(0, 0, 0);
+    wait_frames(3);
+    if (u_board.slips_seen == 0) fail("the long frames produced no slip");
+
+    // One frame of one entry
+    program_replay(32'h0380_0000, 32'h0000_1000, 0, 0);
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    step("REPLAY_FRAMES 0 and REPLAY_ENTRIES 0");
+    wait_frames(3);
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_replay_done("replay");
+
+    // An offset past the next VSYNC, then the return to live
+    program_replay(32'h0300_0000, 32'h0000_1000, 3, 300);
+    wait_mid_frame();
+    set_offset(420);
+    set_control(0, 0, 1);
+    step("offset 420, beyond the frame of 400 pixel clocks");
+    wait_frames(2);
+    set_control(0, 0, 0);
+    step("live selected; the last replayed frame plays inside the next frame, then live resumes");
+    wait_frames(4);
+    check_replay_done("offset past VSYNC");
+  endtask
+
+  //------------------------------------------------------------------
+  // Live or replay written around VSYNC
+  //------------------------------------------------------------------
+
+  task automatic run_select();
+    logic [31:0] played;
+    watchdog_us = 600.0;
+    bring_up();
+    program_capture(32'h0040_0000, 32'h0000_1000, 2);
+    program_replay(32'h0050_0000, 32'h0000_1000, 4, 200);
+    set_offset(10);
+    train(16, "training");
+    start_video(40, 10);
+    wait_mid_frame();
+    set_control(1, 0, 0);
+
+    // Write REPLAY_SELECT one AXI cycle later at each VSYNC, from 40 pixel clocks before it on,
+    // switching between replay and live every second frame
+    for (int k = 0; k < 40; k++) begin
+      wait_position(u_phy.frame_lines - 1, u_phy.line_length / 2);
+      wait_cores(2 * k);
+      set_control(1, 0, (k / 2) % 2 == 0);
+      wait_mid_frame();
+      reg_read(REG_REPLAY_PLAYED, played);
+      u_board.note_played_read(u_board.input_vsyncs, int'(played));
+      if (k % 8 == 7)
+        step($sformatf("%0d writes around VSYNC, %0d frames shown live, %0d replayed", k + 1, u_board.live_shown,
+                       u_board.replay_shown));
+    end
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_capture_done("select");
+    check_replay_done("select");
+    if (u_board.played_reads_vsync.size() != 0)
+      fail($sformatf("%0d REPLAY_PLAYED reads were never matched to a sample", u_board.played_reads_vsync.size()));
+  endtask
+
+  //------------------------------------------------------------------
+  // Registers
+  //------------------------------------------------------------------
+
+  typedef struct {
+    logic [11:0] address;
+    string       name;
+    logic [31:0] mask;
+  } register_t;
+
+  // Write a register with the address, data and response channels offset in time
+  task automatic ordered_write(input logic [11:0] address, input logic [31:0] data, input int address_delay,
+                               input int data_delay, input int response_delay);
+    logic [1:0] response;
+    axi_claim();
+    u_axi.write(address, data, 4'hF, response, address_delay, data_delay, response_delay);
+    axi_release();
+    if (response !== OKAY) fail($sformatf("ordered write to %h answered %b", address, response));
+  endtask
+
+  // Offer a read and a write of one register in the same AXI cycle
+  task automatic meeting_access(input logic [11:0] address, input logic [31:0] old_value, input logic [31:0] new_value,
+                                input logic [31:0] mask, input string name);
+    logic [31:0] data;
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    axi_claim();
+    fork
+      u_axi.write(address, new_value, 4'hF, write_response);
+      u_axi.read(address, data, read_response);
+    join
+    axi_release();
+    if (read_response !== OKAY || write_response !== OKAY)
+      fail($sformatf("%s: read and write in one cycle answered %b and %b", name, read_response, write_response));
+    if ((data & mask) !== (old_value & mask))
+      fail($sformatf("%s: read meeting a write returned %h, expected the old value %h", name, data, old_value & mask));
+    reg_check(address, new_value & mask, $sformatf("%s after the meeting write", name));
+  endtask
+
+  // Read right after a core reset ends and check that nothing was taken early
+  task automatic first_access_after_core_reset(input string label);
+    logic [31:0] value;
+    logic [1:0]  response;
+    axi_claim();
+    u_axi.read(REG_ID, value, response);
+    axi_release();
+    if (response !== OKAY || value !== ID_VALUE)
+      fail($sformatf("%s: ID read in the first AXI cycle after the reset gave %h, %b", label, value, response));
+    if (u_axi.last_address_edge <= core_release_edge + 2)
+      fail($sformatf("%s: read address taken on core edge %0d, before the synchronized reset ended (release at %0d)",
+                     label, u_axi.last_address_edge, core_release_edge));
+  endtask
+
+  task automatic run_registers();
+    register_t   writable [10];
+    register_t   readonly [11];
+    logic [11:0] unmapped [12] = '{12'h01C, 12'h03C, 12'h05C, 12'h060, 12'h07C, 12'h080, 12'h0FC, 12'h100,
+                                   12'h204, 12'h404, 12'h804, 12'hFFC};
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] status;
+    logic [1:0]  response;
+    bench_random rng;
+    watchdog_us = 300.0;
+    rng = new(64'(seed) + 64'h5245_4700);
+    writable = '{'{REG_CONTROL, "CONTROL", 32'h0000_0007},
+                 '{REG_TRAIN, "TRAIN", 32'h0000_00FF},
+                 '{REG_REPLAY_OFFSET, "REPLAY_OFFSET", 32'h00FF_FFFF},
+                 '{REG_CAPTURE_BASE, "CAPTURE_BASE", 32'hFFFF_FFF8},
+                 '{REG_CAPTURE_STRIDE, "CAPTURE_STRIDE", 32'hFFFF_FFF8},
+                 '{REG_CAPTURE_SLOTS, "CAPTURE_SLOTS", 32'h0000_03FF},
+                 '{REG_REPLAY_BASE, "REPLAY_BASE", 32'hFFFF_FFF8},
+                 '{REG_REPLAY_STRIDE, "REPLAY_STRIDE", 32'hFFFF_FFF8},
+                 '{REG_REPLAY_FRAMES, "REPLAY_FRAMES", 32'h0000_03FF},
+                 '{REG_REPLAY_ENTRIES, "REPLAY_ENTRIES", 32'h00FF_FFFF}};
+    readonly = '{'{REG_ID, "ID", ID_VALUE},
+                 '{REG_STATUS, "STATUS", 32'h0000_0003},
+                 '{REG_DESKEW_LINK0, "DESKEW_LINK0", 0},
+                 '{REG_DESKEW_LINK1, "DESKEW_LINK1", 0},
+                 '{REG_CAPTURE_FRAMES, "CAPTURE_FRAMES", 0},
+                 '{REG_CAPTURE_LINES, "CAPTURE_LINES", 0},
+                 '{REG_CAPTURE_INCOMPLETE, "CAPTURE_INCOMPLETE", 0},
+                 '{REG_CAPTURE_LAST, "CAPTURE_LAST_INCOMPLETE", 0},
+                 '{REG_REPLAY_UNDERRUNS, "REPLAY_UNDERRUNS", 0},
+                 '{REG_REPLAY_PLAYED, "REPLAY_PLAYED", 0},
+                 '{REG_REPLAY_SLIPS, "REPLAY_SLIPS", 0}};
+    bring_up();
+
+    // Reset values; the read-only ones keep theirs under writes of their complement
+    foreach (writable[i])
+      reg_check(writable[i].address, (writable[i].address == REG_TRAIN) ? 32'd64 : 32'd0,
+                $sformatf("%s after reset", writable[i].name));
+    foreach (readonly[i]) begin
+      reg_check(readonly[i].address, readonly[i].mask, $sformatf("%s after reset", readonly[i].name));
+      reg_write(readonly[i].address, ~readonly[i].mask);
+      reg_check(readonly[i].address, readonly[i].mask, $sformatf("%s after a write", readonly[i].name));
+    end
+    step("reset values checked; read-only registers ignore writes");
+
+    // Every writable field, with reserved bits reading 0
+    foreach (writable[i]) begin
+      pattern = (writable[i].address == REG_TRAIN) ? 32'h7FFF_FFFF : 32'hFFFF_FFFF;
+      reg_write(writable[i].address, pattern);
+      reg_check(writable[i].address, pattern & writable[i].mask, $sformatf("%s all ones", writable[i].name));
+      pattern = rng.next32();
+      if (writable[i].address == REG_TRAIN) pattern[31] = 1'b0;
+      reg_write(writable[i].address, pattern);
+      reg_check(writable[i].address, pattern & writable[i].mask, $sformatf("%s random", writable[i].name));
+      reg_write(writable[i].address, 0);
+      reg_check(writable[i].address, 0, $sformatf("%s zero", writable[i].name));
+    end
+    step("read-write fields and reserved bits checked");
+
+    // Byte strobes
+    foreach (writable[i]) begin
+      logic [31:0] expected;
+      expected = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        pattern = rng.next32();
+        if (writable[i].address == REG_TRAIN) pattern[31] = 1'b0;
+        reg_write(writable[i].address, pattern, 4'(1 << lane));
+        expected[lane*8 +: 8] = pattern[lane*8 +: 8];
+        reg_check(writable[i].address, expected & writable[i].mask,
+                  $sformatf("%s after strobe %b", writable[i].name, 4'(1 << lane)));
+      end
+      reg_write(writable[i].address, 0, 4'b0000);
+      reg_check(writable[i].address, expected & writable[i].mask, $sformatf("%s after strobe 0000", writable[i].name));
+      reg_write(writable[i].address, 0);
+    end
+    step("byte strobes checked");
+
+    // Addresses with no register
+    reg_write(REG_REPLAY_OFFSET, 32'h0012_3456);
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], value, SLVERR);
+      if (value !== 0) fail($sformatf("read of unmapped %h returned %h", unmapped[i], value));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    reg_check(REG_REPLAY_OFFSET, 32'h0012_3456, "REPLAY_OFFSET after writes to unmapped addresses");
+    reg_check(REG_CONTROL, 0, "CONTROL after writes to unmapped addresses");
+    reg_check(REG_CAPTURE_BASE, 0, "CAPTURE_BASE after writes to unmapped addresses");
+    step("SLVERR and zero data at unmapped addresses");
+
+    // Address and data in either order, and late ready on B and R
+    ordered_write(REG_CAPTURE_STRIDE, 32'h0000_1238, 4, 0, 0);
+    reg_check(REG_CAPTURE_STRIDE, 32'h0000_1238, "CAPTURE_STRIDE, data before address");
+    ordered_write(REG_CAPTURE_STRIDE, 32'h0000_4560, 0, 5, 0);
+    reg_check(REG_CAPTURE_STRIDE, 32'h0000_4560, "CAPTURE_STRIDE, address before data");
+    ordered_write(REG_CAPTURE_STRIDE, 32'h0000_7778, 2, 2, 6);
+    reg_check(REG_CAPTURE_STRIDE, 32'h0000_7778, "CAPTURE_STRIDE, late response ready");
+    axi_claim();
+    u_axi.read(REG_CAPTURE_STRIDE, value, response, 5);
+    axi_release();
+    if (value !== 32'h0000_7778 || response !== OKAY)
+      fail($sformatf("read with late rready returned %h, %b", value, response));
+    step("write channels in either order and late ready checked");
+
+    // A read and a write of one register in one cycle
+    meeting_access(REG_CAPTURE_BASE, 0, 32'hCAFE_0A08, 32'hFFFF_FFF8, "CAPTURE_BASE");
+    meeting_access(REG_REPLAY_ENTRIES, 0, 32'h0000_0321, 32'h00FF_FFFF, "REPLAY_ENTRIES");
+    meeting_access(REG_REPLAY_OFFSET, 32'h0012_3456, 32'h0000_0077, 32'h00FF_FFFF, "REPLAY_OFFSET");
+    step("reads meeting writes return the old value");
+
+    // Core resets, each moving the AXI clock to the other phase
+    for (int p = 0; p < 4; p++) begin
+      reg_write(REG_REPLAY_BASE, 32'h1234_5678 + 32'(p) * 8);
+      wait_cores(p);
+      core_reset(320.0, 1);
+      first_access_after_core_reset($sformatf("core reset %0d", p));
+      reg_check(REG_REPLAY_BASE, 0, "REPLAY_BASE after a core reset");
+      reg_check(REG_TRAIN, 64, "TRAIN after a core reset");
+      reg_write(REG_CAPTURE_SLOTS, 32'h0000_0155 + 32'(p));
+      reg_check(REG_CAPTURE_SLOTS, 32'h0000_0155 + 32'(p), "CAPTURE_SLOTS after a core reset");
+      meeting_access(REG_REPLAY_FRAMES, 0, 32'h0000_0203, 32'h3FF, "REPLAY_FRAMES after a core reset");
+      step($sformatf("core reset %0d: the AXI clock now rises on %s core edges", p,
+                     u_axi.phase_select ? "odd" : "even"));
+    end
+
+    // A write in the first AXI cycle after a core reset
+    core_reset(320.0, 1);
+    reg_write(REG_REPLAY_STRIDE, 32'h0000_0AB8);
+    if (u_axi.last_address_edge <= core_release_edge + 2)
+      fail("write address taken before the synchronized core reset ended");
+    reg_check(REG_REPLAY_STRIDE, 32'h0000_0AB8, "REPLAY_STRIDE written in the first cycle after a reset");
+    step("write in the first AXI cycle after a core reset taken");
+
+    // TRAIN.START reads 0 and starts training; a burst then ends it
+    reg_write(REG_TRAIN, 32'h8000_0020);
+    reg_check(REG_TRAIN, 32'h0000_0020, "TRAIN with START written");
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_TRAINING]) fail($sformatf("STATUS %h after TRAIN.START", status));
+    wait_pixels(8);
+    u_phy.kind = KIND_PRBS;
+    wait_pixels(8 + 24 + 32 + 4 + 24);
+    u_phy.kind = KIND_NOISE;
+    for (int i = 0; i < 60; i++) begin
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_TRAINING]) break;
+    end
+    if (status !== 32'h0000_0007) fail($sformatf("STATUS %h after training, expected 00000007", status));
+    reg_check(REG_DESKEW_LINK0, expected_deskew(0), "DESKEW_LINK0", 32'h1F1F_1F1F);
+    reg_check(REG_DESKEW_LINK1, expected_deskew(1), "DESKEW_LINK1", 32'h1F1F_1F1F);
+    step("TRAIN.START reads 0, training ends and locks");
+  endtask
+
+  //------------------------------------------------------------------
+  // Pass-through buses and link stalls
+  //------------------------------------------------------------------
+
+  task automatic run_links();
+    watchdog_us = 400.0;
+    bring_up();
+    u_write.ready_percent = 93;
+    u_read.ready_percent = 90;
+    u_read.response_percent = 90;
+    u_read.latency = 3;
+    u_read.latency_spread = 12;
+    program_capture(32'h0400_0000, 32'h0000_2000, 2);
+    program_replay(32'h0500_0000, 32'h0000_1000, 2, 300);
+    set_offset(9);
+    train(16, "training");
+    start_video(48, 12);
+    wait_mid_frame();
+    set_control(1, 0, 1);
+    step("capture and replay with random gaps on both links");
+    wait_frames(2);
+
+    // Hold each link stalled for a while
+    u_write.stalled = 1;
+    wait_cores(300);
+    u_write.stalled = 0;
+    step("write link held for 300 cycles");
+    wait_mid_frame();
+    u_read.stalled = 1;
+    wait_cores(100);
+    u_read.stalled = 0;
+    step("read link held for 100 cycles");
+    wait_frames(3);
+    set_control(1, 0, 0);
+    wait_frames(1);
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_capture_done("links");
+    check_replay_done("links");
+    step($sformatf("pass-through buses checked on %0d cycles", pass_checked));
+  endtask
+
+  //------------------------------------------------------------------
+  // Capture overflow and replay underrun
+  //------------------------------------------------------------------
+
+  task automatic run_overflow();
+    int cut_before;
+    watchdog_us = 500.0;
+    bring_up();
+    program_capture(32'h0600_0000, 32'h0000_2000, 3);
+    train(16, "training");
+    start_video(48, 12);
+
+    // Stall the write link until the capture ring fills
+    wait_mid_frame();
+    set_control(1, 0, 0);
+    wait_position(2, 0);
+    wait_position(2, 0);
+    u_write.stalled = 1;
+    step("write link stalled for 1100 pixel clocks");
+    wait_pixels(1100);
+    u_write.stalled = 0;
+    wait_frames(3);
+    set_control(0, 0, 0);
+    wait_frames(2);
+    check_capture_done("overflow");
+    if (u_board.incomplete_seen == 0) fail("the stalled write link cut no frame short");
+
+    // Frames longer than the stride
+    cut_before = u_board.incomplete_seen;
+    program_capture(32'h0680_0000, 32'h0000_0FA0, 2);
+    wait_mid_frame();
+    set_control(1, 0, 0);
+    step("stride of 500 entries for frames of 576");
+    wait_frames(2);
+    set_control(0, 0, 0);
+    wait_frames(2);
+    check_capture_done("stride");
+    if (u_board.incomplete_seen < cut_before + 2) fail("frames longer than the stride were not counted as cut short");
+
+    // Starve the read link across a release
+    program_replay(32'h0700_0000, 32'h0000_1000, 2, 400);
+    set_offset(6);
+    u_board.underrun_allowed = 1;
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    u_read.stalled = 1;
+    step("read link starved while the first replayed frame is due");
+    wait_mid_frame();
+    wait_position(2, 0);
+    u_read.stalled = 0;
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_replay_done("underrun");
+    if (u_board.underruns_seen == 0) fail("the starved read link caused no underrun");
+  endtask
+
+  //------------------------------------------------------------------
+  // Each reset alone in mid-traffic
+  //------------------------------------------------------------------
+
+  task automatic run_reset_alone();
+    int          shown;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0]  response;
+    watchdog_us = 900.0;
+    bring_up();
+    u_read.latency = 24;
+    program_capture(32'h0800_0000, 32'h0000_4000, 4);
+    program_replay(32'h0900_0000, 32'h0000_4000, 2, 1150);
+    set_offset(20);
+    train(16, "training");
+    start_video(64, 20);
+
+    // JEIDA on both sides, then one replayed frame longer than the ring
+    wait_mid_frame();
+    set_control(1, 1, 0);
+    stream_mapping(1);
+    wait_mid_frame();
+    set_control(1, 1, 1);
+    wait_mid_frame();
+    set_control(1, 1, 0);
+    step("JEIDA set; one replayed frame of 1150 entries follows");
+    wait_position(0, 0);
+    wait_position(1, 16);
+    u_write.stalled = 1;
+    wait_cores(40);
+    if (u_read.owed.size() == 0) fail("no read request was outstanding before the core reset");
+    if (mem_wr_valid !== 1'b1) fail("no write beat was pending before the core reset");
+    step($sformatf("core reset with %0d reads outstanding and a write beat pending", u_read.owed.size()));
+    core_reset(400.0);
+
+    // Access in the first AXI cycle, then the registers at their reset values
+    axi_claim();
+    u_axi.read(REG_CONTROL, value, response);
+    axi_release();
+    if (response !== OKAY || value !== 0)
+      fail($sformatf("CONTROL read in the first AXI cycle after the core reset gave %h, %b", value, response));
+    if (u_axi.last_address_edge <= core_release_edge + 2) fail("read taken before the synchronized core reset ended");
+    u_write.stalled = 0;
+    reg_check(REG_REPLAY_OFFSET, 0, "REPLAY_OFFSET after the core reset");
+    reg_check(REG_CAPTURE_FRAMES, 0, "CAPTURE_FRAMES after the core reset");
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_LOCKED]) fail($sformatf("STATUS %h: the core reset disturbed the deskew lock", status));
+    step("registers back at reset values; the live path kept running");
+
+    // Capture and replay again: the pixel domain now decodes VESA with offset 0
+    program_capture(32'h0A00_0000, 32'h0000_4000, 4);
+    program_replay(32'h0B00_0000, 32'h0000_4000, 2, 1150);
+    wait_mid_frame();
+    set_control(1, 0, 0);
+    wait_mid_frame();
+    set_control(1, 0, 1);
+    wait_mid_frame();
+    set_control(1, 0, 0);
+    wait_frames(2);
+    set_control(0, 0, 0);
+    wait_frames(2);
+    check_capture_done("core reset");
+    check_replay_done("core reset");
+
+    // Reset the pixel domain in the middle of a frame with replay and JEIDA set
+    program_replay(32'h0B00_0000, 32'h0000_4000, 2, 600);
+    wait_mid_frame();
+    set_control(1, 1, 0);
+    set_offset(33);
+    wait_mid_frame();
+    set_control(1, 1, 1);
+    wait_mid_frame();
+    set_control(1, 1, 0);
+    wait_position(0, 0);
+    wait_position(13, 0);
+    set_control(1, 1, 1);
+    wait_pixels(6);
+    step("pixel reset in the middle of a frame, with JEIDA, REPLAY_SELECT and offset 33 set");
+    fork
+      pixel_reset(1000.0);
+      begin
+        #500.0;
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_IN_RESET])
+          fail($sformatf("STATUS %h during the pixel reset, expected PIXEL_IN_RESET", status));
+      end
+    join
+    reg_read(REG_STATUS, status);
+    wait_pixels(24);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_FRAMER0] || !status[STATUS_FRAMER1] || status[STATUS_LOCKED] || status[STATUS_IN_RESET])
+      fail($sformatf("STATUS %h after the pixel reset, expected framers locked and deskew unlocked", status));
+    reg_check(REG_DESKEW_LINK0, 0, "DESKEW_LINK0 after the pixel reset", 32'h1F1F_1F1F);
+    reg_check(REG_CONTROL, 32'h7, "CONTROL after the pixel reset");
+    shown = u_board.replay_shown;
+    train(16, "training after the pixel reset");
+    start_video(64, 20);
+    step("live frame, then a replayed frame in JEIDA with offset 33");
+    wait_frames(2);
+    set_control(1, 1, 0);
+    wait_frames(2);
+    set_control(0, 1, 0);
+    wait_frames(2);
+    if (u_board.replay_shown < shown + 2) fail("fewer than two frames were replayed after the pixel reset");
+    check_capture_done("pixel reset");
+    check_replay_done("pixel reset");
+  endtask
+
+  //------------------------------------------------------------------
+  // Resets of minimum length swept over the cycles of FIFO transfers
+  //------------------------------------------------------------------
+
+  task automatic sweep_setup(input bit train_first);
+    program_capture(32'h0C00_0000, 32'h0000_1000, 4);
+    program_replay(32'h0D00_0000, 32'h0000_1000, 3, 200);
+    set_offset(7);
+    if (train_first) begin
+      train(8, "training");
+      start_video(40, 8);
+    end
+    wait_mid_frame();
+    set_control(1, 0, 0);
+  endtask
+
+  task automatic run_reset_sweep();
+    string kinds;
+    int    count;
+    kinds = "core";
+    count = 10;
+    void'($value$plusargs("kinds=%s", kinds));
+    void'($value$plusargs("positions=%d", count));
+    watchdog_us = 2500.0;
+    read_lags();
+    set_skew(default_lags, 1, 4);
+    u_phy.kind = KIND_NOISE;
+    power_up(320.0);
+    wait_pixels(16);
+    reg_check(REG_ID, ID_VALUE, "ID after the power-up reset of 320 ns");
+    sweep_setup(1);
+    for (int kind = 0; kind < 3; kind++) begin
+      string name;
+      name = (kind == 0) ? "core" : (kind == 1) ? "pixel" : "both";
+      if (!((kind == 0 && kinds == "core") || (kind != 0 && kinds != "core"))) continue;
+      for (int i = 0; i < count; i++) begin
+        real delay;
+
+        // One replayed frame, reset while it streams through the replay FIFO
+        wait_mid_frame();
+        set_control(1, 0, 1);
+        wait_mid_frame();
+        set_control(1, 0, 0);
+        wait_position(0, 0);
+        wait_position(2, 0);
+        delay = real'(i) * core_period_ns;
+        #(delay);
+        step($sformatf("%s reset of 320 ns, %0d core cycles into the sweep", name, i));
+        case (kind)
+          0: core_reset(320.0);
+          1: pixel_reset(320.0);
+          default: both_reset(320.0);
+        endcase
+
+        // Recover and check a frame
+        if (kind == 0) begin
+          sweep_setup(0);
+        end else if (kind == 1) begin
+          train(8, "retraining");
+          start_video(40, 8);
+        end else begin
+          sweep_setup(1);
+        end
+        wait_frames(2);
+      end
+    end
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_capture_done("sweep");
+    check_replay_done("sweep");
+  endtask
+
+  initial begin
+    wait (clocks_ready);
+    step($sformatf("core clock %0.3f ns, pixel clock %0.3f ns, seed %0d", core_period_ns, pixel_period_ns, seed));
+    case (test_name)
+      "workload":      run_workload();
+      "training":      run_training();
+      "capture":       run_capture();
+      "replay":        run_replay();
+      "select":        run_select();
+      "registers":     run_registers();
+      "links":         run_links();
+      "overflow":      run_overflow();
+      "reset_alone":   run_reset_alone();
+      "reset_sweep":   run_reset_sweep();
+      default:         fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+# Testbench runs
+
+SIGNOFF_CONFIG := signoff/alyssum_dli.toml
+TB_BUILD = $(BUILD)/tb
+TB_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+TB_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+TB_READ = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+TB_RTL = $(shell $(TB_READ) '" ".join(d["files"])')
+TB_FILES = $(shell $(TB_READ) '" ".join(d["bench"]["files"])')
+TB_TOP = $(shell $(TB_READ) 'd["bench"]["top"]')
+TB_PERIOD = $(shell $(TB_READ) 'd["clocks"][0]["period_ns"]')
+
+.PHONY: bench bench-direct
+
+ifneq ($(wildcard $(SIGNOFF_CONFIG)),)
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+else
+bench: bench-direct
+endif
+
+# Build the bench with the kit's cell and SRAM models, then run each plusargs entry
+bench-direct:
+	mkdir -p $(TB_BUILD)
+	rm -f $(TB_BUILD)/*.log
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-DFUNCTIONAL "-DUNIT_DELAY=#0" --build-jobs $(THREADS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj \
+		$(TB_CELLS)/primitives.v $(TB_CELLS)/sky130_fd_sc_hd.v $(TB_SRAM) $(TB_RTL) $(TB_FILES)
+	$(TB_READ) '"\n".join(d["bench"]["plusargs"])' | while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+		echo "bench run $$name"; \
+		$(TB_BUILD)/obj/V$(TB_TOP) $$args +period_ns=$(TB_PERIOD) > $(TB_BUILD)/$$name.log 2>&1; \
+		grep -E '^(BENCH|FIGURE)' $(TB_BUILD)/$$name.log; \
+	done
+	! grep -L '^BENCH PASS$$' $(TB_BUILD)/*.log | grep .
+	! grep -l '^BENCH FAIL$$' $(TB_BUILD)/*.log
