@@ -70,6 +70,7 @@ module alyssum_dli #(
     logic                  core_reset_at_pix;
     logic                  pix_reset_at_core;
     logic                  axi_clock_enable;
+    logic                  axi_gate_enable;
     logic                  clk_axi;
 
     // Pixel domain
@@ -211,9 +212,13 @@ module alyssum_dli #(
         end
     end
 
+    // Keep the gate open while the core is in reset, so that the AXI registers see clock edges during the
+    // reset and a simulation from a zero start resets them. It closes on the edge that ends the reset.
+    assign axi_gate_enable = axi_clock_enable | ~rst_core_sync_n;
+
     clock_gate u_axi_clock_gate (
         .clk         (clk_core),
-        .enable      (axi_clock_enable),
+        .enable      (axi_gate_enable),
         .test_enable (scan_en),
         .gated_clk   (clk_axi)
     );
