@@ -45,6 +45,8 @@ module capture_writer (
     logic        enable_rise;
 
     logic [29:0] stride_less_two;
+    logic [29:0] stride_less_258;
+    logic [21:0] stride_high_less_one;
     logic        stride_zero;
     logic [9:0]  slot_count;
 
@@ -68,7 +70,9 @@ module capture_writer (
     logic        setting_clk;
     logic [28:0] frame_base_setting;
     logic [28:0] frame_stride_setting;
-    logic [29:0] room_in_slot;
+    logic [7:0]  room_low;
+    logic [21:0] room_high;
+    logic [21:0] room_high_less_one;
     logic        start;
     logic        in_frame_entry;
     logic        first_fits;
@@ -165,13 +169,17 @@ module capture_writer (
     end
 
     // Register the settings that the frame logic compares against
+    assign stride_less_258 = {1'b0, capture_stride} - 30'd258;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stride_less_two <= '1;
+            stride_high_less_one <= '1;
             stride_zero <= 1'b1;
             slot_count <= 10'd1;
         end else begin
             stride_less_two <= {1'b0, capture_stride} - 30'd2;
+            stride_high_less_one <= stride_less_258[29:8];
             stride_zero <= (capture_stride == 29'd0);
             if (capture_slots[9]) begin
                 slot_count <= 10'd512;
@@ -215,20 +223,24 @@ module capture_writer (
     assign start = vsync_edge & capture_enable & ~pixel_reset;
     assign in_frame_entry = in_valid & frame_active & ~discarding & ~vsync_edge & ~pixel_reset;
     assign first_fits = ~stride_zero & ~ring_full;
-    assign next_fits = ~room_in_slot[29] & ~ring_full;
+    assign next_fits = ~room_high[21] & ~ring_full;
     assign write_entry = (start & first_fits) | (in_frame_entry & next_fits);
     assign cut = (start & ~first_fits) | (in_frame_entry & ~next_fits) | (pixel_reset & frame_active & ~discarding);
     assign next_slot = enable_rise ? 9'd0 : following_slot;
     assign entry_slot = start ? next_slot : slot;
 
-    // Track the frame in capture. room_in_slot holds the entries left in the slot less one and turns
-    // negative when none are left, so the stride check reads one sign bit.
+    // Track the frame in capture. The room count holds the entries left in the slot less one and turns
+    // negative when none are left, so the stride check reads one sign bit. It is split at bit 8, and the
+    // upper part's decrement is prepared a cycle ahead, because a borrow reaches it at most once in 256
+    // writes and a 30-bit borrow chain does not fit the cycle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_active <= 1'b0;
             discarding <= 1'b0;
             slot <= '0;
-            room_in_slot <= '1;
+            room_low <= '1;
+            room_high <= '1;
+            room_high_less_one <= '1;
         end else begin
             if (pixel_reset) begin
                 frame_active <= 1'b0;
@@ -244,9 +256,17 @@ module capture_writer (
                 slot <= next_slot;
             end
             if (start) begin
-                room_in_slot <= stride_less_two;
-            end else if (write_entry) begin
-                room_in_slot <= room_in_slot - 30'd1;
+                room_low <= stride_less_two[7:0];
+                room_high <= stride_less_two[29:8];
+                room_high_less_one <= stride_high_less_one;
+            end else begin
+                room_high_less_one <= room_high - 22'd1;
+                if (write_entry && room_low == 8'd0) begin
+                    room_low <= 8'hFF;
+                    room_high <= room_high_less_one;
+                end else if (write_entry) begin
+                    room_low <= room_low - 8'd1;
+                end
             end
         end
     end
