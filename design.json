@@ -21,14 +21,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 12.195, "target_ns": 12.195},
-    {"port": "clk_pix", "period_ns": 13.333, "target_ns": 13.333}
+    {
+      "port": "clk_core",
+      "period_ns": 12.195,
+      "target_ns": 12.195
+    },
+    {
+      "port": "clk_pix",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_pix_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_pix_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "alyssum_dli_tb",
-    "files": ["tb/dli_bench_pkg.sv", "tb/openldi_phy.sv", "tb/write_link_partner.sv", "tb/read_link_partner.sv", "tb/axil_master.sv", "tb/dli_scoreboard.sv", "tb/alyssum_dli_tb.sv"],
+    "files": [
+      "tb/dli_bench_pkg.sv",
+      "tb/openldi_phy.sv",
+      "tb/write_link_partner.sv",
+      "tb/read_link_partner.sv",
+      "tb/axil_master.sv",
+      "tb/dli_scoreboard.sv",
+      "tb/alyssum_dli_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
@@ -50,9 +76,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/reference.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_capture_pairs_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_capture_pairs_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,76 @@
+# Views and settings shared by the back-end stages
+
+set design $::env(DESIGN_TOP)
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set stage_start [clock milliseconds]
+
+# Read the technology, the cells and the SRAM
+read_lef $platform/lef/sky130_fd_sc_hd.tlef
+read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+read_lef $::env(KIT_DIR)/$sram.lef
+
+# Load the slow and fast corners; the SRAM has only its typical view, so both corners take it
+define_corners slow fast
+read_liberty -corner slow $::env(CELL_LIB)
+read_liberty -corner slow $::env(KIT_DIR)/$sram.lib
+read_liberty -corner fast $::env(FAST_CELL_LIB)
+read_liberty -corner fast $::env(KIT_DIR)/$sram.lib
+
+# Route signals on met1 to met4 and clocks on met3 and met4, since met5 belongs to the chip grid
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+proc design_settings {} {
+    set_dont_use $::env(DONT_USE)
+    source $::platform/setRC.tcl
+}
+
+proc load_stage {stage} {
+    read_db $::build/$stage/$::design.odb
+    design_settings
+}
+
+# Read the functional constraints with the tree's latency, so that port budgets count from the mean arrival
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc constraints/func.sdc
+}
+
+proc step {text} {
+    puts [format "== %s (%.0f s)" $text [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
+}
+
+proc save_stage {stage} {
+    write_db $::build/$stage/$::design.odb
+    write_def $::build/$stage/$::design.def
+    set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+    set file [open $::build/$stage/runtime.txt w]
+    puts $file [format "%s %.1f s on %s threads" $stage $seconds $::env(THREADS)]
+    close $file
+    puts [format "%s: finished in %.1f s" $stage $seconds]
+}
+
+# Write setup and hold WNS, TNS and failing endpoints for each corner
+proc report_corners {file title} {
+    set report [open $file w]
+    puts $report $title
+    puts $report [format "%-6s %-6s %10s %12s %9s" corner check wns_ns tns_ns failing]
+    foreach corner {slow fast} {
+        foreach {check delay} {setup max hold min} {
+            set worst [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
+            set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+            set tns 0.0
+            set failing [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 \
+                             -endpoint_path_count 1 -slack_max 0.0]
+            foreach path $failing {
+                set tns [expr {$tns + [get_property $path slack]}]
+            }
+            puts $report [format "%-6s %-6s %10s %12.3f %9d" $corner $check \
+                [expr {$wns eq "none" ? $wns : [format %.3f $wns]}] $tns [llength $failing]]
+        }
+    }
+    close $report
+    puts [exec cat $file]
+}

@@ -1,0 +1,258 @@
+# Floorplan, macros, pins and taps
+
+source $::env(FLOW_DIR)/setup.tcl
+set out_dir $build/floorplan
+
+read_verilog $build/synth/$design.v
+link_design $design
+design_settings
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Report the synthesized area before scan replacement
+proc cell_area {block} {
+    set cells 0.0
+    set macros 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    return [list $cells $macros]
+}
+lassign [cell_area $block] synth_cells macro_area
+puts [format "floorplan: synthesized cells %.0f um2, macros %.0f um2" $synth_cells $macro_area]
+
+# Replace every flop with its scan flop; the chains are stitched later
+scan_replace
+set unscanned {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master isSequential] && ![string match sky130_fd_sc_hd__sdf* [$master getName]]
+        && ![string match sky130_fd_sc_hd__sdlclkp* [$master getName]]} {
+        lappend unscanned "[$inst getName] ([$master getName])"
+    }
+}
+if {[llength $unscanned]} {
+    error "floorplan: [llength $unscanned] flops without a scan flop: [lrange $unscanned 0 9]"
+}
+lassign [cell_area $block] cell_area macro_area
+puts [format "floorplan: cells after scan replacement %.0f um2" $cell_area]
+
+# Size the core for the target utilization, about 2:1 with long edges north and south
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT)
+set site_width 0.46
+set row_height 2.72
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set margin_x [expr {24 * $site_width}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+    $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Make routing tracks on the cell grid
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+# Find the eight macros by ring, bank and half
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set macro_width [expr {[$master getWidth] / double($dbu)}]
+    set macro_height [expr {[$master getHeight] / double($dbu)}]
+    if {![regexp {(cap|rep)[^.]*[._]u?_?b([01])_(lo|hi)} [$inst getName] -> ring bank half]} {
+        error "floorplan: macro [$inst getName] names no ring, bank and half"
+    }
+    dict set macros $ring$bank$half $inst
+}
+if {[dict size $macros] != 8} {
+    error "floorplan: expected eight macros, found [dict keys $macros]"
+}
+
+# Lay out the columns from west to east: pixel strip, bank 0, pass-through channel, bank 1, AXI and link strip
+set bank_channel 70.0
+set pass_channel 250.0
+set west_share 0.55
+set strips [expr {$core_width - 4 * $macro_width - 2 * $bank_channel - $pass_channel}]
+if {$strips < 100} {
+    error "floorplan: only $strips um left for the west and east strips"
+}
+set west_strip [expr {$site_width * round($west_share * $strips / $site_width)}]
+set x_b0_lo [expr {$margin_x + $west_strip}]
+set x_b0_hi [expr {$x_b0_lo + $macro_width + $bank_channel}]
+set x_b1_lo [expr {$x_b0_hi + $macro_width + $pass_channel}]
+set x_b1_hi [expr {$x_b1_lo + $macro_width + $bank_channel}]
+set pass_center [expr {$x_b0_hi + $macro_width + $pass_channel / 2}]
+
+# Lay out the rows from south to north: south channel, replay row, middle channel, capture row, north channel
+set channels [expr {$core_height - 2 * $macro_height}]
+set south_channel [expr {0.30 * $channels}]
+set middle_channel [expr {0.40 * $channels}]
+
+# Put each SRAM top edge 0.8 um above a multiple of 6.9 um, where its pins meet the routing grid cleanly
+proc snap_top {top} {
+    return [expr {6.9 * round(($top - 0.8) / 6.9) + 0.8}]
+}
+set y_rep [expr {[snap_top [expr {$margin + $south_channel + $macro_height}]] - $macro_height}]
+set y_cap [expr {[snap_top [expr {$y_rep + 2 * $macro_height + $middle_channel}]] - $macro_height}]
+
+# Place the macros; read data of both rings faces the middle channel and port 1 side pins face the bank channel
+proc place_sram {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus LOCKED
+    puts [format "floorplan: %-40s %-4s at (%.3f, %.3f)" [$inst getName] $orient $x $y]
+}
+foreach {key x orient} [list \
+    cap0lo $x_b0_lo MX cap0hi $x_b0_hi R180 cap1lo $x_b1_lo MX cap1hi $x_b1_hi R180] {
+    place_sram [dict get $macros $key] $x $y_cap $orient
+}
+foreach {key x orient} [list \
+    rep0lo $x_b0_lo R0 rep0hi $x_b0_hi MY rep1lo $x_b1_lo R0 rep1hi $x_b1_hi MY] {
+    place_sram [dict get $macros $key] $x $y_rep $orient
+}
+
+# Keep cells a halo away from each macro edge
+set halo 6.0
+dict for {key inst} $macros {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+        [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+}
+
+# Keep the bank channels and the pass-through channel beside each macro row free of logic in global placement
+foreach y [list $y_rep $y_cap] {
+    foreach x [list [expr {$x_b0_lo + $macro_width}] [expr {$x_b1_lo + $macro_width}]] {
+        create_blockage -soft -region [list $x $y [expr {$x + $bank_channel}] [expr {$y + $macro_height}]]
+    }
+    create_blockage -soft -region [list [expr {$x_b0_hi + $macro_width}] $y $x_b1_lo [expr {$y + $macro_height}]]
+}
+
+# Cut rows around the macros and insert taps
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
+
+# Run both pass-through buses straight across the pass-through channel, bit i of each bus on one met2 column
+set pitch 0.92
+set bits 152
+set first [expr {0.23 + 0.46 * round(($pass_center - $bits * $pitch - 0.23) / 0.46)}]
+for {set bit 0} {$bit < $bits} {incr bit} {
+    set x_request [expr {$first + 2 * $bit * $pitch}]
+    set x_response [expr {$x_request + $pitch}]
+    place_pin -pin_name "pt_req_in\[$bit\]" -layer met2 -location [list $x_request [expr {$die_height - 0.5}]] -pin_size {0.28 1.0} -force_to_die_boundary
+    place_pin -pin_name "pt_req_out\[$bit\]" -layer met2 -location [list $x_request 0.5] -pin_size {0.28 1.0} -force_to_die_boundary
+    place_pin -pin_name "pt_rsp_out\[$bit\]" -layer met2 -location [list $x_response [expr {$die_height - 0.5}]] -pin_size {0.28 1.0} -force_to_die_boundary
+    place_pin -pin_name "pt_rsp_in\[$bit\]" -layer met2 -location [list $x_response 0.5] -pin_size {0.28 1.0} -force_to_die_boundary
+}
+
+# Fence the pass-through stages: the first stage of each bus sits where the bus enters, the second where it leaves
+proc port_net {block name} {
+    return [[$block findBTerm $name] getNet]
+}
+proc flop_after {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+            return [$iterm getInst]
+        }
+    }
+    error "floorplan: no flop loads [$net getName]"
+}
+proc flop_before {net} {
+    set iterm [$net getFirstOutput]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} {
+        error "floorplan: no flop drives [$net getName]"
+    }
+    return [$iterm getInst]
+}
+set core_top [expr {$margin + $core_height}]
+
+# Collect each edge's stages in the order of their pins
+set north_flops {}
+set south_flops {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+    lappend north_flops [flop_after [port_net $block "pt_req_in\[$bit\]"]]
+    lappend north_flops [flop_before [port_net $block "pt_rsp_out\[$bit\]"]]
+    lappend south_flops [flop_before [port_net $block "pt_req_out\[$bit\]"]]
+    lappend south_flops [flop_after [port_net $block "pt_rsp_in\[$bit\]"]]
+}
+
+# Lay the stages out in columns under their pins, leaving a gap in each slot for taps and hold buffers
+set slot_width [expr {$site_width * 28}]
+set fence_x1 [expr {$margin_x + $site_width * floor(($first - 10.0 - $margin_x) / $site_width)}]
+set fence_x2 [expr {$margin_x + $site_width * ceil(($first + 2 * $bits * $pitch + 10.0 - $margin_x) / $site_width)}]
+set columns [expr {int(($fence_x2 - $fence_x1) / $slot_width)}]
+set stage_rows [expr {int(ceil([llength $north_flops] / double($columns)))}]
+set stage_depth [expr {2 * $stage_rows * $row_height}]
+proc place_stages {flops x1 slot_width columns rows y_edge step} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach row [$block getRows] {
+        dict set orients [[$row getBBox] yMin] [$row getOrient]
+    }
+    set index 0
+    foreach inst $flops {
+        set column [expr {$index / $rows}]
+        set row [expr {$index % $rows}]
+        set x [expr {$x1 + $column * $slot_width + $slot_width / 4}]
+        set y [expr {$y_edge + $step * $row}]
+        set y_dbu [expr {round($y * $dbu)}]
+        $inst setOrient [dict get $orients $y_dbu]
+        $inst setLocation [expr {round($x * $dbu)}] $y_dbu
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+}
+place_stages $north_flops $fence_x1 $slot_width $columns $stage_rows [expr {$core_top - $row_height}] [expr {-$row_height}]
+place_stages $south_flops $fence_x1 $slot_width $columns $stage_rows $margin $row_height
+
+# Fence the stages so that legalization and later repair keep them at their edge
+proc fence {block name flops x1 y1 x2 y2} {
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $flops {
+        $group addInst $inst
+    }
+    return $group
+}
+set north [fence $block pass_north $north_flops $fence_x1 [expr {$core_top - $stage_depth}] $fence_x2 $core_top]
+set south [fence $block pass_south $south_flops $fence_x1 $margin $fence_x2 [expr {$margin + $stage_depth}]]
+puts "floorplan: [llength $north_flops] pass-through flops placed and fenced north, [llength $south_flops] south, $stage_rows rows deep"
+
+source $::env(FLOW_DIR)/pins.tcl
+place_pins -hor_layers met3 -ver_layers met2
+
+# Save the figures that the later stages and the floorplan check use
+set file [open $out_dir/floorplan.txt w]
+puts $file "synthesized_cell_area_um2 $synth_cells"
+puts $file "cell_area_um2 $cell_area"
+puts $file "macro_area_um2 $macro_area"
+puts $file "core_width_um $core_width"
+puts $file "core_height_um $core_height"
+puts $file "utilization_pct [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]"
+puts $file "bank_channel_um $bank_channel"
+puts $file "pass_channel_um $pass_channel"
+puts $file "pass_center_um $pass_center"
+close $file
+
+save_stage floorplan

@@ -1,0 +1,115 @@
+# Global and detailed routing
+
+source $::env(FLOW_DIR)/backend_setup.tcl
+load_stage cts
+set out_dir $build/route
+read_built_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Keep a share of each layer's tracks for the detailed router, most on met1 where the cell pins are
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# Route globally
+step "global route"
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $out_dir/congestion_first.rpt
+
+# Repair timing from global-route parasitics and route the changed nets again
+step "repair from global-route parasitics"
+estimate_parasitics -global_routing
+report_corners $out_dir/timing_global.rpt "global route before repair, global-route parasitics"
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+global_connect
+tee -variable global_log -quiet [list global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt]
+puts $global_log
+
+# Protect the gates of long nets with diodes before detailed routing
+step "antenna repair"
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+write_guides $out_dir/$design.guide
+write_db $out_dir/global.odb
+
+# Draw the congestion map from the router's grid while it is still loaded
+step "congestion picture"
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set die_box [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+gui::show "
+    gui::set_display_controls * visible false
+    gui::set_display_controls {Instances/Macro} visible true
+    gui::set_display_controls {Heat Maps/Routing Congestion} visible true
+    gui::set_heatmap Routing ShowLegend 1
+    gui::set_heatmap Routing rebuild
+    save_image -width 2000 -area {$die_box} $out_dir/congestion.png
+" false
+
+# Stop before detailed routing on any overflow; the congestion report and picture show where
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $global_log -> overflow]} {
+    error "route: no overflow total in the global route report"
+}
+set file [open $out_dir/overflow.txt w]
+puts $file "global route overflow $overflow"
+close $file
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+    error "route: global route overflows on $overflow tracks, see $out_dir/congestion.rpt and congestion.png"
+}
+
+# Route in detail on met1 to met4
+step "detailed route"
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt \
+    -drc_report_iter_step 10 -verbose 1
+
+# Repair antennas that the detailed route left, once
+step "antenna check"
+if {[check_antennas -report_file $out_dir/antenna_first.rpt] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    global_connect
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt -verbose 1
+}
+set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
+
+# Count router markers and signal wire length
+set markers 0
+if {[file exists $out_dir/drc.rpt]} {
+    set file [open $out_dir/drc.rpt]
+    set markers [regexp -all {violation type:} [read $file]]
+    close $file
+}
+set wire_length 0.0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set wire_length [expr {$wire_length + [[$net getWire] getLength] / double($dbu)}]
+}
+set file [open $out_dir/route.txt w]
+puts $file "router_markers $markers"
+puts $file "antenna_nets $antenna_nets"
+puts $file [format "wire_length_um %.0f" $wire_length]
+close $file
+puts [exec cat $out_dir/route.txt]
+
+# Save before extraction, which drops the router's patches
+save_stage route
+
+# Time the routed design on extracted parasitics, max RC at the slow corner and min RC at the fast one
+step "extraction"
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre
+write_spef $out_dir/slow.spef
+extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.min.calibre
+write_spef $out_dir/fast.spef
+read_spef -corner slow $out_dir/slow.spef
+read_spef -corner fast $out_dir/fast.spef
+report_corners $out_dir/timing.rpt "route, extracted parasitics (max RC slow, min RC fast)"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+step "done"

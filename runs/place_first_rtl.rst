@@ -1,0 +1,72 @@
+First placement of the full RTL
+===============================
+
+The flow ran on the full RTL through placement with ``make ci-flow floorplan-check floorplan-check-bad`` on 4 threads.
+Timing is from placement parasitics at ss_100C_1v60 in the functional mode, with ideal clocks. Figures that involve
+the SRAMs rest on their typical-only view and are estimates.
+
+Adder carry chains
+------------------
+
+The first run missed setup on ``clk_core`` by 2.70 ns. Its worst paths ran from ``u_capture_writer.align_carry[5]``
+to ``u_capture_writer.beat_address[28]`` through a ripple chain of eight ``maj3_1`` cells, each about 0.9 ns::
+
+   0.90    1.91 v _33851_/X (sky130_fd_sc_hd__maj3_1)
+   1.12    3.03 v _33852_/X (sky130_fd_sc_hd__maj3_1)
+   ...
+  -2.70   slack (VIOLATED)
+
+Yosys maps every carry chain as a ripple by default, and ABC keeps that structure. Synthesis now maps carry chains
+with the Kogge-Stone network that Yosys ships (``-extra-map +/choices/kogge-stone.v``), which met the path at
+synthesis. A Han-Carlson network, also tried, still missed by 1.9 ns at synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Logic cells
+     - clk_core WNS (ns)
+     - clk_core TNS (ns)
+     - Failing endpoints
+   * - ripple carry chains
+     - 33,300
+     - -2.701
+     - -17.342
+     - 16
+   * - Kogge-Stone carry chains
+     - 36,770
+     - -0.727
+     - -2.398
+     - 4
+   * - Kogge-Stone, later RTL
+     - 37,099
+     - -0.611
+     - -1.039
+     - 4
+
+With the second netlist the misses were the 30-bit ``room_in_slot`` count of the capture writer (a chain of
+``or3_1`` cells, -0.73 ns) and ``next_frame_base`` of the replay engine (-0.41 ns). With the later RTL the worst
+path starts at the ``mem_rd_req_ready`` port, which passes eight levels of logic before its first flop
+(``u_replay_engine.grant_request[4]``, -0.61 ns), followed by ``next_frame_base[28]`` (-0.12 ns). Placement does no
+timing repair, so these are left for timing repair after the clock tree or for the RTL.
+
+Pass-through fences
+-------------------
+
+Global placement stopped with ``GPL-0304`` (divergence) when the pass-through stages sat in fences of 250 by 44 um,
+because the placer's region mode cannot place a fence that small. The floorplan now places the 608 stage flops by
+script in columns under their pins and fences them, and placement lifts the fences during global placement and
+restores them for legalization.
+
+Other findings
+--------------
+
+- Cells that repair added had no supply connection until ``global_connect`` ran after repair. The CI check found
+  12,428 such pins on the first try.
+- Global routing for the congestion estimate took 210 s on a trial netlist with its default 50 extra iterations. It
+  now runs 5, which takes under 20 s, and gives 16% usage with 127 to 431 overflowing tiles from run to run, most at the pass-through pins.
+- Timing-driven global placement takes about 9 of the 10 to 14 minutes of the placement stage. Routability iterations on
+  the RUDY estimate never reach the target (final weighted congestion about 1.3), although the global route is at 16%.
+
+Not checked here: IR drop, hold, clock tree, and the scan chains, which are not stitched yet (19,608 scan inputs
+have no driver).
