@@ -252,7 +252,7 @@ A capture entry and a replay entry are both one pixel pair in 64 bits:
 Capture
 -------
 
-Capture writes whole frames into slots in host memory. Slot ``s`` starts at ``CAPTURE_BASE + s * CAPTURE_STRIDE``, and the entries of a frame are written one per pair at consecutive 8-byte addresses from there, blanking included. When ``CONTROL.CAPTURE_ENABLE`` is set, capture starts at the next live VSYNC in slot 0 and then takes one slot per frame, wrapping after ``CAPTURE_SLOTS`` slots. When it is cleared, the frame in progress is finished and capture stops. ``CAPTURE_FRAMES`` counts the frames started since the write that set ``CAPTURE_ENABLE``, and ``CAPTURE_LINES`` counts the rising edges of HS of pixel 0 since the current frame started. ``CAPTURE_BASE``, ``CAPTURE_STRIDE`` and ``CAPTURE_SLOTS`` are read at each frame start. Addresses wrap at 2^32.
+Capture writes whole frames into slots in host memory. Slot ``s`` starts at ``CAPTURE_BASE + s * CAPTURE_STRIDE``, and the entries of a frame are written one per pair at consecutive 8-byte addresses from there, blanking included. When ``CONTROL.CAPTURE_ENABLE`` is set, capture starts at the next live VSYNC in slot 0 and then takes one slot per frame, wrapping after ``CAPTURE_SLOTS`` slots. When it is cleared, the frame in progress is finished and capture stops. ``CAPTURE_FRAMES`` counts the frames started since the write that set ``CAPTURE_ENABLE``, and ``CAPTURE_LINES`` counts the rising edges of HS of pixel 0 since the current frame started. ``CAPTURE_BASE``, ``CAPTURE_STRIDE`` and ``CAPTURE_SLOTS`` are read at each frame start. The next frame's slot is the current slot plus one, modulo the ``CAPTURE_SLOTS`` value read at the current frame's start, so a count lowered while a frame is written acts from the frame after the next. Addresses wrap at 2^32.
 
 The capture ring holds 1,024 entries and drains over the write link one beat per core cycle while ``mem_wr_ready`` is high. If the ring is full when an entry arrives, or a frame is longer than ``CAPTURE_STRIDE`` (entry ``e``, counted from 0, is stored only while (``e`` + 1) x 8 is at most ``CAPTURE_STRIDE``), the rest of that frame is discarded. The frame counts once in ``CAPTURE_INCOMPLETE``, its slot is kept in ``CAPTURE_LAST_INCOMPLETE``, and capture resumes at the next live VSYNC in the next slot. The entries of the frame already written stay in memory.
 

@@ -97,6 +97,8 @@ $(BUILD)/place/$(DESIGN_TOP).odb: $(BUILD)/place/inputs.sha
 	@cat $(BUILD)/place/congestion.rpt
 	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd placed=$(BUILD)/place/$(DESIGN_TOP).def \
 		-rd png=$(BUILD)/place/$(DESIGN_TOP).png -rd lefs="$(LAYOUT_LEFS)"
+	klayout -zz -r $(FLOW_DIR)/congestion_image.py -rd placed=$(BUILD)/place/$(DESIGN_TOP).def \
+		-rd markers=$(BUILD)/place/congestion_markers.rpt -rd png=$(BUILD)/place/congestion.png -rd lefs="$(LAYOUT_LEFS)"
 
 # CI: the flow through placement, then its constraints, macros and supplies
 CI_PLACE_STOP ?= detail

@@ -61,6 +61,7 @@ module replay_engine (
     logic [4:0]  grant_write;
     logic [4:0]  grant_head;
     logic [4:0]  grant_request;
+    logic [4:0]  grant_request_next;
     logic        grant_full;
     logic        grant_add;
     logic        grant_waiting;
@@ -284,11 +285,14 @@ module replay_engine (
     assign frame_restart = grant_restart[grant_request[3:0]];
     assign start_address = frame_restart ? replay_base : next_frame_base;
 
+    // Keep the next grant index ready in its own register, because the link's ready reaches the
+    // request step late in the cycle and an increment after it does not fit
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mem_rd_req_valid <= 1'b0;
             request_pointer <= '0;
             grant_request <= '0;
+            grant_request_next <= 5'd1;
             request_entry <= '0;
             request_first <= 1'b1;
             base_stale <= '0;
@@ -305,7 +309,8 @@ module replay_engine (
                 request_first <= request_last;
                 if (request_last) begin
                     request_entry <= '0;
-                    grant_request <= grant_request + 5'd1;
+                    grant_request <= grant_request_next;
+                    grant_request_next <= grant_request_next + 5'd1;
                 end else begin
                     request_entry <= request_entry + 24'd1;
                 end

@@ -68,5 +68,37 @@ Other findings
 - Timing-driven global placement takes about 9 of the 10 to 14 minutes of the placement stage. Routability iterations on
   the RUDY estimate never reach the target (final weighted congestion about 1.3), although the global route is at 16%.
 
-Not checked here: IR drop, hold, clock tree, and the scan chains, which are not stitched yet (19,608 scan inputs
+Congestion
+----------
+
+The clean-checkout run of commit cd5db32 (``make ci-flow`` on 6 threads) estimated the global route at 16.1% usage
+with 431 overflowing tiles, drawn in ``placed_congestion.png``::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            984835        188051           19.09%             3 /  0 / 58
+   met2            845388        137766           16.30%             0 /  3 / 303
+   met3            644566        105987           16.44%             2 /  1 / 38
+   met4            390824         30052            7.69%             0 /  1 / 32
+
+The overflow sits in three places. The 304 pass-through pins at each of the north and south edges fill the 250 um
+channel's mouth, and their stage flops stand 14 rows deep below them. The top edges of the replay macros, where
+``dout1`` and ``addr1`` face the middle channel, meet the pixel logic, which the placer puts in the west half of the
+middle channel because the west strip is only about 190 um wide. Two columns cross ``u_cap_b0_lo`` on met4. Each is
+a floorplan change for the routing stage: pins spread over a wider span or split between met2 and met4, a wider
+west strip, and a soft blockage along the replay macros' read edge. None was made before the base revision's first
+global route.
+
+Worst paths
+-----------
+
+The same run, before any timing repair::
+
+   mem_rd_req_ready (in, 5.5 ns)       -> u_replay_engine.grant_request[4]      -0.61
+   mem_rd_req_ready                    -> u_replay_engine.grant_last_known[0]   -0.27
+   u_replay_engine.base_high_carry[0]  -> u_replay_engine.next_frame_base[28]   -0.12
+
+The link's ready input feeds the request step through eight levels of unsized cells, as a valid/ready source must
+use it before its first flop. Its port budget is checked at sign-off.
+
+Not checked here: IR drop, hold, clock tree, and the scan chains, which are not stitched yet (19,750 scan inputs
 have no driver).

@@ -34,3 +34,9 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 
 [power]
 workload = "test=workload"
+
+# The bench holds scan_mode at 0 as the block's function requires; only the scan shift test raises it.
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? rst_n_in : stage_2"]
+reason = "scan_mode is 0 in function, so the bypass of the reset synchronizer is reached only in scan test"

@@ -571,7 +571,8 @@ module alyssum_dli_tb;
   int live_latency = -1;
 
   task automatic train(input int words, input string label, input int pattern = KIND_PRBS,
-                       input int bad_lane = -1, input bit expect_lock = 1, input bit restart = 0);
+                       input int bad_lane = -1, input bit expect_lock = 1, input bit restart = 0,
+                       input bit write_start = 1);
     logic [31:0] status;
     logic [31:0] before0;
     logic [31:0] before1;
@@ -590,10 +591,10 @@ module alyssum_dli_tb;
     reg_read(REG_DESKEW_LINK1, before1);
 
     // Start training and see it reported at once
-    reg_write(REG_TRAIN, 32'h8000_0000 | 32'(words & 8'hFF));
+    if (write_start) reg_write(REG_TRAIN, 32'h8000_0000 | 32'(words & 8'hFF));
     reg_read(REG_STATUS, status);
     if (!status[STATUS_TRAINING] || status[STATUS_LOCKED])
-      fail($sformatf("%s: STATUS %h right after TRAIN.START, expected TRAINING 1 and DESKEW_LOCKED 0", label, status));
+      fail($sformatf("%s: STATUS %h before the burst, expected TRAINING 1 and DESKEW_LOCKED 0", label, status));
     wait_pixels(8);
 
     // Send the burst
@@ -641,6 +642,112 @@ module alyssum_dli_tb;
       reg_check(REG_DESKEW_LINK1, before1, $sformatf("%s: DESKEW_LINK1 kept", label), 32'h1F1F_1F1F);
       step($sformatf("%s: not locked as expected, STATUS %h", label, status));
     end
+  endtask
+
+  // Send a burst of zeros and see training keep waiting with no result
+  task automatic train_zero_burst(input int words, input string label);
+    logic [31:0] status;
+    logic [31:0] before0;
+    logic [31:0] before1;
+    int          burst;
+    int          beats;
+    u_board.live_enable = 0;
+    u_phy.kind = KIND_NOISE;
+    wait_pixels(24);
+    u_board.checking = 0;
+    u_board.latency_search = 0;
+    u_board.latency_known = 0;
+    u_board.sync_quiet = 1;
+    reg_read(REG_DESKEW_LINK0, before0);
+    reg_read(REG_DESKEW_LINK1, before1);
+    reg_write(REG_TRAIN, 32'h8000_0000 | 32'(words & 8'hFF));
+    wait_pixels(8);
+
+    // Send the zeros for as long as a real burst would last
+    beats = u_write.beats;
+    burst = 8 + 24 + words + 4 + 24;
+    step($sformatf("%s: %0d words of zeros, WORDS %0d", label, burst, words));
+    u_phy.kind = KIND_ZERO;
+    wait_pixels(burst);
+    u_phy.kind = KIND_NOISE;
+
+    // Offer video frames with capture armed while training waits
+    u_board.live_enable = 0;
+    u_phy.line_length = 48;
+    u_phy.frame_lines = 12;
+    u_phy.x = 0;
+    u_phy.y = 0;
+    u_phy.kind = KIND_VIDEO;
+    reg_write(REG_CONTROL, 32'h0000_0001);
+    for (int i = 0; i < 6; i++) begin
+      wait_pixels(200);
+      reg_read(REG_STATUS, status);
+      if (!status[STATUS_TRAINING] || status[STATUS_LOCKED] || status[STATUS_FAILED] || status[STATUS_AMBIGUOUS])
+        fail($sformatf("%s: STATUS %h, expected TRAINING 1 with no lock and no result", label, status));
+    end
+    reg_write(REG_CONTROL, 32'h0000_0000);
+    u_phy.kind = KIND_NOISE;
+    if (u_write.beats != beats)
+      fail($sformatf("%s: %0d write beats while training waited", label, u_write.beats - beats));
+    reg_check(REG_CAPTURE_FRAMES, 0, $sformatf("%s: CAPTURE_FRAMES", label));
+    reg_check(REG_DESKEW_LINK0, before0, $sformatf("%s: DESKEW_LINK0 kept", label), 32'h1F1F_1F1F);
+    reg_check(REG_DESKEW_LINK1, before1, $sformatf("%s: DESKEW_LINK1 kept", label), 32'h1F1F_1F1F);
+    step($sformatf("%s: training still waits after 1200 pixel clocks, STATUS %h", label, status));
+  endtask
+
+  // Loop three lanes back by seven words at staggered points of a burst of WORDS 1, giving TRAIN_AMBIGUOUS.
+  // A slip at word s of link 0 lane 0 repeats burst words s-4 to s+2 in that lane. From eight
+  // following words, a window of W and a count of one word, the reference is about word
+  // 8 + ceil(W/2) of link 0 lane 0, between 12 and 20 for W from 8 to 24, and the slips at
+  // words 13, 20 and 27 repeat words 9 to 29. Before its slip a looped lane leads link 0 lane 0
+  // by 3 words and after it lags by 4, both inside the window for any W of 8 or more, so every
+  // lane keeps at least one match and TRAIN_FAILED stays 0.
+  task automatic train_looped(input string label);
+    int          loop_lanes [3] = '{2, 5, 7};
+    int          slips [3] = '{13, 20, 27};
+    int          lags [8];
+    int          saved [8];
+    logic [31:0] status;
+    foreach (saved[k]) saved[k] = u_phy.lag[k];
+    foreach (lags[k]) lags[k] = 3;
+    foreach (loop_lanes[i]) lags[loop_lanes[i]] = 0;
+
+    // Stop judging the panel before the lags move
+    u_board.checking = 0;
+    u_board.latency_search = 0;
+    set_skew(lags, u_phy.bit_phase[0], u_phy.bit_phase[1]);
+
+    // Lift each looped lane's lag by 7 when link 0 lane 0, at lag 3, carries its slip word
+    fork
+      begin
+        wait (u_phy.kind == KIND_PRBS);
+        for (int j = 1; j <= slips[2] + 3; j++) begin
+          @(posedge clk_pix);
+          foreach (slips[i]) if (j == slips[i] + 3) u_phy.lag[loop_lanes[i]] = 7;
+        end
+      end
+    join_none
+    train(1, label, KIND_PRBS, -1, 0);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_AMBIGUOUS] || status[STATUS_FAILED] || status[STATUS_LOCKED])
+      fail($sformatf("%s: STATUS %h, expected TRAIN_AMBIGUOUS alone and unlocked", label, status));
+    set_skew(saved, u_phy.bit_phase[0], u_phy.bit_phase[1]);
+  endtask
+
+  // Train 19 times with link 0 lane 0 at lag 10 and each other lane stepping through lags 1 to 19, so
+  // that every correlator of lanes 1 to 7 must match once. The lags span 9 words each way, which is the
+  // reach of the documented build with DESKEW_WINDOW 19.
+  task automatic train_offset_sweep();
+    int lags [8];
+    for (int trial = 0; trial < 19; trial++) begin
+      u_board.checking = 0;
+      u_board.latency_search = 0;
+      lags[0] = 10;
+      for (int k = 1; k < 8; k++) lags[k] = 1 + (trial + 3 * k) % 19;
+      set_skew(lags, u_phy.bit_phase[0], u_phy.bit_phase[1]);
+      train(8, $sformatf("offset sweep %0d", trial));
+    end
+    u_board.checking = 0;
   endtask
 
   task automatic start_video(input int length, input int lines);
@@ -874,10 +981,16 @@ module alyssum_dli_tb;
     reg_read(REG_STATUS, status);
     if (!status[STATUS_FAILED]) fail($sformatf("STATUS %h, expected TRAIN_FAILED", status));
 
-    // Lanes that match at every offset: the all-zero solution of the PRBS7 recurrence
-    train(32, "ambiguous training", KIND_ZERO, -1, 0);
-    reg_read(REG_STATUS, status);
-    if (!status[STATUS_AMBIGUOUS]) fail($sformatf("STATUS %h, expected TRAIN_AMBIGUOUS", status));
+    // An all-zero burst never follows PRBS7, so training waits for a real burst
+    train_zero_burst(32, "all-zero burst");
+    train(32, "real burst after the all-zero burst, no new TRAIN.START", KIND_PRBS, -1, 1, 0, 0);
+
+    // Every lane but link 0 lane 0 at each offset of the window
+    train_offset_sweep();
+    train(1, "training with WORDS 1");
+
+    // Three lanes that loop back seven words, one of which holds the reference word twice
+    train_looped("looped lanes, WORDS 1");
 
     // Retrain with new skews, WORDS 0 for 256 words, and a restart in the burst
     set_skew(wide_lags, 6, 0);
@@ -949,6 +1062,19 @@ module alyssum_dli_tb;
     stream_mapping(0);
     wait_frames(2);
     check_capture_done("one slot");
+
+    // Lower CAPTURE_SLOTS from 4 to 2 while slot 3 fills, so the next frame wraps to slot 0
+    program_capture(32'h0034_0000, 32'h0000_1000, 4);
+    wait_mid_frame();
+    set_control(1, 0, 0);
+    wait_frames(4);
+    reg_write(REG_CAPTURE_SLOTS, 2);
+    u_board.capture_slots = 2;
+    step("CAPTURE_SLOTS lowered to 2 in the frame of slot 3");
+    wait_frames(2);
+    set_control(0, 0, 0);
+    wait_frames(2);
+    check_capture_done("slots lowered");
 
     // Slot counts above 512 read back as written
     reg_write(REG_CAPTURE_SLOTS, 32'hFFFF_FFFF);
@@ -1168,17 +1294,25 @@ module alyssum_dli_tb;
     end
     step("read-write fields and reserved bits checked");
 
-    // Byte strobes
+    // Byte strobes over a random value and its complement, each byte written with its inverse, so that
+    // every bit must both hold and flip at 0 and at 1
     foreach (writable[i]) begin
+      logic [31:0] background;
       logic [31:0] expected;
-      expected = 0;
-      for (int lane = 0; lane < 4; lane++) begin
-        pattern = rng.next32();
-        if (writable[i].address == REG_TRAIN) pattern[31] = 1'b0;
-        reg_write(writable[i].address, pattern, 4'(1 << lane));
-        expected[lane*8 +: 8] = pattern[lane*8 +: 8];
-        reg_check(writable[i].address, expected & writable[i].mask,
-                  $sformatf("%s after strobe %b", writable[i].name, 4'(1 << lane)));
+      background = rng.next32();
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1) background = ~background;
+        if (writable[i].address == REG_TRAIN) background[31] = 1'b0;
+        reg_write(writable[i].address, background);
+        expected = background;
+        for (int lane = 0; lane < 4; lane++) begin
+          pattern = ~background;
+          if (writable[i].address == REG_TRAIN) pattern[31] = 1'b0;
+          reg_write(writable[i].address, pattern, 4'(1 << lane));
+          expected[lane*8 +: 8] = pattern[lane*8 +: 8];
+          reg_check(writable[i].address, expected & writable[i].mask,
+                    $sformatf("%s after strobe %b", writable[i].name, 4'(1 << lane)));
+        end
       end
       reg_write(writable[i].address, 0, 4'b0000);
       reg_check(writable[i].address, expected & writable[i].mask, $sformatf("%s after strobe 0000", writable[i].name));
@@ -1299,6 +1433,20 @@ module alyssum_dli_tb;
     wait_frames(3);
     check_capture_done("links");
     check_replay_done("links");
+
+    // One session of 34 short frames with a stride of ones, so that the frame address sum carries
+    // through every level for frame indexes up to 33
+    program_replay(32'h1357_9BD8, 32'h0007_FFF8, 40, 6);
+    set_offset(2);
+    wait_mid_frame();
+    start_video(24, 6);
+    wait_frames(2);
+    set_control(0, 0, 1);
+    step("34 frames of 6 entries, REPLAY_STRIDE 0007FFF8");
+    wait_frames(34);
+    set_control(0, 0, 0);
+    wait_frames(3);
+    check_replay_done("long session");
     step($sformatf("pass-through buses checked on %0d cycles", pass_checked));
   endtask
 
@@ -1466,6 +1614,27 @@ module alyssum_dli_tb;
     if (u_board.replay_shown < shown + 2) fail("fewer than two frames were replayed after the pixel reset");
     check_capture_done("pixel reset");
     check_replay_done("pixel reset");
+
+    // Reset the pixel domain 40 pixel clocks after a VSYNC that takes a replay sample, while the
+    // read link, at a latency of 120 core cycles, still owes every response of the frame's fetch
+    u_read.latency = 120;
+    wait_mid_frame();
+    set_control(0, 1, 1);
+    wait_position(0, 0);
+    wait_position(0, u_phy.line_length / 2);
+    wait_pixels(40);
+    step($sformatf("pixel reset with %0d read responses owed", u_read.owed.size()));
+    if (u_read.owed.size() == 0) fail("no read response was owed at the pixel reset");
+    pixel_reset(320.0);
+    u_read.end_session();
+    shown = u_board.replay_shown;
+    train(16, "training after the pixel reset with responses owed");
+    start_video(64, 20);
+    wait_frames(3);
+    set_control(0, 1, 0);
+    wait_frames(3);
+    if (u_board.replay_shown < shown + 2) fail("fewer than two frames were replayed after the pixel reset");
+    check_replay_done("pixel reset with responses owed");
   endtask
 
   //------------------------------------------------------------------

@@ -602,6 +602,7 @@ module dli_scoreboard
     pending_source = SOURCE_LIVE;
     pending_aborted = 0;
     frame_mode = MODE_LIVE;
+    session_active = 0;
     if (capture_frames.size() > 0 && capture_frames[$].last < 0) begin
       capture_frames[$].last = pixel_edge;
       capture_frames[$].forced_incomplete = 1;

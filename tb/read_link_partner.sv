@@ -104,6 +104,12 @@ module read_link_partner
     frames_started = 0;
   endfunction
 
+  // Expect frame 0 next, as after a pixel reset ends the session part way through a frame
+  function automatic void end_session();
+    frame_now = -1;
+    entry_now = 0;
+  endfunction
+
   // Check that a request is the next entry of a frame, or entry 0 of the next or first frame
   function automatic void check_request(logic [31:0] address);
     if (frame_now >= 0 && entry_now < frame_entries
