@@ -228,6 +228,8 @@ The capture row is mirrored about the x axis and the replay row is not, so the r
 
 The pixel domain fills a strip along the west edge beside the PHY pins. The AXI registers, the link ports and the drain and refill request logic sit in a strip along the east edge. A channel of about 250 um between bank 0 and bank 1 of both rings carries the pass-through buses from north to south. The first stage of each bus sits where the bus enters and the second where it leaves, so the long hop lies between the two flops and each port path is short. Channels between macros are at least 60 um, and the macros are placed by script from their instance names.
 
+The synthesized cells take 0.422 mm2, and 0.505 mm2 once every flop is a scan flop. The utilization counts the scan flops, so with the macros the core is 3,553.5 by 1,778.9 um (aspect 1.99) at 44.0%, or 42.7% counting the synthesized cells before scan replacement. The channels inside each bank are 70 um and the pass-through channel 250 um, which leaves 237 um for the west strip and 194 um for the east strip. The west strip is too narrow for the pixel logic, most of which is the deskew, and the placer spreads it into the west half of the middle channel. The macros' top edges sit 0.8 um above a multiple of 6.9 um so that their pins meet the routing grid.
+
 Size
 ----
 

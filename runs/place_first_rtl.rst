@@ -83,7 +83,7 @@ with 431 overflowing tiles, drawn in ``placed_congestion.png``::
 The overflow sits in three places. The 304 pass-through pins at each of the north and south edges fill the 250 um
 channel's mouth, and their stage flops stand 14 rows deep below them. The top edges of the replay macros, where
 ``dout1`` and ``addr1`` face the middle channel, meet the pixel logic, which the placer puts in the west half of the
-middle channel because the west strip is only about 190 um wide. Two columns cross ``u_cap_b0_lo`` on met4. Each is
+middle channel because the west strip is only 237 um wide. Two columns cross ``u_cap_b0_lo`` on met4. Each is
 a floorplan change for the routing stage: pins spread over a wider span or split between met2 and met4, a wider
 west strip, and a soft blockage along the replay macros' read edge. None was made before the base revision's first
 global route.
@@ -98,7 +98,20 @@ The same run, before any timing repair::
    u_replay_engine.base_high_carry[0]  -> u_replay_engine.next_frame_base[28]   -0.12
 
 The link's ready input feeds the request step through eight levels of unsized cells, as a valid/ready source must
-use it before its first flop. Its port budget is checked at sign-off.
+use it before its first flop. Its port budget is checked at sign-off. The last level was the increment of the grant
+index after the request step. Commit 328961a keeps the next index in a register of its own, and the clean-checkout CI
+run of that commit met every clock at placement::
+
+   group            wns_ns     tns_ns   failing
+   clk_core           0.41      0.000         0
+   clk_pix           0.769      0.000         0
+   clk_axi           3.836      0.000         0
+
+   mem_rd_req_ready (in)               -> u_replay_engine.request_entry[23]      +0.41
+   u_capture_writer.align_carry[5]     -> u_capture_writer.beat_address[28]      +0.48
+   u_capture_writer.room_high[0]       -> u_capture_writer.room_high_less_one[21] +0.57
+
+The same run's global route estimate fell to 15.9% usage with 286 overflowing tiles, in the same three places.
 
 Not checked here: IR drop, hold, clock tree, and the scan chains, which are not stitched yet (19,750 scan inputs
 have no driver).
