@@ -41,7 +41,7 @@ First review
    * - Each FIFO was reset asynchronously by the other domain's reset, which could change the empty flag inside the setup window of running flops.
      - medium
      - Each side is reset only by its own domain and cleared synchronously by a copy of the other.
-     - ``reset_min``
+     - ``reset_sweep``
    * - During the PRBS7 burst the decoded VS toggled about every four pixel clocks, restarting replay and stepping counters.
      - medium
      - DE, HS and VS are held low until lock and through every burst. Counters restart at the first VSYNC after lock.
@@ -49,11 +49,11 @@ First review
    * - Both read ports were said to face the middle channel, but ``addr1[6:2]`` and ``csb1`` are on the right edge and ``addr1[8:7]`` on the bottom edge.
      - low
      - The high macro of each bank is mirrored about y so that both port 1 side pin groups share one channel.
-     - floorplan run, global-route congestion map
+     - floorplan run, global-route congestion map at placement
    * - Eight chains, each in one domain and all balanced within 10%, need a flop ratio that the design may not have.
      - low
      - The chains are shared between the domains in proportion to their flops and balanced within each domain.
-     - scan report and scan shift simulation
+     - scan report and scan shift simulation, neither run yet because the chains are not stitched
 
 Second review
 -------------
@@ -77,11 +77,11 @@ Second review
    * - A capture ring overflow had no defined result. Dropping single entries shifted later pixels in memory.
      - medium
      - The rest of the frame is discarded, the frame is counted as incomplete with its slot kept, and capture resumes at the next frame in its own slot.
-     - ``underrun``
+     - ``overflow``
    * - A pointer reset by one side could reach the other side through its synchronizer before the reset copy did, and a stale entry was popped.
      - medium
      - Pointers cross in three stages and reset copies in two, and push and pop are blocked while the copy is active.
-     - ``reset_min``
+     - ``reset_sweep``
    * - A return to live cut off a replayed frame whose offset ran past the next VSYNC.
      - medium
      - The replayed frame plays to its last entry, blanking follows, and live resumes at the next live VSYNC.
