@@ -8,8 +8,14 @@ RUMUR = rumur --threads $(THREADS) --colour off
 .PHONY: model model-faults
 .PRECIOUS: $(MODEL_BUILD)/%.c
 
+# Install Rumur from Debian's packages when it is missing
+$(MODEL_BUILD)/rumur.ok:
+	@mkdir -p $(@D)
+	command -v rumur >/dev/null || { apt-get update -q && DEBIAN_FRONTEND=noninteractive apt-get install -y -q rumur; }
+	rumur --version > $@
+
 # Generate and compile a verifier
-$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m
+$(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m $(MODEL_BUILD)/rumur.ok
 	@mkdir -p $(@D)
 	$(RUMUR) --output $@ $<
 
