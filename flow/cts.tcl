@@ -3,17 +3,110 @@
 source $::env(FLOW_DIR)/backend_setup.tcl
 load_stage place
 set out_dir $build/cts
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Build the trees of clk_core, through u_axi_clock_gate to clk_axi and to the SRAM clock pins, and of clk_pix
+# Take clk_axi off while the trees are built. The tree builder finds no clk_core path past the generated clock on
+# u_axi_clock_gate, and then pads that branch by about 8 ns; the clock comes back with the constraints below.
+delete_clock [get_clocks clk_axi]
+
+# Build the trees of clk_core, through u_axi_clock_gate and the other gates and to the SRAM clock pins, and of clk_pix
 step "clock tree synthesis"
 repair_clock_inverters
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -apply_ndr none
 report_cts -out_file $out_dir/cts.rpt
+
+# Drive each clock port's long wire to the tree root from a buffer beside the pin, since the port's own driver gave
+# the root a slew of 2.4 ns at the slow corner
+foreach port {clk_core clk_pix} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {$x < 100 ? $x + 20 : $x - 20}]
+    insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+        -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+
+# Pad the early branches of each domain up to its latest one. The tree builder left 0.9 ns between its own leaves
+# and 1.5 ns between the gated branches of clk_core at the slow corner, so each leaf buffer, clock gate or lone register
+# that the clock reaches early gets a chain of delay cells at its clock input; delays are those measured at the slow corner.
+set pad_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.91 sky130_fd_sc_hd__clkdlybuf4s25_1 0.57
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.42 sky130_fd_sc_hd__clkbuf_1 0.30 sky130_fd_sc_hd__clkbuf_2 0.23}
+set pad_count 0
+proc clock_input {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {A CLK}} {
+            return $pin
+        }
+    }
+    error "cts: no clock input on [get_full_name $cell]"
+}
+proc pad_early_branches {clocks tolerance} {
+    set groups {}
+    set inputs {}
+    foreach clock $clocks {
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {$master eq $::sram || [string match *dlclkp* $master]} continue
+            set net [get_nets -of_objects $pin]
+            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+            set leaf [expr {[llength $driver] == 1}]
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                set load_master [[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster]
+                if {[$load_master isBlock] || ![$load_master isSequential] || [string match *dlclkp* [$load_master getName]]} {
+                    set leaf 0
+                }
+            }
+            set input [expr {$leaf ? [clock_input [get_cells -of_objects $driver]] : $pin}]
+            set key [get_full_name $input]
+            dict set inputs $key $input
+            dict lappend groups $key [get_property $pin arrival_max_rise]
+        }
+    }
+    set target 0.0
+    dict for {key arrivals} $groups {
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        dict set groups $key $mean
+        set target [expr {max($target, $mean)}]
+    }
+    set padded 0
+    dict for {key mean} $groups {
+        set deficit [expr {$target - $mean}]
+        set pin [dict get $inputs $key]
+        while {$deficit > $tolerance} {
+            set chosen ""
+            foreach {cell delay} $::pad_cells {
+                if {$delay <= $deficit + $tolerance / 2} {
+                    set chosen $cell
+                    break
+                }
+            }
+            if {$chosen eq ""} break
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr ::pad_count
+            insert_buffer -buffer_cell $chosen -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
+            set pad [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set pin [clock_input [get_cells -of_objects $pad]]
+            set deficit [expr {$deficit - [dict get $::pad_cells $chosen]}]
+            incr padded
+        }
+    }
+    puts [format "clock pads: %s, %d groups, latest %.3f ns, %d cells" $clocks [dict size $groups] $target $padded]
+}
+step "clock pads"
+estimate_parasitics -placement
+foreach round {1 2} {
+    foreach clocks {clk_core clk_pix} {
+        pad_early_branches $clocks 0.12
+    }
+    estimate_parasitics -placement
+}
 
 # Legalize the tree buffers
 step "detailed placement of the tree"

@@ -15,26 +15,9 @@ set_global_routing_layer_adjustment met4 0.10
 
 # Route globally
 step "global route"
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $out_dir/congestion_first.rpt
-
-# Repair timing from global-route parasitics and route the changed nets again
-step "repair from global-route parasitics"
-estimate_parasitics -global_routing
-report_corners $out_dir/timing_global.rpt "global route before repair, global-route parasitics"
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-detailed_placement
-global_connect
-tee -variable global_log -quiet [list global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt]
+tee -variable global_log -quiet [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $out_dir/congestion.rpt]
 puts $global_log
-
-# Protect the gates of long nets with diodes before detailed routing
-step "antenna repair"
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-global_connect
-check_placement -verbose
 write_guides $out_dir/$design.guide
 write_db $out_dir/global.odb
 
@@ -63,6 +46,24 @@ puts "route: global route overflow $overflow"
 if {$overflow > 0} {
     error "route: global route overflows on $overflow tracks, see $out_dir/congestion.rpt and congestion.png"
 }
+
+# Repair timing from global-route parasitics and route the changed nets again
+step "repair from global-route parasitics"
+estimate_parasitics -global_routing
+report_corners $out_dir/timing_global.rpt "global route before repair, global-route parasitics"
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+# Protect the gates of long nets with diodes before detailed routing
+step "antenna repair"
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+write_guides $out_dir/$design.guide
 
 # Route in detail on met1 to met4
 step "detailed route"

@@ -14,7 +14,7 @@ The block is at its trial netlist: full RTL, testbench and constraints, and the 
 |---|---|---|---|
 | Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 (`DESKEW_WINDOW` 19) | CI synthesis, 328961a |
 | Outline | about 2:1, 44% at the floorplan | 3,554.0 x 1,778.9 um core, aspect 2.00, 44.0% with scan flops | CI floorplan, 328961a |
-| Placed setup WNS, slow corner, placement parasitics, before repair | within 5% of each period (-0.61 ns core, -0.67 ns pixel) | clk_core +0.41 ns, clk_pix +0.77 ns, clk_axi +3.84 ns | CI placement, 328961a |
+| Placed setup WNS, slow corner, placement parasitics, before timing repair | within 5% of each period (-0.61 ns core, -0.67 ns pixel) | clk_core +0.41 ns, clk_pix +0.77 ns, clk_axi +3.84 ns | CI placement, 328961a |
 | Global route estimate at placement | no overflow before detailed routing | 15.9% usage, 286 overflowing tiles (not yet met) | CI placement, 328961a |
 | Capture throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, 328961a |
 | Replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, 328961a |
