@@ -150,17 +150,19 @@ foreach y [list $y_rep $y_cap] {
 # Cut rows around the macros and insert taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo -halo_width_y $halo
 
-# Run both pass-through buses straight across the pass-through channel, bit i of each bus on one met2 column
-set pitch 0.92
+# Run both pass-through buses straight across the pass-through channel, the request bus on met2 and the
+# response bus on met4. The pins of one bus are 1.84 um apart, twice the first pitch, because 304 met2 pins
+# at 0.92 um overflowed the global route at both edges.
+set pitch 1.84
 set bits 152
 set first [expr {0.23 + 0.46 * round(($pass_center - $bits * $pitch - 0.23) / 0.46)}]
 for {set bit 0} {$bit < $bits} {incr bit} {
     set x_request [expr {$first + 2 * $bit * $pitch}]
-    set x_response [expr {$x_request + $pitch}]
+    set x_response [expr {0.46 + 0.92 * round(($x_request + $pitch - 0.46) / 0.92)}]
     place_pin -pin_name "pt_req_in\[$bit\]" -layer met2 -location [list $x_request [expr {$die_height - 0.5}]] -pin_size {0.28 1.0} -force_to_die_boundary
     place_pin -pin_name "pt_req_out\[$bit\]" -layer met2 -location [list $x_request 0.5] -pin_size {0.28 1.0} -force_to_die_boundary
-    place_pin -pin_name "pt_rsp_out\[$bit\]" -layer met2 -location [list $x_response [expr {$die_height - 0.5}]] -pin_size {0.28 1.0} -force_to_die_boundary
-    place_pin -pin_name "pt_rsp_in\[$bit\]" -layer met2 -location [list $x_response 0.5] -pin_size {0.28 1.0} -force_to_die_boundary
+    place_pin -pin_name "pt_rsp_out\[$bit\]" -layer met4 -location [list $x_response [expr {$die_height - 0.5}]] -pin_size {0.4 1.0} -force_to_die_boundary
+    place_pin -pin_name "pt_rsp_in\[$bit\]" -layer met4 -location [list $x_response 0.5] -pin_size {0.4 1.0} -force_to_die_boundary
 }
 
 # Fence the pass-through stages: the first stage of each bus sits where the bus enters, the second where it leaves

@@ -88,6 +88,42 @@ a floorplan change for the routing stage: pins spread over a wider span or split
 west strip, and a soft blockage along the replay macros' read edge. None was made before the base revision's first
 global route.
 
+Pass-through pins spread
+------------------------
+
+The first cause was taken first, because the global route of the clock tree stage overflowed there too. The pins of
+each pass-through bus now stand 1.84 um apart instead of 0.92, the request bus on met2 and the response bus on met4,
+so each edge's pins span 559 um instead of 280 and the stage flops stand 7 rows deep instead of 14. The estimate on
+the same RTL (run ``fp2``, 6 threads) lost every overflowing tile at both edges::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            983130        181713           18.48%             0 /  0 /  0
+   met2            845527        133143           15.75%             0 /  2 / 163
+   met3            643622        103261           16.04%             0 /  0 /  0
+   met4            391330         33469            8.55%             0 /  1 /  1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflowing tiles
+     - clk_core WNS (ns)
+     - clk_pix WNS (ns)
+     - clk_axi WNS (ns)
+   * - pins at 0.92 um on met2 (CI, 328961a)
+     - 286
+     - +0.41
+     - +0.77
+     - +3.84
+   * - pins at 1.84 um on met2 and met4 (fp2)
+     - 164
+     - +0.53
+     - +0.75
+     - +5.04
+
+The 164 tiles left are the two met2 columns over ``u_cap_b0_lo`` and the read edges of the replay macros, where
+single ``dout1`` pins have one track or none left beside the placed cells. Both remain open.
+
 Worst paths
 -----------
 

@@ -56,3 +56,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - not run
      - 0.51
      - place_first_rtl
+   * - pass-through pins at 1.84 um on met2 and met4 (fp2)
+     - working tree after 328961a, committed with this row
+     - placement
+     - +0.53 / 0
+     - +0.75
+     - not run
+     - 164 tiles
+     - not run
+     - 0.51
+     - place_first_rtl
