@@ -56,8 +56,8 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - not run
      - 0.51
      - place_first_rtl
-   * - pass-through pins at 1.84 um on met2 and met4 (fp2)
-     - working tree after 328961a, committed with this row
+   * - pass-through pins at 1.84 um on met2 and met4 (fp2, and the CI run of af40ac3 with the same figures)
+     - af40ac3
      - placement
      - +0.53 / 0
      - +0.75
@@ -66,3 +66,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - not run
      - 0.51
      - place_first_rtl
+   * - clock tree and global route on the floorplan of af40ac3 (fp2), scripts in progress
+     - af40ac3 with uncommitted stage scripts
+     - global route (detailed route stopped by a script error)
+     - -0.73 / -24.66 at global route before repair
+     - not read
+     - -1.34 ns slow, -2.14 ns fast at global route before repair
+     - 0
+     - not run
+     - not read
+     - backend_first_try

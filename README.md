@@ -4,7 +4,7 @@ Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display ha
 
 ![Placed layout](runs/placed.png)
 
-The placed layout (clean-checkout CI run of commit 328961a) shows the capture ring in the north row of macros and the replay ring in the south row, both under soft placement blockages (hatched). The pass-through stages stand in fenced columns (green) at the north and south ends of the channel between the banks. Nearly all other logic sits in the middle channel, since the west and east strips are only 237 and 194 um wide.
+The placed layout (clean-checkout CI run of commit af40ac3) shows the capture ring in the north row of macros and the replay ring in the south row, both under soft placement blockages (hatched). The pass-through stages stand in fenced columns (green) at the north and south ends of the channel between the banks. Nearly all other logic sits in the middle channel, since the west and east strips are only 237 and 194 um wide.
 
 ## Status
 
@@ -12,17 +12,17 @@ The block is at its trial netlist: full RTL, testbench and constraints, and the 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 (`DESKEW_WINDOW` 19) | CI synthesis, 328961a |
-| Outline | about 2:1, 44% at the floorplan | 3,554.0 x 1,778.9 um core, aspect 2.00, 44.0% with scan flops | CI floorplan, 328961a |
-| Placed setup WNS, slow corner, placement parasitics, before timing repair | within 5% of each period (-0.61 ns core, -0.67 ns pixel) | clk_core +0.41 ns, clk_pix +0.77 ns, clk_axi +3.84 ns | CI placement, 328961a |
-| Global route estimate at placement | no overflow before detailed routing | 15.9% usage, 286 overflowing tiles (not yet met) | CI placement, 328961a |
-| Capture throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, 328961a |
-| Replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, 328961a |
-| Live latency | at most 7 pixel clocks plus the applied deskew | 5 | bench `test=workload`, 328961a |
-| Testbench | every run passes, under 40 s | 12 of 12, 22 s of simulation | sign-off `bench`, CI 328961a |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants`, CI 328961a |
+| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 (`DESKEW_WINDOW` 19) | CI synthesis, af40ac3 |
+| Outline | about 2:1, 44% at the floorplan | 3,554.0 x 1,778.9 um core, aspect 2.00, 44.0% with scan flops | CI floorplan, af40ac3 |
+| Placed setup WNS, slow corner, placement parasitics, before timing repair | within 5% of each period (-0.61 ns core, -0.67 ns pixel) | clk_core +0.53 ns, clk_pix +0.75 ns, clk_axi +5.04 ns | CI placement, af40ac3 |
+| Global route estimate at placement | no overflow before detailed routing | 15.8% usage, 164 overflowing tiles at placement (not yet met) | CI placement, af40ac3 |
+| Capture throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, CI af40ac3 |
+| Replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, CI af40ac3 |
+| Live latency | at most 7 pixel clocks plus the applied deskew | 5 | bench `test=workload`, CI af40ac3 |
+| Testbench | every run passes, under 40 s | 12 of 12, 21 s of simulation | sign-off `bench`, CI af40ac3 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants`, CI af40ac3 |
 | Coverage | 90% of lines and branches | 98.2% of lines, 98.1% of branches | sign-off `coverage`, 328961a |
-| Early sign-off on the placed database | lock, sdc, constrained, exceptions, taps | all 5 pass (SIGNOFF PARTIAL) | CI, 328961a |
+| Early sign-off on the placed database | lock, sdc, constrained, exceptions, taps | all 5 pass (SIGNOFF PARTIAL) | CI, af40ac3 |
 | Setup and hold at every corner and mode, skew 0.6 ns, slew 1.5 ns | | not run | |
 | Routing, DRC, LVS, antennas, IR drop 2% | | not run | |
 | Hold 60 ps, slew 1.0 ns, hold buffers under 8% (ECO) | | not run | |
@@ -36,7 +36,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 - `signoff lock`, the reference model's tests (`pytest tests`), the four-state Icarus check that no control output is unknown after reset (and the same check failing with the resets left unknown), and `signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants`;
 - the flow through placement (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; `make floorplan-check`, which holds the placed design to the floorplan and scan targets (and `floorplan-check-bad`, which must fail on a rotated macro); and `signoff run --early` on the placed database.
 
-It took 15 minutes on this machine (CI run of 328961a, 8 threads for the flow and 6 for the sign-off command). Other targets:
+It took 14 minutes on this machine (CI run of af40ac3, 8 threads for the flow and 6 for the sign-off command). Other targets:
 
 | Target | What it does |
 |---|---|
