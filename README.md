@@ -16,7 +16,7 @@ The block is at its trial netlist: full RTL, testbench and constraints, and the 
 | Outline | about 2:1, 44% at the floorplan | 3,554.0 x 1,778.9 um core, aspect 2.00, 44.0% with scan flops | CI floorplan, af40ac3 |
 | Placed setup WNS, slow corner, placement parasitics, before timing repair | within 5% of each period (-0.61 ns core, -0.67 ns pixel) | clk_core +0.53 ns, clk_pix +0.75 ns, clk_axi +5.04 ns | CI placement, af40ac3 |
 | Global route estimate at placement | no overflow before detailed routing | 15.8% usage, 164 overflowing tiles at placement (not yet met) | CI placement, af40ac3 |
-| Global route after the clock tree | no overflow | 0 overflowing tiles, 19.3% usage (stage scripts in progress, not committed as run) | run `fp2`, af40ac3 |
+| Global route after the clock tree | no overflow | 0 overflowing tiles, 19.3% usage, with stage scripts still in progress | run `fp2`, af40ac3 |
 | Capture throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, CI af40ac3 |
 | Replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 | bench `test=workload`, CI af40ac3 |
 | Live latency | at most 7 pixel clocks plus the applied deskew | 5 | bench `test=workload`, CI af40ac3 |
