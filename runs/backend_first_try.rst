@@ -38,7 +38,9 @@ Timing from global-route parasitics, before the route stage's repair, missed set
 Detailed route
 --------------
 
-Detailed routing did not start. The script called ``detailed_route`` with ``-bottom_routing_layer`` and ``-top_routing_layer``, which this OpenROAD rejects (``DRT-0509: -bottom_routing_layer is deprecated. Use set_routing_layers command instead.``). No DRC count, GDS, extraction or sign-off run exists yet.
+Detailed routing did not start in this run. The script called ``detailed_route`` with ``-bottom_routing_layer`` and ``-top_routing_layer``, which this OpenROAD rejects (``DRT-0509: -bottom_routing_layer is deprecated. Use set_routing_layers command instead.``).
+
+A later run from the same floorplan, with the layers set by ``set_routing_layers`` alone, started the detailed route on 6 threads. It read 12,707 violations after the first pass and 11,829 after the second optimization iteration, and it was still running when this record was written, so it gives no final DRC count. No GDS, extraction or sign-off run exists yet.
 
 Open
 ----
