@@ -3,10 +3,15 @@
 include = "signoff/alyssum_dli.limits.toml"
 design = "design.json"
 
+# The build folder, and the stage whose layout is judged; a partial run may point them elsewhere
+[vars]
+build = "build"
+final = "build/final"
+
 [files]
-synth = "build/synth/alyssum_dli.v"
-odb = "build/final/alyssum_dli.odb"
-gds = "build/final/alyssum_dli.gds"
+synth = "$build/synth/alyssum_dli.v"
+odb = "$final/alyssum_dli.odb"
+gds = "$final/alyssum_dli.gds"
 
 [[mode]]
 name = "func"
@@ -31,6 +36,55 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Clock-domain crossings. In shift, scan_mode bypasses every reset synchronizer, so each reset port reaches the
+# registers of both domains directly. Shift holds both resets released, so those paths carry no event.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_pix_n", "rst_core_n"]
+reason = "scan shift holds both resets released at their ports, and the bypass serves only the tester's reset control"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_pix_n"]
+to = ["u_reset_sync_pix.stage_1", "u_reset_sync_pix.stage_2"]
+reason = "pixel reset port, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage_1", "u_reset_sync_core.stage_2"]
+reason = "core reset port, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.stage_2", "u_reset_sync_pix.stage_2"]
+reason = "each domain's reset reaches the other domain only through a sync_2ff copy that clears the FIFO side there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture_fifo.read_gray", "u_capture_fifo.u_write_gray_sync.d", "u_replay_fifo.read_gray",
+    "u_replay_fifo.u_write_gray_sync.d"]
+reason = "Gray-coded FIFO pointers through three-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_handshake.acknowledge", "u_event_handshake.request", "u_settings_handshake.acknowledge",
+    "u_settings_handshake.request", "u_status_handshake.acknowledge", "u_status_handshake.request"]
+reason = "request and acknowledge levels of the four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture_fifo.storage", "u_replay_fifo.storage"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_handshake.held_data", "u_settings_handshake.held_data", "u_event_handshake.held_data"]
+reason = "handshake data, held while the request is raised and taken only after the request is synchronized"
 
 [power]
 workload = "test=workload"
