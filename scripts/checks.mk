@@ -29,3 +29,21 @@ xcheck-bad: $(XCHECK_DIR)/xcheck.vvp
 
 reference-test:
 	$(PYTHON) tests/test_reference.py
+
+# Hold buffer area of the final layout, and the same check with no allowance, which must fail
+HOLD_AREA_LIMIT_PCT ?= 8.0
+HOLD_DB ?= $(BUILD)/final/$(DESIGN_TOP).odb
+CHECK_HOLD_AREA = FLOW_HOME=$(FLOW_HOME) KIT_DIR=$(KIT_DIR) HOLD_DB=$(HOLD_DB) \
+	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_hold_area.tcl
+
+.PHONY: hold-area hold-area-bad
+hold-area:
+	HOLD_AREA_LIMIT_PCT=$(HOLD_AREA_LIMIT_PCT) $(CHECK_HOLD_AREA)
+
+hold-area-bad:
+	@mkdir -p $(BUILD)/check_bad
+	@if HOLD_AREA_LIMIT_PCT=0.0 $(CHECK_HOLD_AREA) > $(BUILD)/check_bad/hold_area.log 2>&1; then \
+		echo "hold-area-bad: the check passed with no allowance"; exit 1; fi
+	@grep -q "^FAIL check_hold_area: hold cells take" $(BUILD)/check_bad/hold_area.log || { \
+		echo "hold-area-bad: the check failed for another reason"; cat $(BUILD)/check_bad/hold_area.log; exit 1; }
+	@echo "hold-area-bad: the check failed with no allowance, as expected"
