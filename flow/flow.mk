@@ -33,7 +33,7 @@ OPENROAD = $(FLOW_ENV) openroad -exit -no_init -no_splash -threads $(THREADS)
 STAMP = sh $(FLOW_DIR)/stamp.sh
 SHARED_TCL = $(FLOW_DIR)/setup.tcl
 
-.PHONY: kit synth floorplan pdn place ci-flow floorplan-check floorplan-check-bad flow-clean FORCE
+.PHONY: kit synth floorplan pdn place ci-flow floorplan-check floorplan-check-bad floorplan-final flow-clean FORCE
 FORCE:
 
 flow-clean:
@@ -88,7 +88,7 @@ $(BUILD)/pdn/$(DESIGN_TOP).odb: $(BUILD)/pdn/inputs.sha
 PLACE_STOP ?= detail
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN_TOP).odb FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/pins.tcl $(SHARED_TCL) constraints/func.sdc -- \
+	@$(STAMP) $@ $< $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/pins.tcl $(SHARED_TCL) constraints/func.sdc -- \
 		THREADS=$(THREADS) PLACE_DENSITY=$(PLACE_DENSITY) PLACE_STOP=$(PLACE_STOP) "DONT_USE=$(DONT_USE)"
 
 $(BUILD)/place/$(DESIGN_TOP).odb: $(BUILD)/place/inputs.sha
@@ -116,6 +116,10 @@ CHECK_FLOORPLAN = $(FLOW_ENV) FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN_TOP).odb 
 	openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 floorplan-check: $(BUILD)/place/$(DESIGN_TOP).odb
 	PLACED_DB=$(BUILD)/place/$(DESIGN_TOP).def $(CHECK_FLOORPLAN)
+
+# The same check on the final layout
+floorplan-final: $(BUILD)/final/$(DESIGN_TOP).odb
+	PLACED_DB=$(BUILD)/final/$(DESIGN_TOP).odb $(CHECK_FLOORPLAN)
 
 # The same check must fail on a placed DEF with the first capture macro turned by 180 degrees
 floorplan-check-bad: $(BUILD)/place/$(DESIGN_TOP).odb

@@ -7,6 +7,11 @@ read_sdc constraints/func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set density $::env(PLACE_DENSITY)
 
+# Replace every flop by its scan twin
+source $::env(FLOW_DIR)/scan.tcl
+step "scan flops"
+scan_replace_flops
+
 # Lift the pass-through fences during global placement, which cannot place a fence this small; their stages stay fixed
 set block [ord::get_db_block]
 set fences {}
@@ -19,6 +24,12 @@ foreach group [$block getGroups] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 step "global placement without pins"
 global_placement -skip_io -density $density
+
+# Stitch the chains by location, before the ports and the rest of placement
+step "scan chains"
+scan_stitch_chains $out_dir/scan_chains.rpt
+scan_enable_tree 100 32 500
+
 step "pin placement"
 source $::env(FLOW_DIR)/pins.tcl
 place_pins -hor_layers met3 -ver_layers met2
