@@ -5,11 +5,11 @@ THREADS ?= 4
 PYTHON ?= python3
 export BUILD THREADS
 
-.PHONY: all test ci ci-checks ci-implementation
+.PHONY: all test ci ci-checks ci-implementation signoff signoff-command signoff-scripts
 
 all: place
 
-# Run what CI runs: sign-off of the lock, design and bench with mutants, the reference model and the
+# Run what CI runs: sign-off of the lock, design and bench with mutants and coverage, the reference model and the
 # four-state check, beside the flow through placement with its own checks and the early sign-off
 SIGNOFF_JOBS ?= 6
 
@@ -22,13 +22,26 @@ ci-checks:
 	signoff lock
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) xcheck xcheck-bad
-	signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
+	signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
 
-ci-implementation: ci-flow floorplan-check floorplan-check-bad
+ci-implementation: ci-flow floorplan-check floorplan-check-bad scan-check scan-check-bad
 	signoff run signoff/alyssum_dli.toml --early $(BUILD)/place/alyssum_dli.odb --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
+
+# Rebuild every result to GDS and the hand-off views, run the sign-off command in full, then the project's own
+# checks of what it does not measure: floorplan and outline, skew per domain, hold buffer area and scan
+signoff:
+	$(MAKE) views
+	$(MAKE) -k signoff-command signoff-scripts
+
+signoff-command:
+	signoff run signoff/alyssum_dli.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS)
+
+signoff-scripts: floorplan-final check-skew-route check-skew-bad hold-area hold-area-bad
+	$(MAKE) scan-check scan-check-bad scan-sim scan-sim-bad SCAN_DB=$(BUILD)/final/$(DESIGN_TOP).odb
 
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 include flow/backend.mk
+include scripts/scan.mk

@@ -4,23 +4,26 @@ FAST_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd
 BACKEND_TCL = $(FLOW_DIR)/backend_setup.tcl
 BACKEND_OPENROAD = $(FLOW_ENV) FAST_CELL_LIB=$(FAST_CELL_LIB) QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -no_splash -threads $(THREADS)
+SLOW_SESSION = CORNERS=slow $(BACKEND_OPENROAD)
+FAST_SESSION = CORNERS=fast $(BACKEND_OPENROAD)
 BACKEND_INPUTS = $(BACKEND_TCL) $(KIT_FILES) $(CELL_LIB) $(FAST_CELL_LIB) constraints/func.sdc /opt/signoff/sdc.tcl
 
 # Skew limit per clock domain
 SKEW_LIMIT_NS ?= 0.6
-SKEW_CORNERS = ss_100C_1v60 ff_n40C_1v95
+SKEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_SKEW = $(FLOW_ENV) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) openroad -exit -no_init -no_splash -threads $(THREADS) \
 	scripts/check_skew.tcl
 
-.PHONY: cts route finish views check-skew-cts check-skew-route check-skew-bad backend-clean
+.PHONY: cts hold route finish views check-skew-cts check-skew-route check-skew-bad backend-clean
 
 cts: $(BUILD)/cts/$(DESIGN_TOP).odb check-skew-cts
+hold: $(BUILD)/hold/$(DESIGN_TOP).odb
 route: $(BUILD)/route/$(DESIGN_TOP).odb check-skew-route
 finish: $(BUILD)/final/$(DESIGN_TOP).gds
 views: $(BUILD)/final/views.done
 
 backend-clean:
-	rm -rf $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/check_skew_bad
+	rm -rf $(BUILD)/cts $(BUILD)/hold $(BUILD)/route $(BUILD)/final $(BUILD)/check_skew_bad
 
 # Build the clock trees and repair timing
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN_TOP).odb FORCE
@@ -29,8 +32,16 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN_TOP).odb FORCE
 
 $(BUILD)/cts/$(DESIGN_TOP).odb: $(BUILD)/cts/inputs.sha
 	@echo "cts: started $$(date +%T)"
-	$(BACKEND_OPENROAD) -log $(BUILD)/cts/cts.log $(FLOW_DIR)/cts.tcl
+	$(SLOW_SESSION) -log $(BUILD)/cts/cts.log $(FLOW_DIR)/cts.tcl
 	@echo "cts: finished $$(date +%T)"
+
+# Repair hold at the fast corner in a session of its own
+$(BUILD)/hold/inputs.sha: $(BUILD)/cts/$(DESIGN_TOP).odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $< $(FLOW_DIR)/hold.tcl $(BACKEND_INPUTS) -- THREADS=$(THREADS) "DONT_USE=$(DONT_USE)"
+
+$(BUILD)/hold/$(DESIGN_TOP).odb: $(BUILD)/hold/inputs.sha
+	$(FAST_SESSION) -log $(BUILD)/hold/hold.log $(FLOW_DIR)/hold.tcl
 
 # Measure skew per domain at the slow and fast corners
 check-skew-cts: $(BUILD)/cts/$(DESIGN_TOP).odb
@@ -42,7 +53,7 @@ check-skew-cts: $(BUILD)/cts/$(DESIGN_TOP).odb
 
 check-skew-route: $(BUILD)/route/$(DESIGN_TOP).odb
 	@status=0; for corner in $(SKEW_CORNERS); do \
-		case $$corner in ss*) spef=slow ;; *) spef=fast ;; esac; \
+		case $$corner in ss*) spef=slow ;; tt*) spef=typical ;; *) spef=fast ;; esac; \
 		SKEW_DB=$(BUILD)/route/$(DESIGN_TOP).odb SKEW_SPEF=$(BUILD)/route/$$spef.spef SKEW_CORNER=$$corner \
 			SKEW_REPORT=$(BUILD)/route/skew_$$corner.rpt \
 			$(CHECK_SKEW) > $(BUILD)/route/skew_$$corner.log 2>&1 || status=1; \
@@ -61,13 +72,15 @@ check-skew-bad: $(BUILD)/place/$(DESIGN_TOP).odb
 	@echo "check-skew-bad: the check failed on the placed design, as expected"
 
 # Route globally, judge congestion, repair antennas and route in detail
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/$(DESIGN_TOP).odb FORCE
+ANTENNA_ROUNDS ?= 1
+$(BUILD)/route/inputs.sha: $(BUILD)/hold/$(DESIGN_TOP).odb FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $< $(FLOW_DIR)/route.tcl $(BACKEND_INPUTS) -- THREADS=$(THREADS) "DONT_USE=$(DONT_USE)"
+	@$(STAMP) $@ $< $(FLOW_DIR)/route.tcl $(BACKEND_INPUTS) -- THREADS=$(THREADS) "DONT_USE=$(DONT_USE)" \
+		ANTENNA_ROUNDS=$(ANTENNA_ROUNDS)
 
 $(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/route/inputs.sha
 	@echo "route: started $$(date +%T)"
-	$(BACKEND_OPENROAD) -log $(BUILD)/route/route.log $(FLOW_DIR)/route.tcl
+	ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(SLOW_SESSION) -log $(BUILD)/route/route.log $(FLOW_DIR)/route.tcl
 	@echo "route: finished $$(date +%T)"
 
 # Fill, connect supplies and stream the GDS with the platform's layer table, copied into the build folder
@@ -82,7 +95,7 @@ $(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN_TOP).odb FORCE
 		THREADS=$(THREADS)
 
 $(BUILD)/final/$(DESIGN_TOP).odb: $(BUILD)/final/inputs.sha
-	$(BACKEND_OPENROAD) -log $(BUILD)/final/finish.log $(FLOW_DIR)/finish.tcl
+	$(SLOW_SESSION) -log $(BUILD)/final/finish.log $(FLOW_DIR)/finish.tcl
 
 $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb
 	sed -e 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(LAYOUT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
@@ -96,7 +109,14 @@ $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb
 	mv $@.part $@
 	@grep -E "^\[INFO\] (All LEF|No orphan)" $(BUILD)/final/gds.log
 
-# Write the hand-off views of the final layout
-$(BUILD)/final/views.done: $(BUILD)/final/$(DESIGN_TOP).odb $(FLOW_DIR)/views.tcl
-	$(BACKEND_OPENROAD) -log $(BUILD)/final/views.log $(FLOW_DIR)/views.tcl
+# Write the hand-off views of the final layout: abstract, netlists and SPEF, then Liberty and timing in one session a
+# corner, since with several corners loaded a view takes another corner's delays
+VIEW_CORNERS = slow typical fast
+$(BUILD)/final/views.done: $(BUILD)/final/$(DESIGN_TOP).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl
+	CORNERS=slow $(BACKEND_OPENROAD) -log $(BUILD)/final/views.log $(FLOW_DIR)/views.tcl
+	for corner in $(VIEW_CORNERS); do \
+		CORNERS=$$corner $(BACKEND_OPENROAD) -log $(BUILD)/final/views_$$corner.log $(FLOW_DIR)/views_corner.tcl || exit 1; \
+	done
+	cp constraints/func.sdc $(BUILD)/final/$(DESIGN_TOP).func.sdc
+	cp constraints/shift.sdc $(BUILD)/final/$(DESIGN_TOP).shift.sdc
 	touch $@

@@ -11,12 +11,17 @@ read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $::env(KIT_DIR)/$sram.lef
 
-# Load the slow and fast corners; the SRAM has only its typical view, so both corners take it
-define_corners slow fast
-read_liberty -corner slow $::env(CELL_LIB)
-read_liberty -corner slow $::env(KIT_DIR)/$sram.lib
-read_liberty -corner fast $::env(FAST_CELL_LIB)
-read_liberty -corner fast $::env(KIT_DIR)/$sram.lib
+# Load the corners of this session. A session holds one corner during repair, because with two loaded, clk_axi takes
+# its latency up to u_axi_clock_gate from the other corner and repair then chases hold misses that neither corner has.
+set corners $::env(CORNERS)
+set corner_libs [dict create slow $::env(CELL_LIB) fast $::env(FAST_CELL_LIB) \
+    typical [file dirname $::env(CELL_LIB)]/sky130_fd_sc_hd__tt_025C_1v80.lib]
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner [dict get $corner_libs $corner]
+    # The SRAM has only its typical view, so every corner takes it
+    read_liberty -corner $corner $::env(KIT_DIR)/$sram.lib
+}
 
 # Route signals on met1 to met4 and clocks on met3 and met4, since met5 belongs to the chip grid
 set signal_layers met1-met4
@@ -38,6 +43,11 @@ proc read_built_constraints {} {
     read_sdc constraints/func.sdc
 }
 
+# Leave the test inputs free during repair, so that the shift paths into SCD get hold repair with the functional clocks
+proc free_test_inputs {} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+
 proc step {text} {
     puts [format "== %s (%.0f s)" $text [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
 }
@@ -57,7 +67,7 @@ proc report_corners {file title} {
     set report [open $file w]
     puts $report $title
     puts $report [format "%-6s %-6s %10s %12s %9s" corner check wns_ns tns_ns failing]
-    foreach corner {slow fast} {
+    foreach corner $::corners {
         foreach {check delay} {setup max hold min} {
             set worst [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 1]
             set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]

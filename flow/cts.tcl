@@ -46,23 +46,45 @@ proc clock_input {cell} {
     }
     error "cts: no clock input on [get_full_name $cell]"
 }
+# The clock input of the cell that drives a net of registers alone; dummy loads of the tree builder drive nothing
+proc leaf_input {net} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match *dlclkp* [$master getName]]} {
+            return ""
+        }
+        if {![$master isSequential]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+                    return ""
+                }
+            }
+        }
+    }
+    return [clock_input [get_cells -of_objects $driver]]
+}
 proc pad_early_branches {clocks tolerance} {
     set groups {}
     set inputs {}
+    set leaves {}
     foreach clock $clocks {
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
             set master [get_property [get_cells -of_objects $pin] ref_name]
             if {$master eq $::sram || [string match *dlclkp* $master]} continue
             set net [get_nets -of_objects $pin]
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            set leaf [expr {[llength $driver] == 1}]
-            foreach load [get_pins -of_objects $net -filter "direction == input"] {
-                set load_master [[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster]
-                if {[$load_master isBlock] || ![$load_master isSequential] || [string match *dlclkp* [$load_master getName]]} {
-                    set leaf 0
-                }
+            set net_name [get_full_name $net]
+            if {![dict exists $leaves $net_name]} {
+                dict set leaves $net_name [leaf_input $net]
             }
-            set input [expr {$leaf ? [clock_input [get_cells -of_objects $driver]] : $pin}]
+            set input [dict get $leaves $net_name]
+            if {$input eq ""} {
+                set input $pin
+            }
             set key [get_full_name $input]
             dict set inputs $key $input
             dict lappend groups $key [get_property $pin arrival_max_rise]
@@ -89,7 +111,8 @@ proc pad_early_branches {clocks tolerance} {
             if {$chosen eq ""} break
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             incr ::pad_count
-            insert_buffer -buffer_cell $chosen -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            set location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+            insert_buffer -buffer_cell $chosen -load_pins $pin -location $location \
                 -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
             set pad [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
             set pin [clock_input [get_cells -of_objects $pad]]
@@ -116,10 +139,11 @@ detailed_placement
 # Count port budgets from the built tree
 step "constraints with the built tree"
 read_built_constraints
+free_test_inputs
 estimate_parasitics -placement
 report_corners $out_dir/timing_before_repair.rpt "cts before repair, placement parasitics"
 
-# Repair setup, then hold at both corners with a margin a little over the hold uncertainty
+# Repair setup, then hold at the slow corner with a margin a little over the hold uncertainty
 step "setup repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 step "hold repair"
@@ -133,6 +157,7 @@ global_connect
 check_placement -verbose
 
 step "report"
+read_built_constraints
 estimate_parasitics -placement
 report_corners $out_dir/timing.rpt "cts after repair, placement parasitics"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt

@@ -1,9 +1,10 @@
 # Global and detailed routing
 
 source $::env(FLOW_DIR)/backend_setup.tcl
-load_stage cts
+load_stage hold
 set out_dir $build/route
 read_built_constraints
+free_test_inputs
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -67,50 +68,52 @@ write_guides $out_dir/$design.guide
 
 # Route in detail on met1 to met4
 step "detailed route"
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt \
-    -drc_report_iter_step 10 -verbose 1
+tee -variable route_log -quiet [list detailed_route -output_drc $out_dir/drc.rpt -drc_report_iter_step 10 -verbose 1]
+puts $route_log
 
-# Repair antennas that the detailed route left, once
+# Repair antennas that the detailed route left, in up to ANTENNA_ROUNDS rounds of one iteration each, since the router's wires
+# differ from the global route that the first repair judged. More iterations here moved 80,000 cells each.
 step "antenna check"
-if {[check_antennas -report_file $out_dir/antenna_first.rpt] > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+set antenna_nets [check_antennas -report_file $out_dir/antenna_first.rpt]
+set rounds $::env(ANTENNA_ROUNDS)
+set round 0
+while {$antenna_nets > 0 && $round < $rounds} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
     global_connect
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt -verbose 1
+    tee -variable route_log -quiet [list detailed_route -output_drc $out_dir/drc.rpt -verbose 1]
+    puts $route_log
+    set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
+    incr round
 }
-set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
-
-# Count router markers and signal wire length
-set markers 0
-if {[file exists $out_dir/drc.rpt]} {
-    set file [open $out_dir/drc.rpt]
-    set markers [regexp -all {violation type:} [read $file]]
-    close $file
-}
-set wire_length 0.0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set wire_length [expr {$wire_length + [[$net getWire] getLength] / double($dbu)}]
-}
-set file [open $out_dir/route.txt w]
-puts $file "router_markers $markers"
-puts $file "antenna_nets $antenna_nets"
-puts $file [format "wire_length_um %.0f" $wire_length]
-close $file
-puts [exec cat $out_dir/route.txt]
 
 # Save before extraction, which drops the router's patches
 save_stage route
 
-# Time the routed design on extracted parasitics, max RC at the slow corner and min RC at the fast one
+# Take the marker count and the signal wire length from the last detailed route's report
+set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+set wire_length [lindex [regexp -all -inline {Total wire length = (\d+) um} $route_log] end]
+if {$markers eq "" || $wire_length eq ""} {
+    error "route: no marker count or wire length in the detailed route report"
+}
+set file [open $out_dir/route.txt w]
+puts $file "router_markers $markers"
+puts $file "antenna_nets $antenna_nets"
+puts $file "wire_length_um $wire_length"
+close $file
+puts [exec cat $out_dir/route.txt]
+
+# Extract parasitics with the max, nominal and min RC rules, for the slow, typical and fast corners
 step "extraction"
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre
-write_spef $out_dir/slow.spef
-extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.min.calibre
-write_spef $out_dir/fast.spef
+foreach {corner rc} {slow max typical nom fast min} {
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rc.calibre
+    write_spef $out_dir/$corner.spef
+}
+
+# Time the slow corner on its parasitics; the fast corner is timed in a session of its own
+read_built_constraints
 read_spef -corner slow $out_dir/slow.spef
-read_spef -corner fast $out_dir/fast.spef
-report_corners $out_dir/timing.rpt "route, extracted parasitics (max RC slow, min RC fast)"
+report_corners $out_dir/timing.rpt "route, extracted parasitics (max RC)"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 step "done"
