@@ -43,9 +43,13 @@ proc read_built_constraints {} {
     read_sdc constraints/func.sdc
 }
 
-# Leave the test inputs free during repair, so that the shift paths into SCD get hold repair with the functional clocks
+# Leave the test inputs free during repair, so that the shift paths into SCD get hold repair with the functional clocks.
+# Setup from the test inputs is left out here only: they are constant in func, and shift gives them 50 ns, which
+# sign-off judges in the shift mode's own constraints. Counted against the functional clocks, scan_en would miss
+# by a nanosecond at pixel registers and draw setup repair away from real paths.
 proc free_test_inputs {} {
     unset_case_analysis [get_ports {scan_mode scan_en}]
+    set_false_path -setup -from [get_ports {scan_mode scan_en scan_in[*]}]
 }
 
 proc step {text} {

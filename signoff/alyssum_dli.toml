@@ -37,6 +37,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# Outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["phy_tx_clk_lane"]
+reason = "the clock lane words for the panel always carry 1100011"
+
+[[allow]]
+what = "constant_output"
+names = ["phy_tx_data[27]", "phy_tx_data[55]"]
+reason = "bit 6 of lane 3 is sent as 0 on both links"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_wr_data[27]", "mem_wr_data[28]", "mem_wr_data[29]", "mem_wr_data[30]", "mem_wr_data[31]",
+    "mem_wr_data[59]", "mem_wr_data[60]", "mem_wr_data[61]", "mem_wr_data[62]", "mem_wr_data[63]"]
+reason = "the spare bits of each pixel in a ring entry are written as zero"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register port answers OKAY or SLVERR only, never EXOKAY or DECERR"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["axil_awprot", "axil_arprot", "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "protection bits are ignored, and addresses are byte addresses of 32-bit registers"
+
 # Clock-domain crossings. In shift, scan_mode bypasses every reset synchronizer, so each reset port reaches the
 # registers of both domains directly. Shift holds both resets released, so those paths carry no event.
 [[crossing]]
