@@ -24,17 +24,18 @@ foreach group [$block getGroups] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 step "global placement without pins"
 global_placement -skip_io -density $density
-
-# Stitch the chains by location, before the ports and the rest of placement
-step "scan chains"
-scan_stitch_chains $out_dir/scan_chains.rpt
-scan_enable_tree 100 32 500
-
 step "pin placement"
 source $::env(FLOW_DIR)/pins.tcl
 place_pins -hor_layers met3 -ver_layers met2
 step "global placement"
 global_placement -timing_driven -routability_driven -density $density
+
+# Stitch the chains and build the scan enable tree once the cells have their places. Stitched after the placement
+# without pins, they followed that rough placement, and the placed design's route estimate rose from 164 to 3,811
+# overflowing tiles.
+step "scan chains"
+scan_stitch_chains $out_dir/scan_chains.rpt
+scan_enable_tree 100 32 500
 
 # Restore the fences
 dict for {name fence} $fences {

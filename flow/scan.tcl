@@ -104,19 +104,19 @@ proc scan_replace_flops {} {
         dict incr counts "[[$inst getMaster] getName] kept"
     }
 
-    # Put every scan enable on scan_en
+    # Leave every scan enable open until the chains are stitched. On scan_en, its 10,000 loads stalled the virtual
+    # repair of timing-driven placement.
     foreach inst $flops {
         set iterm [$inst findITerm SCE]
         if {[$iterm getNet] ne "NULL"} {
             $iterm disconnect
         }
-        $iterm connect $scan_enable
     }
 
     dict for {change count} $counts {
         puts [format "scan: %6d %s" $count $change]
     }
-    puts "scan: [llength $flops] scan flops, scan enable on [$scan_enable getName]"
+    puts "scan: [llength $flops] scan flops, scan enables open until stitching"
 }
 
 # Split flops among chains by recursive bisection across the longer side, so each region holds one chain
@@ -385,11 +385,16 @@ proc scan_enable_tree {tile_um group_size trunk_tile_um} {
     set tile [expr {round($tile_um * $dbu)}]
     set trunk_tile [expr {round($trunk_tile_um * $dbu)}]
 
-    # Group the scan enable pins by tile
+    # Group the scan enables of the flops and clock gates by tile
     set tiles {}
-    foreach iterm [$scan_enable getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[[$iterm getMTerm] getName] ne "SCE"} continue
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![is_scan_master $master] && ![string match sky130_fd_sc_hd__sdlclkp_* $master]} continue
+        set iterm [$inst findITerm SCE]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne $scan_enable} {
+            error "scan: [$inst getName] has its scan enable on [$net getName]"
+        }
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             set box [[$iterm getInst] getBBox]
@@ -413,7 +418,9 @@ proc scan_enable_tree {tile_um group_size trunk_tile_um} {
             set sum_y 0
             foreach pin $group {
                 lassign $pin iterm x y
-                $iterm disconnect
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
                 $iterm connect $net
                 incr sum_x $x
                 incr sum_y $y
