@@ -59,6 +59,13 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
+# Dissolve the pass-through fences once the stages are legal. With them in place, the legalization inside antenna
+# repair could not place a stage (DPL-0017 on u_pass_through.response_stage_1[29]) and the run stopped. The stages
+# stay where they are.
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+
 # Protect the gates of long nets with diodes before detailed routing
 step "antenna repair"
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
