@@ -14,9 +14,10 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
-# Route globally
+# Route globally. With 30 rounds of rip-up, a rebuild of the same placement left 95 overflowing tracks, mostly on met3;
+# 60 rounds cleared them with the same layer adjustments.
 step "global route"
-tee -variable global_log -quiet [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+tee -variable global_log -quiet [list global_route -congestion_iterations 60 -allow_congestion -verbose \
     -congestion_report_file $out_dir/congestion.rpt]
 puts $global_log
 write_guides $out_dir/$design.guide
