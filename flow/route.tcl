@@ -49,11 +49,14 @@ if {$overflow > 0} {
     error "route: global route overflows on $overflow tracks, see $out_dir/congestion.rpt and congestion.png"
 }
 
-# Repair timing from global-route parasitics and route the changed nets again
+# Repair slew, capacitance and timing from global-route parasitics and route the changed nets again. Without
+# repair_design here, the routed layout of run x1 had 10,210 pins over the slew limit at the slow corner (worst
+# 5.1 ns), since slew was last repaired from placement estimates.
 step "repair from global-route parasitics"
 estimate_parasitics -global_routing
 report_corners $out_dir/timing_global.rpt "global route before repair, global-route parasitics"
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
