@@ -33,8 +33,9 @@ signoff:
 	$(MAKE) views
 	$(MAKE) -k signoff-command signoff-scripts
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 signoff-command:
-	signoff run signoff/alyssum_dli.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS)
+	signoff run signoff/alyssum_dli.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: floorplan-final check-skew-route check-skew-bad hold-area hold-area-bad
 	$(MAKE) scan-check scan-check-bad scan-sim scan-sim-bad SCAN_DB=$(BUILD)/final/$(DESIGN_TOP).odb

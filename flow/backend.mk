@@ -104,15 +104,15 @@ $(BUILD)/final/$(DESIGN_TOP).gds: $(BUILD)/final/$(DESIGN_TOP).odb
 	grep -q "$(notdir $(KIT_DIR))/sky130_sram" $(BUILD)/final/sky130hd.lyt
 	klayout -zz -r $(FLOW_HOME)/util/def2stream.py -rd design_name=$(DESIGN_TOP) \
 		-rd in_def=$(BUILD)/final/$(DESIGN_TOP).def -rd in_files="$(GDS_FILES)" -rd tech_file=$(BUILD)/final/sky130hd.lyt \
-		-rd layer_map= -rd seal_file= -rd out_file=$@.part > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+		-rd layer_map= -rd seal_file= -rd out_file=$(BUILD)/final/partial.gds > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	@! grep -E "^\[ERROR\]|Warning.*(not found|no such)" $(BUILD)/final/gds.log
-	mv $@.part $@
+	mv $(BUILD)/final/partial.gds $@
 	@grep -E "^\[INFO\] (All LEF|No orphan)" $(BUILD)/final/gds.log
 
 # Write the hand-off views of the final layout: abstract, netlists and SPEF, then Liberty and timing in one session a
 # corner, since with several corners loaded a view takes another corner's delays
 VIEW_CORNERS = slow typical fast
-$(BUILD)/final/views.done: $(BUILD)/final/$(DESIGN_TOP).odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl
+$(BUILD)/final/views.done: $(BUILD)/final/$(DESIGN_TOP).gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views_corner.tcl
 	CORNERS=slow $(BACKEND_OPENROAD) -log $(BUILD)/final/views.log $(FLOW_DIR)/views.tcl
 	for corner in $(VIEW_CORNERS); do \
 		CORNERS=$$corner $(BACKEND_OPENROAD) -log $(BUILD)/final/views_$$corner.log $(FLOW_DIR)/views_corner.tcl || exit 1; \
