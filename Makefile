@@ -5,7 +5,7 @@ THREADS ?= 4
 PYTHON ?= python3
 export BUILD THREADS
 
-.PHONY: all test ci ci-checks ci-implementation signoff signoff-command signoff-scripts
+.PHONY: all test ci ci-checks ci-implementation signoff signoff-command signoff-scripts signoff-scan
 
 all: place
 
@@ -31,14 +31,16 @@ ci-implementation: ci-flow floorplan-check floorplan-check-bad scan-check scan-c
 # checks of what it does not measure: floorplan and outline, skew per domain, hold buffer area and scan
 signoff:
 	$(MAKE) views
-	$(MAKE) -k signoff-command signoff-scripts
+	$(MAKE) -k signoff-command signoff-scripts signoff-scan
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 signoff-command:
 	signoff run signoff/alyssum_dli.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-scripts: floorplan-final check-skew-route check-skew-bad hold-area hold-area-bad
-	$(MAKE) scan-check scan-check-bad scan-sim scan-sim-bad SCAN_DB=$(BUILD)/final/$(DESIGN_TOP).odb
+
+signoff-scan:
+	$(MAKE) -k scan-check scan-check-bad scan-sim scan-sim-bad SCAN_DB=$(BUILD)/final/$(DESIGN_TOP).odb
 
 include flow/flow.mk
 include tb/tb.mk
