@@ -243,4 +243,20 @@ The grid has met1 rails, met4 straps and met5 straps. met5 belongs to the chip g
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop. Eight chains are planned, each in one clock domain (``clk_pix``, or ``clk_core`` with ``clk_axi``), shared between the domains in proportion to their flops and balanced within 10% inside a domain. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied low until the chains are stitched. Register groups with an enable are clock gated through ``clock_gate``, whose test enable is ``scan_en``. The correlators are gated off outside training.
+Every flop is a scan flop. There are eight chains, each in one clock domain (``clk_pix``, or ``clk_core`` with ``clk_axi``), shared between the domains in proportion to their flops and balanced within 10% inside a domain. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL, with ``scan_out`` tied low there, and the flow stitches the chains. Register groups with an enable are clock gated through ``clock_gate``, whose test enable is ``scan_en``. The correlators are gated off outside training.
+
+The placement stage replaces every flop by its scan twin (``sdfrtp``, ``sdfxtp`` or ``sdfstp``) and leaves the scan enables open while the cells are placed. After the timing-driven placement it splits each domain's flops into equal regions by location, orders each region along a serpentine, moves the nearest flop that is not a synchronizer's first stage to the end, and connects ``scan_in[k]``, the Q to SCD links and ``scan_out[k]``. The 5,224 pixel flops form chains 0 to 3 with 1,306 flops each, and the 4,656 core and AXI flops form chains 4 to 7 with 1,164 each. ``scan_en`` reaches the flops and clock gates through a two-level tree of ``buf_4`` cells, one leaf for up to 32 enables in each 100 um tile and one trunk buffer for each 500 um tile.
+
+``make scan-check`` traces the chains in a database and holds them to these rules, and ``make scan-sim`` shifts a walking one and a PRBS31 stream through every chain of the netlist in the ``shift`` mode's conditions with the kit's cell models. Each has a failing twin on a copy with one chain broken.
+
+Clock tree and timing repair
+----------------------------
+
+The clock tree stage builds the trees of ``clk_core`` (through every clock gate and to the sixteen SRAM clock pins) and ``clk_pix``, with ``clk_axi`` taken off while the trees are built and read back with the constraints. A ``clkbuf_16`` beside each clock pin drives the long wire to the tree's root. The stage then pads the early branches of each domain with delay cells until every leaf buffer, clock gate or lone register sees the clock within 0.12 ns of the latest branch. ``make check-skew-cts`` and ``make check-skew-route`` measure the skew at the registers of each domain at the three corners and fail over 0.6 ns.
+
+Each repair session loads one corner. With two corners loaded, ``clk_axi`` takes its latency up to ``u_axi_clock_gate`` from the other corner, and repair then works on hold misses that neither corner has. The clock tree stage repairs setup and hold at the slow corner, a hold stage repairs the fast corner, and the route stage repairs setup and hold at the slow corner again from global-route parasitics. Repair leaves ``scan_en`` and ``scan_mode`` free, so that the shift paths into SCD get hold repair, and leaves setup from the test inputs out, since they are constant in ``func`` and have 50 ns in ``shift``. Sign-off judges both modes with their own constraints.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 328961a, the last commit that changed ``rtl/``. The first pass to GDS asked for no RTL change: the paths from ``mem_rd_req_ready`` into the replay engine's grant gates, which missed by 0.96 ns at the slow corner while repair was drawn to the scan enable, met timing once that was mended. From now on an RTL change needs a reason from a report, a review or a failing test, named in its commit.

@@ -76,3 +76,53 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - not run
      - not read
      - backend_first_try
+   * - x1: the backend runs' clock tree database routed and signed off, no scan chains
+     - stage scripts of the working tree after 38b86f1
+     - GDS and a full sign-off run
+     - -0.39 / -5.57 (sign-off, 33 endpoints, worst on a crossing's bound)
+     - not read
+     - -0.037 ns fast, -0.151 ns removal slow (sign-off)
+     - 0
+     - 0 router markers, 21 npc.2 (sign-off drc), 208 antenna nets
+     - 0.67 (sign-off)
+     - first_pass
+   * - r1: scan stitched after the placement without pins
+     - 124382f to b6f3371
+     - global route (stopped after 15 minutes without converging)
+     - +0.06 / 0 after the clock tree (-3.21 before the test inputs' setup was left out of repair)
+     - not read
+     - +0.05 ns slow, +0.04 ns fast after the clock tree and hold stages
+     - 3,811 tiles at placement
+     - not run
+     - not read
+     - first_pass
+   * - r2: scan stitched after the timing-driven placement
+     - 62bf79b
+     - route stage, stopped in antenna repair (DPL-0017)
+     - +0.07 / 0 after the clock tree; -1.83 / -48.06 at global route before repair
+     - met at placement
+     - +0.05 ns slow, +0.04 ns fast after the clock tree and hold stages
+     - 56 tiles at placement, 0 at global route
+     - not run
+     - not read
+     - first_pass
+   * - r2, rebuilt from the same scripts, route stage again
+     - 38354d6
+     - global route, stopped on 95 overflowing tracks
+     - as r2
+     - as r2
+     - as r2
+     - 95 tracks (86 on met3)
+     - not run
+     - not read
+     - first_pass
+   * - r2 to GDS: route stage with the fences dissolved, 60 rounds of rip-up and slew repair at global route
+     - 3097cdb
+     - GDS, views and a full sign-off run
+     - -0.18 / -0.37 (sign-off, 4 endpoints, SRAM read data, estimate)
+     - met
+     - -0.275 ns slow, -0.249 ns typical, -0.158 ns fast; -0.731 ns shift removal (sign-off)
+     - 0
+     - 0 router markers, 15 npc.2 (sign-off drc), 32 antenna nets
+     - 0.65 (sign-off)
+     - first_pass
