@@ -8,7 +8,7 @@ The routed layout (run `r2`, flow of 3097cdb) shows met2 to met5 over the captur
 
 ## Status
 
-The block has made its first pass to GDS with full scan (run `r2`, flow of 3097cdb), and the sign-off command has judged every check in both modes on that layout. It is **not signed off**: the misses below stand in `signoff/pending`, each with its figure and cause, and they are the next work, with the ECO revision after them. The RTL is frozen at 328961a (see the specification, RTL freeze). `make signoff` has not yet been run as a whole from a clean checkout: the stages of run `r2` were made with `make views` in a working tree, and the command and the project's checks with the targets that `make signoff` calls.
+The block has made its first pass to GDS with full scan (run `r2`, flow of 3097cdb), and the sign-off command has judged every check in both modes on that layout. It is **not signed off**: the misses below stand in `signoff/pending`, each with its figure and cause, and they are the next work, with the ECO revision after them. The RTL is frozen at 328961a (see the specification, RTL freeze). That sign-off run ended SIGNOFF FAIL, since it came before the pending list; a run with the list, which should read SIGNOFF OPEN, has not been made. `make signoff` has not yet been run as a whole from a clean checkout: the stages of run `r2` were made with `make views` in a working tree, and the command and the project's checks with the targets that `make signoff` calls.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 - `signoff lock`, the reference model's tests (`pytest tests`), the four-state Icarus check that no control output is unknown after reset (and the same check failing with the resets left unknown), and `signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants,coverage`;
 - the flow through placement with scan (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; `make floorplan-check`, which holds the placed design to the floorplan targets (and `floorplan-check-bad`, which must fail on a rotated macro); `make scan-check`, which traces the eight chains (and `scan-check-bad`, which must fail on a broken chain); and `signoff run --early` on the placed database.
 
-The clean-checkout CI run of 62bf79b took 22 minutes on this machine, beside a flow run (8 threads for the flow and 6 for the sign-off command). Other targets:
+The clean-checkout CI run of b20f1ae took 17.5 minutes on this machine, its first minutes beside a sign-off run (8 threads for the flow and 6 for the sign-off command). Other targets:
 
 | Target | What it does |
 |---|---|
