@@ -20,6 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 # Select the scan input of every flop and open every clock gate
 set_case_analysis 1 [get_ports scan_en]
+# Hold both resets deasserted, as the test procedure does for the whole shift. With scan_mode set, each port
+# reaches every register's reset pin through the synchronizer bypass, and a reset edge during shift would
+# clear the chains.
+set_case_analysis 1 [get_ports {rst_core_n rst_pix_n}]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

@@ -247,14 +247,18 @@ Every flop is a scan flop. There are eight chains, each in one clock domain (``c
 
 The placement stage replaces every flop by its scan twin (``sdfrtp``, ``sdfxtp`` or ``sdfstp``) and leaves the scan enables open while the cells are placed. After the timing-driven placement it splits each domain's flops into equal regions by location, orders each region along a serpentine, moves the nearest flop that is not a synchronizer's first stage to the end, and connects ``scan_in[k]``, the Q to SCD links and ``scan_out[k]``. The 5,224 pixel flops form chains 0 to 3 with 1,306 flops each, and the 4,656 core and AXI flops form chains 4 to 7 with 1,164 each. ``scan_en`` reaches the flops and clock gates through a two-level tree of ``buf_4`` cells, one leaf for up to 32 enables in each 100 um tile and one trunk buffer for each 500 um tile.
 
+During shift both reset ports are held deasserted, as in every scan test procedure. With ``scan_mode`` set, each reset port reaches every register's reset pin through the synchronizer bypass, so a reset edge in shift would clear the chains. The ``shift`` constraints therefore set ``rst_core_n`` and ``rst_pix_n`` to 1 by case analysis, and the removal checks from these ports are timed only in ``func``, where the synchronizers release the resets.
+
 ``make scan-check`` traces the chains in a database and holds them to these rules, and ``make scan-sim`` shifts a walking one and a PRBS31 stream through every chain of the netlist in the ``shift`` mode's conditions with the kit's cell models. Each has a failing twin on a copy with one chain broken.
 
 Clock tree and timing repair
 ----------------------------
 
-The clock tree stage builds the trees of ``clk_core`` (through every clock gate and to the sixteen SRAM clock pins) and ``clk_pix``, with ``clk_axi`` taken off while the trees are built and read back with the constraints. A ``clkbuf_16`` beside each clock pin drives the long wire to the tree's root. The stage then pads the early branches of each domain with delay cells until every leaf buffer, clock gate or lone register sees the clock within 0.12 ns of the latest branch. ``make check-skew-cts`` and ``make check-skew-route`` measure the skew at the registers of each domain at the three corners and fail over 0.6 ns.
+The clock tree stage builds the trees of ``clk_core`` (through every clock gate and to the sixteen SRAM clock pins) and ``clk_pix``, with ``clk_axi`` taken off while the trees are built and read back with the constraints. A ``clkbuf_16`` beside each clock pin drives the long wire to the tree's root. The stage then pads the early branches of each domain with delay cells until every leaf buffer, clock gate or lone register sees the clock within 0.12 ns of the latest branch. ``make check-skew-cts``, ``make check-skew-route`` and ``make check-skew-final`` measure the skew at the registers of each domain at the three corners and fail over 0.6 ns.
 
 Each repair session loads one corner. With two corners loaded, ``clk_axi`` takes its latency up to ``u_axi_clock_gate`` from the other corner, and repair then works on hold misses that neither corner has. The clock tree stage repairs setup and hold at the slow corner, a hold stage repairs the fast corner, and the route stage repairs setup and hold at the slow corner again from global-route parasitics. Repair leaves ``scan_en`` and ``scan_mode`` free, so that the shift paths into SCD get hold repair, and leaves setup from the test inputs out, since they are constant in ``func`` and have 50 ns in ``shift``. Sign-off judges both modes with their own constraints.
+
+After routing, the fix stage repairs what the routed parasitics show, in three sessions without routing and one detailed route at the end. The slow session first splits clock nets whose far registers or SRAM clock pins see a slow edge: the tree builder had clustered some leaves over 600 um, and hung two SRAM write clocks 3 mm apart on one net. A ``clkbuf_8`` beside each group of such pins drives them alone. It then delays the early leaves of each domain. On the routed layout each leaf net's registers saw the clock within 10 ps of each other, but the leaves of the core domain spread over 1.06 ns at the slow corner, so one delay cell ahead of each early leaf driver (``clkbuf_2`` to ``clkdlybuf4s50_1``, by its Liberty delay) brings it to 0.25 ns below the latest register. Only leaves whose nets end at registers, SRAMs, dummy loads and diodes are delayed. The session then repairs slew, capacitance, setup and hold at the slow corner, and swaps every ``and2_0`` that abuts an ``o21ai_0`` for an ``and2_1``, since the upper npc shapes of those two cells stop 0.08 um short of their common edge. The typical and fast sessions repair hold, with 2 and 3 ns of setup margin so that their buffers stay off paths that are tight at the slow corner. Each session times the nets that still have their wires on the route stage's extraction and the changed nets on placement estimates. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires and gets a new global route. The last session routes all of them in detail, together with the reset nets, whose old wires left the router without access to some reset pins (DRT-1231), then repairs the antennas that are left and extracts the three corners again. ``make check-skew-final`` measures the skew on that layout.
 
 RTL freeze
 ----------

@@ -14,16 +14,17 @@ SKEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_SKEW = $(FLOW_ENV) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) openroad -exit -no_init -no_splash -threads $(THREADS) \
 	scripts/check_skew.tcl
 
-.PHONY: cts hold route finish views check-skew-cts check-skew-route check-skew-bad backend-clean
+.PHONY: cts hold route fix finish views check-skew-cts check-skew-route check-skew-final check-skew-bad backend-clean
 
 cts: $(BUILD)/cts/$(DESIGN_TOP).odb check-skew-cts
 hold: $(BUILD)/hold/$(DESIGN_TOP).odb
 route: $(BUILD)/route/$(DESIGN_TOP).odb check-skew-route
+fix: $(BUILD)/fix/$(DESIGN_TOP).odb check-skew-final
 finish: $(BUILD)/final/$(DESIGN_TOP).gds
 views: $(BUILD)/final/views.done
 
 backend-clean:
-	rm -rf $(BUILD)/cts $(BUILD)/hold $(BUILD)/route $(BUILD)/final $(BUILD)/check_skew_bad
+	rm -rf $(BUILD)/cts $(BUILD)/hold $(BUILD)/route $(BUILD)/fix $(BUILD)/final $(BUILD)/check_skew_bad
 
 # Build the clock trees and repair timing
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN_TOP).odb FORCE
@@ -51,13 +52,13 @@ check-skew-cts: $(BUILD)/cts/$(DESIGN_TOP).odb
 		cat $(BUILD)/cts/skew_$$corner.rpt 2>/dev/null; grep -E "^(FAIL|Error|\[ERROR)" $(BUILD)/cts/skew_$$corner.log; \
 	done; exit $$status
 
-check-skew-route: $(BUILD)/route/$(DESIGN_TOP).odb
+check-skew-route check-skew-final: check-skew-%: $(BUILD)/%/$(DESIGN_TOP).odb
 	@status=0; for corner in $(SKEW_CORNERS); do \
 		case $$corner in ss*) spef=slow ;; tt*) spef=typical ;; *) spef=fast ;; esac; \
-		SKEW_DB=$(BUILD)/route/$(DESIGN_TOP).odb SKEW_SPEF=$(BUILD)/route/$$spef.spef SKEW_CORNER=$$corner \
-			SKEW_REPORT=$(BUILD)/route/skew_$$corner.rpt \
-			$(CHECK_SKEW) > $(BUILD)/route/skew_$$corner.log 2>&1 || status=1; \
-		cat $(BUILD)/route/skew_$$corner.rpt 2>/dev/null; grep -E "^(FAIL|Error|\[ERROR)" $(BUILD)/route/skew_$$corner.log; \
+		SKEW_DB=$(BUILD)/$*/$(DESIGN_TOP).odb SKEW_SPEF=$(BUILD)/$*/$$spef.spef SKEW_CORNER=$$corner \
+			SKEW_REPORT=$(BUILD)/$*/skew_$$corner.rpt \
+			$(CHECK_SKEW) > $(BUILD)/$*/skew_$$corner.log 2>&1 || status=1; \
+		cat $(BUILD)/$*/skew_$$corner.rpt 2>/dev/null; grep -E "^(FAIL|Error|\[ERROR)" $(BUILD)/$*/skew_$$corner.log; \
 	done; exit $$status
 
 # The same check must fail on the placed design, whose clock nets have no tree yet
@@ -83,13 +84,37 @@ $(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/route/inputs.sha
 	ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) $(SLOW_SESSION) -log $(BUILD)/route/route.log $(FLOW_DIR)/route.tcl
 	@echo "route: finished $$(date +%T)"
 
+# Repair after routing, one corner a session: slow (clock slew and skew, slew, capacitance, setup and hold), then
+# typical and fast (hold). Each session times the nets that still have their wires on the route stage's extraction,
+# and the rest on estimates. One detailed route then takes every changed net, and the three corners are extracted
+# again.
+FIX_SESSION = FIX_SPEF_DIR=$(BUILD)/route FIX_OUT=$(@D)
+$(BUILD)/fix/inputs.sha: $(BUILD)/route/$(DESIGN_TOP).odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $< $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/fix_route.tcl $(FLOW_DIR)/spef_keep.py $(BACKEND_INPUTS) -- \
+		THREADS=$(THREADS) "DONT_USE=$(DONT_USE)"
+
+$(BUILD)/fix/slow/$(DESIGN_TOP).odb: $(BUILD)/fix/inputs.sha
+	@echo "fix: started $$(date +%T)"
+	$(FIX_SESSION) FIX_FROM=$(BUILD)/route $(SLOW_SESSION) -log $(BUILD)/fix/slow.log $(FLOW_DIR)/fix.tcl
+
+$(BUILD)/fix/typical/$(DESIGN_TOP).odb: $(BUILD)/fix/slow/$(DESIGN_TOP).odb
+	$(FIX_SESSION) FIX_FROM=$(<D) CORNERS=typical $(BACKEND_OPENROAD) -log $(BUILD)/fix/typical.log $(FLOW_DIR)/fix.tcl
+
+$(BUILD)/fix/fast/$(DESIGN_TOP).odb: $(BUILD)/fix/typical/$(DESIGN_TOP).odb
+	$(FIX_SESSION) FIX_FROM=$(<D) $(FAST_SESSION) -log $(BUILD)/fix/fast.log $(FLOW_DIR)/fix.tcl
+
+$(BUILD)/fix/$(DESIGN_TOP).odb: $(BUILD)/fix/fast/$(DESIGN_TOP).odb
+	FIX_FROM=$(<D) $(SLOW_SESSION) -log $(BUILD)/fix/route.log $(FLOW_DIR)/fix_route.tcl
+	@echo "fix: finished $$(date +%T)"
+
 # Fill, connect supplies and stream the GDS with the platform's layer table, copied into the build folder
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 KLAYOUT_PROPERTIES = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
 GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN_TOP).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/fix/$(DESIGN_TOP).odb FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $< $(FLOW_DIR)/finish.tcl $(BACKEND_INPUTS) $(KLAYOUT_TECH) $(KLAYOUT_PROPERTIES) $(GDS_FILES) -- \
 		THREADS=$(THREADS)

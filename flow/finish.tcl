@@ -1,7 +1,7 @@
 # Fill and final database
 
 source $::env(FLOW_DIR)/backend_setup.tcl
-load_stage route
+load_stage fix
 set out_dir $build/final
 
 # Fill the empty sites with filler cells, which carry only the supply rails

@@ -1,0 +1,284 @@
+# Post-route repair, one corner a session
+
+source $::env(FLOW_DIR)/backend_setup.tcl
+set corner $::env(CORNERS)
+set from_dir $::env(FIX_FROM)
+set out_dir $::env(FIX_OUT)
+file mkdir $out_dir
+read_db $from_dir/$design.odb
+design_settings
+read_built_constraints
+free_test_inputs
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate every net from placement, then read the routed stage's extraction over the nets that still have their
+# wires. A net that an earlier session or a repair here changed is then estimated, not left without parasitics
+# or timed with the pins it had before.
+estimate_parasitics -placement
+set routed_nets [open $out_dir/routed_nets.txt w]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        puts $routed_nets [$net getName]
+    }
+}
+close $routed_nets
+exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(FIX_SPEF_DIR)/$corner.spef $out_dir/routed_nets.txt \
+    $out_dir/routed.spef >@ stdout
+read_spef -corner $corner $out_dir/routed.spef
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+report_corners $out_dir/timing_before.rpt "$corner before repair, extracted parasitics where routed"
+
+# Keep the global router's reserve of route.tcl, so that incremental routes see the same capacity
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+
+# Describe each net by its pins, their cells and places, so that the nets that a repair touches can be found after it
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Report every clock pin of a register or macro over the typical corner's limit
+proc clock_pins {} {
+    return [concat [all_registers -clock_pins] [get_pins -quiet *.u_macro/clk*]]
+}
+
+# Centre of a pin's shape, or of its cell for a standard cell, in database units
+proc pin_centre {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc clock_slew_report {file limit} {
+    set report [open $file w]
+    set over 0
+    foreach pin [clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            puts $report [format "%-70s %.4f" [get_full_name $pin] $slew]
+            incr over
+        }
+    }
+    puts $report "clock pins over $limit ns: $over"
+    close $report
+    return $over
+}
+
+step "route globally"
+global_route -start_incremental -congestion_iterations 60 -allow_congestion
+set before [net_signatures]
+set cells_before [llength [$block getInsts]]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Split clock nets whose far registers or macros see a slow edge. The tree builder clustered some leaves across
+# 600 um and hung two SRAM write clocks 3 mm apart on one net (up to 1.2 ns at the typical corner). A buffer beside
+# each group of such pins gives them a short net of their own. Sign-off allows 150 ps at the typical corner; on the
+# layout of run r2 the slow corner's clock slews were 1.55 to 1.62 times the typical ones, so 215 ps here stands
+# for about 135 ps there.
+if {$corner eq "slow"} {
+    step "clock slew"
+    set limit 0.215
+    clock_slew_report $out_dir/clock_slew_before.rpt $limit
+    set groups [dict create]
+    foreach pin [clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set count 0
+    dict for {net pins} $groups {
+        # Gather the pins into groups 150 um across at most, and buffer each group from its centre
+        while {[llength $pins] > 0} {
+            lassign [pin_centre [lindex $pins 0]] seed_x seed_y
+            set group {}
+            set rest {}
+            set x_sum 0.0
+            set y_sum 0.0
+            foreach pin $pins {
+                lassign [pin_centre $pin] pin_x pin_y
+                if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= 150 * $dbu} {
+                    lappend group $pin
+                    set x_sum [expr {$x_sum + $pin_x}]
+                    set y_sum [expr {$y_sum + $pin_y}]
+                } else {
+                    lappend rest $pin
+                }
+            }
+            set x [expr {$x_sum / [llength $group] / $dbu}]
+            set y [expr {$y_sum / [llength $group] / $dbu}]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $group -location [list $x $y] \
+                -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+            incr count
+            set pins $rest
+        }
+    }
+    puts "fix: $count clock buffers for [dict size $groups] nets over $limit ns"
+
+    # Delay the early leaves of each domain. After routing, the core domain's registers saw the clock from 5.83 to
+    # 6.89 ns at this corner, one leaf net at a time within 10 ps, so a delay cell ahead of each early leaf driver
+    # closes the spread. Each leaf is brought up to 0.25 ns below the latest register at most; delays are the
+    # cells' Liberty values at this corner for a 0.22 ns input edge and a 10 fF load.
+    step "clock skew"
+    set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.97 sky130_fd_sc_hd__clkdlybuf4s25_1 0.64
+        sky130_fd_sc_hd__clkdlybuf4s15_1 0.50 sky130_fd_sc_hd__clkbuf_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.255}
+    set count 0
+    foreach clocks {{clk_core clk_axi} clk_pix} {
+        set leaves [dict create]
+        set latest 0.0
+        foreach clock $clocks {
+            foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+                set cell [get_property [get_cells -of_objects $pin] ref_name]
+                if {$cell eq $sram || [string match *dlclkp* $cell]} continue
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                if {[llength $driver] != 1} continue
+                set arrival [get_property $pin arrival_max_rise]
+                dict lappend leaves [get_full_name $driver] $arrival
+                set latest [expr {max($latest, $arrival)}]
+            }
+        }
+        set target [expr {$latest - 0.25}]
+        dict for {driver arrivals} $leaves {
+            set sorted [lsort -real $arrivals]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set gap [expr {$target - $mean}]
+            if {$gap < 0.22} continue
+            set budget [expr {min($gap + 0.05, $latest - [lindex $sorted end] - 0.02)}]
+            set chosen ""
+            foreach {cell delay} $delay_cells {
+                if {$delay <= $budget} {
+                    set chosen $cell
+                    break
+                }
+            }
+            if {$chosen eq ""} continue
+
+            # Delay only a driver whose net ends at registers, macros, dummy loads and diodes
+            set inst [get_cells -of_objects [get_pins $driver]]
+            set inner 0
+            foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] {
+                set load_cell [get_cells -of_objects $load]
+                set ref [get_property $load_cell ref_name]
+                if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|dlclkp|sdlclkp|dlygate)} $ref]
+                    && ![string match clkload* [get_full_name $load_cell]]} {
+                    set inner 1
+                }
+            }
+            if {$inner} continue
+            set input [get_pins -quiet [get_full_name $inst]/CLK]
+            if {[llength $input] == 0} {
+                set input [get_pins -quiet [get_full_name $inst]/A]
+            }
+            if {[llength $input] != 1} continue
+            insert_buffer -buffer_cell $chosen -load_pins $input -buffer_name clock_skew_buffer_$count \
+                -net_name clock_skew_net_$count
+            incr count
+        }
+        puts [format "fix: %s latest register at %.3f ns, leaves before %.3f ns delayed" [join $clocks ,] $latest \
+            [expr {$target - 0.22}]]
+    }
+    puts "fix: $count delay cells ahead of early leaves"
+}
+
+# Repair slew, capacitance and setup at the slow corner, where they bind
+if {$corner eq "slow"} {
+    step "repair design"
+    repair_design -slew_margin 10 -cap_margin 10
+    step "repair setup"
+    repair_timing -setup -setup_margin 0.03 -repair_tns 100
+}
+
+# Repair hold at each corner. Setup is judged only at this session's corner, so a margin that covers the slow
+# corner's longer delays keeps the hold buffers off paths that are tight there.
+set setup_margin [dict get {slow 0.0 typical 2.0 fast 3.0} $corner]
+step "repair hold"
+repair_timing -hold -hold_margin 0.03 -setup_margin $setup_margin -max_buffer_percent 10
+
+# Swap an and2_0 that abuts an o21ai_0 for an and2_1 of the same width. The upper npc shapes of the two cells
+# stop 0.08 um short of their common edge, which leaves 0.16 um against the 0.27 um of npc.2.
+step "npc spacing"
+set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne "sky130_fd_sc_hd__and2_0" && $master ne "sky130_fd_sc_hd__o21ai_0"} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $master $inst]
+}
+set swapped 0
+dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set i 1} {$i < [llength $cells]} {incr i} {
+        lassign [lindex $cells [expr {$i - 1}]] left_min left_max left_master left_inst
+        lassign [lindex $cells $i] right_min right_max right_master right_inst
+        if {$left_max != $right_min || $left_master eq $right_master} continue
+        set inst [expr {$left_master eq "sky130_fd_sc_hd__and2_0" ? $left_inst : $right_inst}]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
+            $inst swapMaster $and2_1
+            incr swapped
+        }
+    }
+}
+puts "fix: $swapped and2_0 cells swapped for and2_1"
+
+# Legalize only the new and resized cells: the rest stay locked where they were routed
+step "legalize"
+set locked {}
+set moved_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        incr moved_cells
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "fix: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $moved_cells new or resized cells legalized"
+
+# Take the wires off every net whose pins changed or moved, and route those again
+step "route changed nets"
+set after [net_signatures]
+set rerouted 0
+dict for {net pins} $after {
+    if {[dict exists $before $net] && [dict get $before $net] eq $pins} continue
+    set db_net [$block findNet $net]
+    set wire [$db_net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "fix: $rerouted nets to route again"
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+write_db $out_dir/$design.odb
+set file [open $out_dir/fix.txt w]
+puts $file "rerouted_nets $rerouted"
+puts $file "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
+close $file
+puts [exec cat $out_dir/fix.txt]
+set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+puts [format "fix %s: finished in %.1f s" $corner $seconds]

@@ -1,0 +1,98 @@
+# Detailed route after the post-route repair
+
+source $::env(FLOW_DIR)/backend_setup.tcl
+read_db $::env(FIX_FROM)/$design.odb
+design_settings
+set out_dir $build/fix
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Take the wires off the reset nets as well. Routed around the repair sessions' new cells, their existing wires
+# left the router with no access point at register reset pins (DRT-1231 at u_lane_deskew_7.delay_line[68], then
+# at two more lane_deskew registers, one restart each), while nets that it routes afresh get their access points.
+set reset_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+            odb::dbWire_destroy [$net getWire]
+            incr reset_nets
+            break
+        }
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "fix: $reset_nets reset nets taken up, $unrouted nets to route"
+
+# Route in detail. The router can stop on a pin of an untouched net that has no access point (DRT-1231);
+# taking that net's wires off too and starting again routes it with the rest.
+proc route_changed {} {
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        if {![catch {tee -variable ::route_log [list detailed_route -output_drc $::out_dir/drc.rpt -verbose 1]} error]} {
+            return
+        }
+        if {![regexp {DRT-1231} $error] || ![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
+            error $error
+        }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$::block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "fix: no instance $inst_name"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts "fix: no access point at $pin, routing [$net getName] again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    error "fix: detailed route stopped on pin access eight times"
+}
+step "detailed route"
+route_changed
+
+# Repair the antennas that are left, with one more detailed route when there are any
+step "antenna check"
+set antenna_nets [check_antennas -report_file $out_dir/antenna_first.rpt]
+if {$antenna_nets > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    global_connect
+    route_changed
+    set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
+}
+save_stage fix
+
+set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
+if {$markers eq ""} {
+    error "fix: no marker count in the detailed route report"
+}
+set file [open $out_dir/route.txt w]
+puts $file "router_markers $markers"
+puts $file "antenna_nets $antenna_nets"
+close $file
+puts [exec cat $out_dir/route.txt]
+
+# Extract parasitics with the max, nominal and min RC rules, for the slow, typical and fast corners
+step "extraction"
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 X
+foreach {corner rc} {slow max typical nom fast min} {
+    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$rc.calibre
+    write_spef $out_dir/$corner.spef
+}
+
+# Time the slow corner on its parasitics
+read_built_constraints
+read_spef -corner slow $out_dir/slow.spef
+report_corners $out_dir/timing.rpt "after post-route repair, extracted parasitics (max RC)"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+step "done"
