@@ -30,11 +30,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 report_corners $out_dir/timing_before.rpt "$corner before repair, extracted parasitics where routed"
 
-# Keep the global router's reserve of route.tcl, so that incremental routes see the same capacity
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
 
 # Describe each net by its pins, their cells and places, so that the nets that a repair touches can be found after it
 proc net_signatures {} {
@@ -79,8 +74,6 @@ proc clock_slew_report {file limit} {
     return $over
 }
 
-step "route globally"
-global_route -start_incremental -congestion_iterations 60 -allow_congestion
 set before [net_signatures]
 set cells_before [llength [$block getInsts]]
 set masters_before [dict create]
@@ -258,8 +251,7 @@ foreach inst $locked {
 check_placement -verbose
 puts "fix: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $moved_cells new or resized cells legalized"
 
-# Take the wires off every net whose pins changed or moved, and route those again
-step "route changed nets"
+# Take the wires off every net whose pins changed or moved, for the last session to route
 set after [net_signatures]
 set rerouted 0
 dict for {net pins} $after {
@@ -273,7 +265,6 @@ dict for {net pins} $after {
 }
 puts "fix: $rerouted nets to route again"
 global_connect
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 write_db $out_dir/$design.odb
 set file [open $out_dir/fix.txt w]
 puts $file "rerouted_nets $rerouted"

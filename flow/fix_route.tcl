@@ -29,6 +29,21 @@ foreach net [$block getNets] {
 }
 puts "fix: $reset_nets reset nets taken up, $unrouted nets to route"
 
+# Route globally again with the route stage's reserve on each layer. The repair sessions changed the nets without
+# routing them, and the guides that the database keeps for those nets are the route stage's: with them the router
+# ran one 354 um net over 2 mm of its old path.
+step "global route"
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+tee -variable global_log -quiet [list global_route -congestion_iterations 60 -allow_congestion -verbose \
+    -congestion_report_file $out_dir/congestion.rpt]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $global_log -> overflow]} {
+    error "fix: no overflow total in the global route report"
+}
+puts "fix: global route overflow $overflow"
+
 # Route in detail. The router can stop on a pin of an untouched net that has no access point (DRT-1231);
 # taking that net's wires off too and starting again routes it with the rest.
 proc route_changed {} {
@@ -76,6 +91,7 @@ if {$markers eq ""} {
     error "fix: no marker count in the detailed route report"
 }
 set file [open $out_dir/route.txt w]
+puts $file "global_route_overflow $overflow"
 puts $file "router_markers $markers"
 puts $file "antenna_nets $antenna_nets"
 close $file
