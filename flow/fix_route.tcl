@@ -78,8 +78,11 @@ route_changed
 # Repair the antennas that are left, with one more detailed route when there are any
 step "antenna check"
 set antenna_nets [check_antennas -report_file $out_dir/antenna_first.rpt]
+write_db $out_dir/detailed.odb
 if {$antenna_nets > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+    # The new global route may overflow by a few tracks, which the detailed route clears; without
+    # -allow_congestion the next detailed route stops on its guides (DRT-0352)
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
     global_connect
     route_changed
     set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
