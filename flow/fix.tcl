@@ -179,8 +179,13 @@ if {$corner eq "slow"} {
                 set input [get_pins -quiet [get_full_name $inst]/A]
             }
             if {[llength $input] != 1} continue
-            insert_buffer -buffer_cell $chosen -load_pins $input -buffer_name clock_skew_buffer_$count \
-                -net_name clock_skew_net_$count
+            # Place the delay cell at its leaf driver, so that the long wire stays ahead of it. Left to
+            # insert_buffer, one landed 0.1 pF away and turned a 0.5 ns cell into 1.6 ns.
+            set box [[sta::sta_to_db_inst $inst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $chosen -load_pins $input -location [list $x $y] \
+                -buffer_name clock_skew_buffer_$count -net_name clock_skew_net_$count
             incr count
         }
         puts [format "fix: %s latest register at %.3f ns, leaves before %.3f ns delayed" [join $clocks ,] $latest \
@@ -269,6 +274,10 @@ write_db $out_dir/$design.odb
 set file [open $out_dir/fix.txt w]
 puts $file "rerouted_nets $rerouted"
 puts $file "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
+tee -variable worst_setup -quiet {report_worst_slack -max -digits 3}
+tee -variable worst_hold -quiet {report_worst_slack -min -digits 3}
+puts $file "[string trim $worst_setup], estimated where changed"
+puts $file "[string trim $worst_hold], estimated where changed"
 close $file
 puts [exec cat $out_dir/fix.txt]
 set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]

@@ -113,5 +113,8 @@ foreach {corner rc} {slow max typical nom fast min} {
 read_built_constraints
 read_spef -corner slow $out_dir/slow.spef
 report_corners $out_dir/timing.rpt "after post-route repair, extracted parasitics (max RC)"
+report_worst_slack -max -digits 3 >> $out_dir/timing.rpt
+report_worst_slack -min -digits 3 >> $out_dir/timing.rpt
+report_tns -digits 3 >> $out_dir/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 step "done"
