@@ -127,10 +127,10 @@ if {$corner eq "slow"} {
     # Delay the early leaves of each domain. After routing, the core domain's registers saw the clock from 5.83 to
     # 6.89 ns at this corner, one leaf net at a time within 10 ps, so a delay cell ahead of each early leaf driver
     # closes the spread. Each leaf is brought up to 0.25 ns below the latest register at most; delays are the
-    # cells' Liberty values at this corner for a 0.22 ns input edge and a 10 fF load.
+    # cells' Liberty values at this corner for a 0.22 ns input edge and a 5 to 10 fF load.
     step "clock skew"
-    set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.97 sky130_fd_sc_hd__clkdlybuf4s25_1 0.64
-        sky130_fd_sc_hd__clkdlybuf4s15_1 0.50 sky130_fd_sc_hd__clkbuf_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.255}
+    set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
+        sky130_fd_sc_hd__clkdlybuf4s15_2 0.43 sky130_fd_sc_hd__clkbuf_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.255}
     set count 0
     foreach clocks {{clk_core clk_axi} clk_pix} {
         set leaves [dict create]
@@ -179,13 +179,16 @@ if {$corner eq "slow"} {
                 set input [get_pins -quiet [get_full_name $inst]/A]
             }
             if {[llength $input] != 1} continue
-            # Place the delay cell at its leaf driver, so that the long wire stays ahead of it. Left to
-            # insert_buffer, one landed 0.1 pF away and turned a 0.5 ns cell into 1.6 ns.
+            # Place the delay cell at its leaf driver, so that the long wire stays ahead of it
             set box [[sta::sta_to_db_inst $inst] getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             insert_buffer -buffer_cell $chosen -load_pins $input -location [list $x $y] \
                 -buffer_name clock_skew_buffer_$count -net_name clock_skew_net_$count
+
+            # Route the few microns to the leaf driver as a signal. Held to met3 and met4 as a clock net, one
+            # ran 500 um up and back around a crowded spot, and its clkdlybuf4s15_1 took 1.6 ns.
+            [sta::sta_to_db_net [get_nets -of_objects $input]] setSigType SIGNAL
             incr count
         }
         puts [format "fix: %s latest register at %.3f ns, leaves before %.3f ns delayed" [join $clocks ,] $latest \
