@@ -65,14 +65,8 @@ what = "unread_input"
 names = ["axil_awprot", "axil_arprot", "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
 reason = "protection bits are ignored, and addresses are byte addresses of 32-bit registers"
 
-# Clock-domain crossings. In shift, scan_mode bypasses every reset synchronizer, so each reset port reaches the
-# registers of both domains directly. Shift holds both resets released, so those paths carry no event.
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_pix_n", "rst_core_n"]
-reason = "scan shift holds both resets released at their ports, and the bypass serves only the tester's reset control"
-
+# Clock-domain crossings. The shift constraints hold both reset ports deasserted, so the synchronizer bypass
+# carries no crossing in that mode.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
