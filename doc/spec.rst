@@ -254,13 +254,13 @@ During shift both reset ports are held deasserted, as in every scan test procedu
 Clock tree and timing repair
 ----------------------------
 
-The clock tree stage builds the trees of ``clk_core`` (through every clock gate and to the sixteen SRAM clock pins) and ``clk_pix``, with ``clk_axi`` taken off while the trees are built and read back with the constraints. A ``clkbuf_16`` beside each clock pin drives the long wire to the tree's root. The stage then pads the early branches of each domain with delay cells until every leaf buffer, clock gate or lone register sees the clock within 0.12 ns of the latest branch. ``make check-skew-cts``, ``make check-skew-route`` and ``make check-skew-final`` measure the skew at the registers of each domain at the three corners and fail over 0.6 ns.
+The clock tree stage builds the trees of ``clk_core`` (through every clock gate and to the sixteen SRAM clock pins) and ``clk_pix``, with ``clk_axi`` taken off while the trees are built and read back with the constraints. A ``clkbuf_16`` beside each clock pin drives the long wire to the tree's root. The stage then pads the early branches of each domain with delay cells until every leaf buffer, clock gate or lone register sees the clock within 0.12 ns of the latest branch. ``make check-skew-cts``, ``make check-skew-route`` and ``make check-skew-fix`` measure the skew at the registers of each domain at the three corners and fail over 0.6 ns.
 
 Each repair session loads one corner. With two corners loaded, ``clk_axi`` takes its latency up to ``u_axi_clock_gate`` from the other corner, and repair then works on hold misses that neither corner has. The clock tree stage repairs setup and hold at the slow corner, a hold stage repairs the fast corner, and the route stage repairs setup and hold at the slow corner again from global-route parasitics. Repair leaves ``scan_en`` and ``scan_mode`` free, so that the shift paths into SCD get hold repair, and leaves setup from the test inputs out, since they are constant in ``func`` and have 50 ns in ``shift``. Sign-off judges both modes with their own constraints.
 
 After routing, the fix stage repairs what the routed parasitics show, in three sessions without routing and one routing session at the end. The slow session first splits clock nets whose far registers or SRAM clock pins see a slow edge: the tree builder had clustered some leaves over 600 um, and hung two SRAM write clocks 3 mm apart on one net. A ``clkbuf_8`` beside each group of such pins drives them alone. It then delays the early leaves of each domain. On the routed layout each leaf net's registers saw the clock within 10 ps of each other, but the leaves of the core domain spread over 1.06 ns at the slow corner, so one delay cell ahead of each early leaf driver (``clkbuf_2`` to ``clkdlybuf4s50_2``, by its Liberty delay) brings it to 0.25 ns below the latest register. Only leaves whose nets end at registers, SRAMs, dummy loads and diodes are delayed. Each delay cell is placed at its leaf driver, and the short net between them is routed as a signal net, since a clock net held to met3 and met4 can detour around a crowded spot. The session then repairs slew, capacitance, setup and hold at the slow corner, and swaps every ``and2_0`` that abuts an ``o21ai_0`` for an ``and2_1``, since the upper npc shapes of those two cells stop 0.08 um short of their common edge. The typical and fast sessions repair hold, with 2 and 3 ns of setup margin so that their buffers stay off paths that are tight at the slow corner. Each session times the nets that still have their wires on the route stage's extraction and the changed nets on placement estimates. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires.
 
-The last session of the fix stage routes the whole design globally again, since the database still holds the route stage's guides for the changed nets. It then routes in detail every net without wires, together with the reset nets, whose old wires left the router without access to some reset pins (DRT-1231). It repairs the antennas that are left, in one round of diodes and another detailed route, and extracts the three corners again. ``make check-skew-final`` measures the skew on that layout.
+The last session of the fix stage routes the whole design globally again, since the database still holds the route stage's guides for the changed nets. It then routes in detail every net without wires, together with the reset nets, whose old wires left the router without access to some reset pins (DRT-1231). It repairs the antennas that are left, in one round of diodes and another detailed route, and extracts the three corners again. ``make check-skew-fix`` measures the skew on that layout.
 
 RTL freeze
 ----------

@@ -14,12 +14,12 @@ SKEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CHECK_SKEW = $(FLOW_ENV) SKEW_LIMIT_NS=$(SKEW_LIMIT_NS) openroad -exit -no_init -no_splash -threads $(THREADS) \
 	scripts/check_skew.tcl
 
-.PHONY: cts hold route fix finish views check-skew-cts check-skew-route check-skew-final check-skew-bad backend-clean
+.PHONY: cts hold route fix finish views check-skew-cts check-skew-route check-skew-fix check-skew-bad backend-clean
 
 cts: $(BUILD)/cts/$(DESIGN_TOP).odb check-skew-cts
 hold: $(BUILD)/hold/$(DESIGN_TOP).odb
 route: $(BUILD)/route/$(DESIGN_TOP).odb check-skew-route
-fix: $(BUILD)/fix/$(DESIGN_TOP).odb check-skew-final
+fix: $(BUILD)/fix/$(DESIGN_TOP).odb check-skew-fix
 finish: $(BUILD)/final/$(DESIGN_TOP).gds
 views: $(BUILD)/final/views.done
 
@@ -52,7 +52,7 @@ check-skew-cts: $(BUILD)/cts/$(DESIGN_TOP).odb
 		cat $(BUILD)/cts/skew_$$corner.rpt 2>/dev/null; grep -E "^(FAIL|Error|\[ERROR)" $(BUILD)/cts/skew_$$corner.log; \
 	done; exit $$status
 
-check-skew-route check-skew-final: check-skew-%: $(BUILD)/%/$(DESIGN_TOP).odb
+check-skew-route check-skew-fix: check-skew-%: $(BUILD)/%/$(DESIGN_TOP).odb
 	@status=0; for corner in $(SKEW_CORNERS); do \
 		case $$corner in ss*) spef=slow ;; tt*) spef=typical ;; *) spef=fast ;; esac; \
 		SKEW_DB=$(BUILD)/$*/$(DESIGN_TOP).odb SKEW_SPEF=$(BUILD)/$*/$$spef.spef SKEW_CORNER=$$corner \

@@ -49,9 +49,9 @@ The clean-checkout CI run of b20f1ae took 17.5 minutes on this machine, its firs
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `hold`, `route`, `finish` | one flow stage each, redone only when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `hold`, `route`, `fix`, `finish` | one flow stage each, redone only when the content of its inputs changes; `fix` is the post-route repair (clock slew and skew, slew, capacitance, setup and hold at each corner, one detailed route of what changed) |
 | `make views` | the hand-off views in `build/final`: GDS, abstract LEF, Liberty at the three corners, netlists, SPEF at the three corners, and both SDCs |
-| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner (`check-skew-route`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four. It takes hours |
+| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four. It takes hours |
 | `make bench-direct` | the bench without the sign-off command, with the kit's models |
 | `make model` | the two Murphi models of the replay refill protocol (Debian package `rumur`, outside CI, about a minute) |
 | `make xcheck` | the four-state check alone |
