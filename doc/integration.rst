@@ -69,4 +69,4 @@ The block's supply pins are its met5 straps, which the chip grid must reach at t
 Test
 ----
 
-Eight scan chains enter on ``scan_in`` and leave on ``scan_out``. In scan shift hold ``scan_mode`` and ``scan_en`` high and run every clock at 20 MHz. Until the chains are stitched, ``scan_out`` is low.
+Eight scan chains enter on ``scan_in`` and leave on ``scan_out``. In scan shift hold ``scan_mode`` and ``scan_en`` high, hold ``rst_core_n`` and ``rst_pix_n`` high, and run every clock at 20 MHz. With ``scan_mode`` high each reset port reaches every register's reset pin directly, so a reset edge during shift would clear the chains, and the block's shift timing assumes none. The RTL ties ``scan_out`` low; the flow stitches the chains and drives it.

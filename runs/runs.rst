@@ -126,3 +126,53 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - 0 router markers, 15 npc.2 (sign-off drc), 32 antenna nets
      - 0.65 (sign-off)
      - first_pass
+   * - c1: make signoff from a clean checkout
+     - a262448
+     - hand-off views; stopped as the sign-off command started
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - 0 router markers, 35 antenna nets
+     - not read
+     - post_route_fix
+   * - f1, f2: fix stage on the layout of r2, three detailed routes, then one
+     - working tree before 1be3ec8 and 3f0e4ca
+     - fix stage (f1 stopped on DRT-1231 restarts)
+     - f2: -0.27 / -0.45 in the stage's own report
+     - not read
+     - f2: -0.146 ns slow in the stage's own report
+     - not read
+     - f2: 0 router markers, 18 antenna nets, 841 slew pins
+     - not read
+     - post_route_fix
+   * - c2: fix stage with a new global route
+     - 3f0e4ca
+     - fix stage, stopped in the antenna round (DRT-0352)
+     - not read
+     - not read
+     - not read
+     - 43 tracks in the fix stage's global route
+     - 0 router markers before the antenna round
+     - not read
+     - post_route_fix
+   * - c3, c4: fix stage to the end
+     - a7f6079, 1c70561
+     - fix stage; c4 also the views, its sign-off stopped
+     - -1.96 (c4, report_worst_slack; the stage's report_corners gave -0.33)
+     - -0.32
+     - -1.21 ns slow
+     - 43 and 50 tracks in the fix stage's global route
+     - 0 router markers, 34 and 28 antenna nets
+     - not read
+     - post_route_fix
+   * - c5: fix stage with delay cells routed as signals
+     - 1a7a7a1 (stages to route from a262448)
+     - GDS, views, make signoff in full
+     - -0.178 / -0.80 (sign-off, 10 endpoints)
+     - -0.12 in an own report of the fix stage's database; not read apart in sign-off
+     - +0.061 ns slow, -0.015 ns typical, -0.037 ns fast (sign-off)
+     - 0 in the route stage and in the fix stage
+     - 0 router markers, 0 sign-off DRC, 30 antenna nets
+     - 0.66 (sign-off)
+     - post_route_fix

@@ -4,39 +4,41 @@ Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display ha
 
 ![Routed layout](runs/routed.png)
 
-The routed layout (run `r2`, flow of 3097cdb) shows met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row. The pass-through buses run on met2 and met4 through the channel between the banks, and nearly all other logic sits in the middle channel, since the west and east strips are only 237 and 194 um wide.
+The routed layout (run `c5`, flow of 1a7a7a1) shows met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row. The pass-through buses run on met2 and met4 through the channel between the banks, and nearly all other logic sits in the middle channel, since the west and east strips are only 237 and 194 um wide.
 
 ## Status
 
-The block has made its first pass to GDS with full scan (run `r2`, flow of 3097cdb), and the sign-off command has judged every check in both modes on that layout. It is **not signed off**: the misses below stand in `signoff/pending`, each with its figure and cause, and they are the next work, with the ECO revision after them. The RTL is frozen at 328961a (see the specification, RTL freeze). That sign-off run ended SIGNOFF FAIL, since it came before the pending list; a run with the list, which should read SIGNOFF OPEN, has not been made. `make signoff` has not yet been run as a whole from a clean checkout: the stages of run `r2` were made with `make views` in a working tree, and the command and the project's checks with the targets that `make signoff` calls.
+The block goes to GDS with full scan and a post-route fix stage. Run `c5` is a rebuild of every stage from a clean checkout with `make signoff` at `THREADS=8`: the stages to the route stage at a262448, then the fix stage and everything after it at 1a7a7a1, in the same build folder. It is **not signed off**. The sign-off command judged that layout in full; the misses below stand in `signoff/pending`, each with its figure and cause, and they are the next work, with the ECO revision after them. The RTL is frozen at 328961a (see the specification, RTL freeze).
+
+The sign-off run inside that `make signoff` read SIGNOFF FAIL: besides the pending rows, it failed on three rows of the pending list that the fix stage had closed (shift removal, clock-pin slew, npc.2), on a shift-mode crossing entry that the held resets no longer have, and on the recorded figures. Those are mended in abda970 and later, and a second full run of the command on the same layout with `--record` renewed `runs/signoff.csv`; its verdict is given in `runs/post_route_fix.rst`. The rebuild ran outside the landing's CI, in its own clone: `../shared/lock` was not beside it, so its `lock` check read N/A, while CI runs `signoff lock` in the checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 (`DESKEW_WINDOW` 19) | sign-off `size`, r2 |
-| Outline | about 2:1, 44% at the floorplan | die 3,576.0 x 1,800.6 um (core 3,554.0 x 1,778.9), aspect 1.99, 44.0% with scan flops | `floorplan-final`, r2 |
-| Setup, every mode and corner | 0 ns | -0.182 ns at ss_100C_1v60 (4 endpoints, SRAM read data, an estimate); shift and the other corners met | sign-off `slack`, r2 |
-| Hold, every mode and corner | 0 ns | -0.275 ns slow, -0.249 ns typical, -0.158 ns fast (57, 157, 166 endpoints); shift removal -0.731 ns | sign-off `slack`, r2 |
-| Skew per domain, every corner | 0.6 ns | core 1.060 ns slow, 0.603 ns typical, 0.350 ns fast; pixel 0.280 ns at most | `check-skew-route`, r2 |
-| Port registers against the mean clock arrival | 0.5 ns | 0.456 ns | sign-off `clocks`, r2 |
-| Clock-pin slew at the typical corner | 150 ps | 202.6 ps (27 pins) | sign-off `clocks`, r2 |
-| Slew 1.5 ns, capacitance | Liberty and SDC limits | 11,128 pins over the slew limit at the slow corner, 10,381 of them antenna diodes; 328 over capacitance | sign-off `electrical`, r2 |
-| Global route | no overflow before detailed routing | 0 tracks, 21.2% usage | route stage, r2 |
-| Routing | no router marker, no open or short | met, 3.91 m of signal wire | sign-off `routing`, r2 |
-| Antennas | none | 32 nets | sign-off `antenna`, r2 |
-| DRC | none | 15 npc.2 markers | sign-off `drc`, r2 |
-| LVS | clean | clean | sign-off `lvs`, r2 |
-| Static IR drop | 2% | 0.15% (2.75 mV), 138.4 mW at the typical corner, an estimate | sign-off `ir`, r2 |
-| Hold buffers | under 8% of cell area | 1.26% (813 cells) | `hold-area`, r2 |
-| Scan | 8 chains, one domain each, balanced within 10% | 4 x 1,306 pixel, 4 x 1,164 core; every chain shifts a walking one and PRBS31 cleanly | `scan-check`, `scan-sim`, r2 |
-| Equivalence, RTL against layout, gate simulation, crossings | pass | pass | sign-off `equiv`, `rtl`, `gatesim`, `crossings`, r2 |
-| Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | bench `test=workload`, r2 |
-| Live latency | at most 7 pixel clocks plus the applied deskew | 5 | bench `test=workload`, r2 |
-| Testbench | every run passes, under 40 s | 12 of 12 | sign-off `bench`, r2 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants`, r2 |
+| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 (`DESKEW_WINDOW` 19) | sign-off `size`, c5 |
+| Outline | about 2:1, 44% at the floorplan | die 3,576.0 x 1,800.6 um (core 3,554.0 x 1,778.9), aspect 1.99, 44.0% with scan flops | `floorplan-final`, c5 |
+| Setup, every mode and corner | 0 ns | -0.178 ns at ss_100C_1v60 (10 endpoints, `mem_rd_req_ready` to the replay engine's grant clock gates); shift and the other corners met | sign-off `slack`, c5 |
+| Hold, every mode and corner | 0 ns | +0.061 ns slow; -0.015 ns typical (2 endpoints), -0.037 ns fast (3); shift removal met | sign-off `slack`, c5 |
+| Skew per domain, every corner | 0.6 ns | slow: core 0.674 ns, pixel 0.738 ns; typical 0.345 and 0.400 ns; fast 0.221 and 0.256 ns | `check-skew-fix`, c5 |
+| Port registers against the mean clock arrival | 0.5 ns | 0.497 ns | sign-off `clocks`, c5 |
+| Clock-pin slew at the typical corner | 150 ps | 137.0 ps | sign-off `clocks`, c5 |
+| Slew 1.5 ns, capacitance | Liberty and SDC limits | 1,051 pins over the slew limit at the slow corner (worst 5.27 ns), 131 at typical, 3 at fast; 43 over capacitance at the slow corner | sign-off `electrical`, c5 |
+| Global route | no overflow before detailed routing | 0 tracks in the route stage and in the fix stage's new global route | route and fix stages, c5 |
+| Routing | no router marker, no open or short | met, 3.98 m of signal wire | sign-off `routing`, c5 |
+| Antennas | none | 30 nets | sign-off `antenna`, c5 |
+| DRC | none | none | sign-off `drc`, c5 |
+| LVS | clean | clean | sign-off `lvs`, c5 |
+| Static IR drop | 2% | 0.15% (2.75 mV), 141.8 mW at the typical corner, an estimate | sign-off `ir`, c5 |
+| Hold buffers | under 8% of cell area | 1.39% (916 cells) | `hold-area`, c5 |
+| Scan | 8 chains, one domain each, balanced within 10% | 4 x 1,306 pixel, 4 x 1,164 core, every chain traced | `scan-check`, c5 |
+| Equivalence, RTL against layout, gate simulation, crossings | pass | pass; crossings after the entry above was dropped | sign-off `equiv`, `rtl`, `gatesim`, `crossings`, c5 |
+| Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | bench `test=workload`, c5 |
+| Live latency | at most 7 pixel clocks plus the applied deskew | 5 | bench `test=workload`, c5 |
+| Testbench | every run passes, under 40 s | 12 of 12 runs | sign-off `bench`, c5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), 17 of 20 (85%) | sign-off `mutants`, c5 |
 | Coverage | 90% of lines and branches | 98.2% of lines, 98.1% of branches | sign-off `coverage`, in CI from 62bf79b |
 | Hold 60 ps, slew 1.0 ns, hold buffers under 8% (ECO) | | not run | |
 
-Figures that rest on the SRAMs' typical-only model are estimates. The run records are in `runs/`: `first_pass.rst` for this pass, `runs.rst` for the table of runs, `first_pass_paths.txt` for the worst setup and hold path of each mode and corner, and `signoff.csv` for the recorded figures.
+Figures that rest on the SRAMs' typical-only model are estimates. The run records are in `runs/`: `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS (runs `x1` to `r2`), `runs.rst` for the table of runs, `post_route_fix_paths.txt` and `first_pass_paths.txt` for the worst setup and hold path of each mode and corner, and `signoff.csv` for the recorded figures.
 
 ## Running it
 
