@@ -110,8 +110,18 @@ command's lines for the checks that did not pass::
    SIGNOFF FAIL alyssum_dli (not signed off): 22 passed; failed: crossings, drc, slack, clocks, record; open: antenna, electrical
 
 The crossing entry was the one for the reset ports in shift, which the shift constraints now hold deasserted; it is
-dropped. The rows for shift removal, clock-pin slew and npc.2 leave the pending list. ``record`` compares with the
-figures of ``r2``.
+dropped. The rows for shift removal, clock-pin slew and npc.2 leave the pending list. ``record`` compared with the
+figures of ``r2``. A second full run of the command at abda970 on the same layout (``-j 7``, ``--record``, 42
+minutes) renewed ``runs/signoff.csv`` and read::
+
+   PASS  crossings    9 of 9 items passed
+   OPEN  antenna      0 of 1 items passed
+   OPEN  slack        37 of 42 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN alyssum_dli (not signed off): 25 passed; open: antenna, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+``lock`` reads N/A in a clone that has no lock beside it; CI runs ``signoff lock`` in the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +181,7 @@ The remaining misses and their causes, as read from the reports:
 
 The project's own checks on the same layout: ``floorplan-final`` passed; ``check-skew-fix`` failed at the slow
 corner only (see above), and ``check-skew-bad`` failed as it must; ``hold-area`` passed and ``hold-area-bad`` failed
-as it must; ``scan-check`` traced all eight chains, and ``scan-check-bad`` failed on chain 2 as it must. The skew
+as it must; ``scan-check`` traced all eight chains, and ``scan-check-bad`` failed on chain 2 as it must; ``scan-sim`` shifted 2,644 bits through each chain of the final netlist with no mismatch. The skew
 check inside ``make signoff`` first read the SPEF from ``build/final``, which holds only the views' SPEF, and stopped;
 it is now ``check-skew-fix`` and was run again on the same database. ``scripts/path_excerpts.py`` wrote the worst path
 of each check, mode and corner to ``post_route_fix_paths.txt``.

@@ -10,7 +10,7 @@ The routed layout (run `c5`, flow of 1a7a7a1) shows met2 to met5 over the captur
 
 The block goes to GDS with full scan and a post-route fix stage. Run `c5` is a rebuild of every stage from a clean checkout with `make signoff` at `THREADS=8`: the stages to the route stage at a262448, then the fix stage and everything after it at 1a7a7a1, in the same build folder. It is **not signed off**. The sign-off command judged that layout in full; the misses below stand in `signoff/pending`, each with its figure and cause, and they are the next work, with the ECO revision after them. The RTL is frozen at 328961a (see the specification, RTL freeze).
 
-The sign-off run inside that `make signoff` read SIGNOFF FAIL: besides the pending rows, it failed on three rows of the pending list that the fix stage had closed (shift removal, clock-pin slew, npc.2), on a shift-mode crossing entry that the held resets no longer have, and on the recorded figures. Those are mended in abda970 and later, and a second full run of the command on the same layout with `--record` renewed `runs/signoff.csv`; its verdict is given in `runs/post_route_fix.rst`. The rebuild ran outside the landing's CI, in its own clone: `../shared/lock` was not beside it, so its `lock` check read N/A, while CI runs `signoff lock` in the checkout.
+The sign-off run inside that `make signoff` read SIGNOFF FAIL: besides the pending rows, it failed on three rows of the pending list that the fix stage had closed (shift removal, clock-pin slew, npc.2), on a shift-mode crossing entry that the held resets no longer have, and on the recorded figures. Those are mended in abda970, and a second full run of the command at abda970 on the same layout, with `--record`, renewed `runs/signoff.csv` and read SIGNOFF OPEN: 25 checks pass, and antenna, slack and electrical are open under the pending list. The rebuild ran in a clone of its own, where the sign-off command found no lock to compare, so its `lock` check read N/A; CI runs `signoff lock` in the checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ The sign-off run inside that `make signoff` read SIGNOFF FAIL: besides the pendi
 | LVS | clean | clean | sign-off `lvs`, c5 |
 | Static IR drop | 2% | 0.15% (2.75 mV), 141.8 mW at the typical corner, an estimate | sign-off `ir`, c5 |
 | Hold buffers | under 8% of cell area | 1.39% (916 cells) | `hold-area`, c5 |
-| Scan | 8 chains, one domain each, balanced within 10% | 4 x 1,306 pixel, 4 x 1,164 core, every chain traced | `scan-check`, c5 |
+| Scan | 8 chains, one domain each, balanced within 10% | 4 x 1,306 pixel, 4 x 1,164 core; every chain shifts a walking one and PRBS31 cleanly (2,644 bits each) | `scan-check`, `scan-sim`, c5 |
 | Equivalence, RTL against layout, gate simulation, crossings | pass | pass; crossings after the entry above was dropped | sign-off `equiv`, `rtl`, `gatesim`, `crossings`, c5 |
 | Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | bench `test=workload`, c5 |
 | Live latency | at most 7 pixel clocks plus the applied deskew | 5 | bench `test=workload`, c5 |
@@ -47,7 +47,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 - `signoff lock`, the reference model's tests (`pytest tests`), the four-state Icarus check that no control output is unknown after reset (and the same check failing with the resets left unknown), and `signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants,coverage`;
 - the flow through placement with scan (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; `make floorplan-check`, which holds the placed design to the floorplan targets (and `floorplan-check-bad`, which must fail on a rotated macro); `make scan-check`, which traces the eight chains (and `scan-check-bad`, which must fail on a broken chain); and `signoff run --early` on the placed database.
 
-The clean-checkout CI run of b20f1ae took 17.5 minutes on this machine, its first minutes beside a sign-off run (8 threads for the flow and 6 for the sign-off command). Other targets:
+The clean-checkout CI run of abda970 passed in 27.5 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, beside a sign-off run; with the defaults (8 threads for the flow and 6 for the sign-off command) the run of b20f1ae took 17.5 minutes. Other targets:
 
 | Target | What it does |
 |---|---|
