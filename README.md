@@ -10,7 +10,7 @@ The routed layout (run `c5`, flow of 1a7a7a1) shows met2 to met5 over the captur
 
 The block goes to GDS with full scan and a post-route fix stage. Run `c5` is a rebuild of every stage from a clean checkout with `make signoff` at `THREADS=8`: the stages to the route stage at a262448, then the fix stage and everything after it at 1a7a7a1, in the same build folder. It is **not signed off**. The sign-off command judged that layout in full; the misses below stand in `signoff/pending`, each with its figure and cause, and they are the next work, with the ECO revision after them. The RTL is frozen at 328961a (see the specification, RTL freeze).
 
-The sign-off run inside that `make signoff` read SIGNOFF FAIL: besides the pending rows, it failed on three rows of the pending list that the fix stage had closed (shift removal, clock-pin slew, npc.2), on a shift-mode crossing entry that the held resets no longer have, and on the recorded figures. Those are mended in abda970, and a second full run of the command at abda970 on the same layout, with `--record`, renewed `runs/signoff.csv` and read SIGNOFF OPEN: 25 checks pass, and antenna, slack and electrical are open under the pending list. The rebuild ran in a clone of its own, where the sign-off command found no lock to compare, so its `lock` check read N/A; CI runs `signoff lock` in the checkout.
+The sign-off run inside that `make signoff` read SIGNOFF FAIL: besides the pending rows, it failed on three rows of the pending list that the fix stage had closed (shift removal, clock-pin slew, npc.2), on a shift-mode crossing entry that the held resets no longer have, and on the recorded figures. Its skew check read SPEF from the wrong folder and stopped; it is `check-skew-fix` from abda970, run again on the same database. Those are mended in abda970, and a second full run of the command at abda970 on the same layout, with `--record`, renewed `runs/signoff.csv` and read SIGNOFF OPEN: 25 checks pass, and antenna, slack and electrical are open under the pending list. The rebuild ran in a clone of its own, where the sign-off command found no lock to compare, so its `lock` check read N/A; CI runs `signoff lock` in the checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
