@@ -244,18 +244,21 @@ set north [fence $block pass_north $north_flops $fence_x1 [expr {$core_top - $st
 set south [fence $block pass_south $south_flops $fence_x1 $margin $fence_x2 [expr {$margin + $stage_depth}]]
 puts "floorplan: [llength $north_flops] pass-through flops placed and fenced north, [llength $south_flops] south, $stage_rows rows deep"
 
-# Drive each long hop between the stages from a buf_8 beside its first stage, and repeat it with a buf_4 at three
+# Drive each long hop between the stages from a buf_8 beside its first stage, and repeat it with a buf_8 at three
 # levels of the pass-through channel: the capture row, the middle channel and the replay row. Run c5 left the hops'
 # repeaters to repair, which stood them among the middle channel's logic, and their routes detoured up to 4.5 mm
 # round the macros. Unrepeated, a 1.8 mm hop on met4 broke the antenna side-area ratio by up to 50% in run x2b
-# despite its diodes. Each segment is at most about 530 um and the chain is kept from repair.
+# despite its diodes. Each segment is at most about 530 um and the chain is kept from repair. With buf_4 repeaters
+# (gate area 0.2475 um2) such a segment reached a met4 side-area ratio of 3,400 in run c7b, more than one diode
+# covers (2,774), and 40 segments kept their antenna misses; a buf_8's gate area (0.7425 um2) brings it to about
+# 1,130, which the first diode covers.
 set channel_x1 [expr {$x_b0_hi + $macro_width + $halo + 2.0}]
 set channel_x2 [expr {$x_b1_lo - $halo - 2.0}]
 set repeat_levels [list \
     capture [expr {$y_cap + $macro_height / 2}] \
     middle [expr {($y_rep + $macro_height + $y_cap) / 2}] \
     replay [expr {$y_rep + $macro_height / 2}]]
-set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 set repeater_width [expr {[$repeater_master getWidth] / double($dbu)}]
 set per_row [expr {int(($channel_x2 - $channel_x1) / ($repeater_width + $site_width))}]
 set repeat_rows [expr {int(ceil(2 * $bits / double($per_row)))}]
