@@ -235,7 +235,7 @@ The flow finds the registers of each write stage and each read capture by query 
 
 Each group is fenced with two spare rows, so that legalization and repair keep it where it is. The fences are lifted during global placement and dissolved before antenna repair, as for the pass-through stages.
 
-The pixel domain sits at the west end of the middle channel, beside the PHY pins, with the framers in the west strip. The AXI registers, the link ports and the drain and refill request logic sit at the east end and in the east strip. A channel of 250 um between bank 0 and bank 1 of both rings carries the pass-through buses from north to south. The first stage of each bus sits where the bus enters and the second where it leaves, so the long hop lies between the two flops and each port path is short. Each hop is driven by a ``buf_8`` beside its first stage and is kept from repair, so that it runs as one unbuffered wire of about 1.8 mm. A repeater chain in the middle channel, as repair builds it, put its short nets among the logic, and the router took some of them round a macro (4.5 mm for a 356 um hop segment in run c5). Channels between macros are at least 60 um, and the macros are placed by script from their instance names.
+The pixel domain sits at the west end of the middle channel, beside the PHY pins, with the framers in the west strip. The AXI registers, the link ports and the drain and refill request logic sit at the east end and in the east strip. A channel of 250 um between bank 0 and bank 1 of both rings carries the pass-through buses from north to south. The first stage of each bus sits where the bus enters and the second where it leaves, so the long hop lies between the two flops and each port path is short. Each hop is driven by a ``buf_8`` beside its first stage and repeated by a ``buf_8`` at three levels of the pass-through channel (the capture row, the middle of the middle channel and the replay row), in fenced rows where neighbouring hops take neighbouring slots. Each segment is then at most about 530 um, and the chain is kept from repair. A repeater chain in the middle channel, as repair builds it, put its short nets among the logic, and the router took some of them round a macro (4.5 mm for a 356 um hop segment in run c5). The repeaters are ``buf_8`` rather than ``buf_4`` for the antenna rule: a 530 um met4 segment into a ``buf_4`` (gate area 0.2475 um2) had a side-area ratio of about 3,400 in run c7b, more than one diode allows (2,774), while a ``buf_8`` (0.7425 um2) brings it to about 1,130. Channels between macros are at least 60 um, and the macros are placed by script from their instance names.
 
 At the RTL freeze the synthesized cells took 0.422 mm2, and 0.505 mm2 once every flop was a scan flop. The utilization counts the scan flops, so with the macros the core was sized at 3,553.96 by 1,778.88 um (aspect 2.00) for 44.0%, a die of 3,576.04 by 1,800.64 um. That outline is a limit from then on and the floorplan keeps it. The port stages of the links added 1.5% of cell area, which puts the floorplan at 44.1%. The channels inside each bank are 70 um and the pass-through channel 250 um, which leaves 237 um for the west strip and 194 um for the east strip. The macros' top edges sit 0.8 um above a multiple of 6.9 um so that their pins meet the routing grid, which makes the south channel 153 um and the north channel 147 um.
 
