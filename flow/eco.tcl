@@ -16,19 +16,27 @@ set block [ord::get_db_block]
 step "remove fill"
 remove_fillers
 
-# Time every net that still has its wires on the base layout's extraction, and the changed ones on estimates
+# Time every net that still has its wires on the base layout's extraction, and the changed ones on estimates, from
+# one SPEF: OpenSTA drops every parasitic of a corner when it reads a SPEF, so estimates made before read_spef
+# would leave the changed nets with pin capacitance only (the fix stage's typical-corner hold miss of run c7b)
 step "parasitics"
-estimate_parasitics -placement
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement -spef_file $out_dir/estimated.spef
 set routed_nets [open $out_dir/routed_nets.txt w]
+set estimated_nets [open $out_dir/estimated_nets.txt w]
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] ne "NULL"} {
         puts $routed_nets [$net getName]
+    } else {
+        puts $estimated_nets [$net getName]
     }
 }
 close $routed_nets
-exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(ECO_SPEF) $out_dir/routed_nets.txt $out_dir/routed.spef >@ stdout
+close $estimated_nets
+exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(ECO_SPEF) $out_dir/routed_nets.txt $out_dir/routed.spef \
+    $out_dir/estimated.spef $out_dir/estimated_nets.txt >@ stdout
 read_spef -corner $corner $out_dir/routed.spef
-set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Freeze the clock tree: every net from the clock ports through buffers, inverters, delay cells and clock gates,
 # and the buffers, inverters and delay cells that drive them

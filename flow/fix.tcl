@@ -12,21 +12,44 @@ free_test_inputs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Estimate every net from placement, then read the routed stage's extraction over the nets that still have their
-# wires. A net that an earlier session or a repair here changed is then estimated, not left without parasitics
-# or timed with the pins it had before.
-estimate_parasitics -placement
-set routed_nets [open $out_dir/routed_nets.txt w]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        puts $routed_nets [$net getName]
-    }
-}
-close $routed_nets
-exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(FIX_SPEF_DIR)/$corner.spef $out_dir/routed_nets.txt \
-    $out_dir/routed.spef >@ stdout
-read_spef -corner $corner $out_dir/routed.spef
+# Time the nets that still have their wires on the routed stage's extraction, and the nets that an earlier session
+# changed on placement estimates, from one SPEF: OpenSTA drops every parasitic of a corner when it reads a SPEF,
+# so estimates made before read_spef are lost. Read after the estimates, the routed extraction alone left the
+# changed nets with pin capacitance only: in run c7b a clock net that the slow session had split carried 20 fF in
+# the typical session for 159 fF routed, its leaves came out 0.17 ns later than that session saw, and hold missed
+# by 0.108 ns at the typical corner (phy_rx_data[4] into u_link_framer_0).
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# With every net routed, as at the start of the slow session, the extraction is read alone. The estimator is then
+# not yet watching the database, so the clock slew step below may edit it directly; after estimate_parasitics, an
+# edit outside a repair command stops the next repair (EST-0104).
+proc read_parasitics {} {
+    set out_dir $::out_dir
+    set routed_nets [open $out_dir/routed_nets.txt w]
+    set estimated_nets [open $out_dir/estimated_nets.txt w]
+    set estimated_count 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] ne "NULL"} {
+            puts $routed_nets [$net getName]
+        } else {
+            puts $estimated_nets [$net getName]
+            incr estimated_count
+        }
+    }
+    close $routed_nets
+    close $estimated_nets
+    if {$estimated_count == 0} {
+        exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(FIX_SPEF_DIR)/$::corner.spef $out_dir/routed_nets.txt \
+            $out_dir/routed.spef >@ stdout
+    } else {
+        estimate_parasitics -placement -spef_file $out_dir/estimated.spef
+        exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(FIX_SPEF_DIR)/$::corner.spef $out_dir/routed_nets.txt \
+            $out_dir/routed.spef $out_dir/estimated.spef $out_dir/estimated_nets.txt >@ stdout
+    }
+    read_spef -corner $::corner $out_dir/routed.spef
+    puts "fix: $estimated_count nets without wires timed on placement estimates"
+}
+read_parasitics
 
 report_corners $out_dir/timing_before.rpt "$corner before repair, extracted parasitics where routed"
 
@@ -74,6 +97,77 @@ proc clock_slew_report {file limit} {
     return $over
 }
 
+# Copy the driver of a clock net beside a group of its pins, fed from the driver's own inputs, and move the group
+# to the copy. Only a clock buffer or inverter is copied, as a clkbuf_16 or clkinv_16 at least; the caller buffers
+# the group otherwise. A tree pad (clock_pad_*, clock_skew_buffer_*) that feeds only the driver is copied with it,
+# since a pad driving the copies as well took 2 ns with a 2.5 ns edge in a trial on the layout of run c7b.
+# Returns 1 when copied.
+set clones 0
+proc clone_driver {net_name pins x y inst_name net_name_new} {
+    set net [$::block findNet [string map {\\ {}} $net_name]]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__(clkbuf|clkinv)_(\d+)$} $master -> kind size]} {
+        return 0
+    }
+    if {$size < 16} {
+        set master sky130_fd_sc_hd__${kind}_16
+    }
+    if {[$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+        return 0
+    }
+
+    # Walk up through the pads that feed only this driver
+    set chain [list [list $inst $master]]
+    set current $inst
+    while 1 {
+        set input_net [[$current findITerm A] getNet]
+        set up [$input_net getFirstOutput]
+        if {$up eq "NULL" || [llength [$input_net getITerms]] != 2} break
+        set up_inst [$up getInst]
+        if {![string match clock_pad_* [$up_inst getName]] && ![string match clock_skew_buffer_* [$up_inst getName]]} break
+        if {[$up_inst findITerm A] eq "NULL" || [[$up_inst findITerm A] getNet] eq "NULL"} break
+        set chain [linsert $chain 0 [list $up_inst [[$up_inst getMaster] getName]]]
+        set current $up_inst
+    }
+
+    # Copy the chain from its top, beside the group
+    set feed [[[lindex $chain 0 0] findITerm A] getNet]
+    set index 0
+    foreach link $chain {
+        lassign $link original copy_master
+        incr index
+        if {$index == [llength $chain]} {
+            set name $inst_name
+            set out_name $net_name_new
+        } else {
+            set name ${inst_name}_pad_$index
+            set out_name ${net_name_new}_pad_$index
+        }
+        set copy [odb::dbInst_create $::block [[ord::get_db] findMaster $copy_master] $name]
+        [$copy findITerm A] connect $feed
+        set feed [odb::dbNet_create $::block $out_name]
+        $feed setSigType CLOCK
+        [$copy findITerm X] connect $feed
+        $copy setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+        $copy setPlacementStatus PLACED
+    }
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    incr ::clones
+    return 1
+}
+
 set before [net_signatures]
 set cells_before [llength [$block getInsts]]
 set masters_before [dict create]
@@ -81,55 +175,10 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Split clock nets whose far registers or macros see a slow edge. The tree builder clustered some leaves across
-# 600 um and hung two SRAM write clocks 3 mm apart on one net (up to 1.2 ns at the typical corner). A buffer beside
-# each group of such pins gives them a short net of their own. Sign-off allows 150 ps at the typical corner; on the
-# layout of run r2 the slow corner's clock slews were 1.55 to 1.62 times the typical ones, so 215 ps here stands
-# for about 135 ps there.
 if {$corner eq "slow"} {
-    step "clock slew"
-    set limit 0.215
-    clock_slew_report $out_dir/clock_slew_before.rpt $limit
-    set groups [dict create]
-    foreach pin [clock_pins] {
-        if {[get_property $pin slew_max] <= $limit} continue
-        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-    set count 0
-    dict for {net pins} $groups {
-        # Gather the pins into groups 150 um across at most, and buffer each group from its centre
-        while {[llength $pins] > 0} {
-            lassign [pin_centre [lindex $pins 0]] seed_x seed_y
-            set group {}
-            set rest {}
-            set x_sum 0.0
-            set y_sum 0.0
-            foreach pin $pins {
-                lassign [pin_centre $pin] pin_x pin_y
-                if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= 150 * $dbu} {
-                    lappend group $pin
-                    set x_sum [expr {$x_sum + $pin_x}]
-                    set y_sum [expr {$y_sum + $pin_y}]
-                } else {
-                    lappend rest $pin
-                }
-            }
-            set x [expr {$x_sum / [llength $group] / $dbu}]
-            set y [expr {$y_sum / [llength $group] / $dbu}]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $group -location [list $x $y] \
-                -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
-            incr count
-            set pins $rest
-        }
-    }
-    puts "fix: $count clock buffers for [dict size $groups] nets over $limit ns"
-
-    # Delay the early leaves of each domain. After routing, the core domain's registers saw the clock from 5.83 to
-    # 6.89 ns at this corner, one leaf net at a time within 10 ps, so a delay cell ahead of each early leaf driver
-    # closes the spread. Each leaf is brought up to 0.15 ns below the latest register at most; delays are the
-    # cells' Liberty values at this corner for a 0.22 ns input edge and a 5 to 10 fF load.
-    step "clock skew"
-
+    step "late pads"
+    # Done first, on the routed extraction alone: the estimator watches the database once the split nets below are
+    # estimated, and a direct edit after that stops the next repair (EST-0104).
     # Take the last pad off each leaf that the tree stage's pads made one of the latest. Those delay cells took 0.5
     # to 0.8 ns where their table gives 0.3 to 0.57 ns, so a few leaves came out up to 0.4 ns after the rest of
     # their domain (the pass-through stages of run c7). A pad goes if its leaf arrives 0.1 ns or more after the
@@ -192,6 +241,72 @@ if {$corner eq "slow"} {
         }
         puts [format "fix: %s 95th percentile %.3f ns, %d late pads taken off" [join $clocks ,] $reference [llength $pads]]
     }
+
+    # Split clock nets whose far registers or macros see a slow edge. The tree builder clustered some leaves across
+    # 600 um and hung two SRAM write clocks 3 mm apart on one net (up to 1.2 ns at the typical corner). A copy of the
+    # net's driver beside each group of such pins, fed from the driver's own input, gives them a short net of their
+    # own at the same depth of the tree. A buffer behind the driver, as before run c8, added a stage: in run c7b it
+    # put 13 pixel registers 0.57 ns after their leaf, the latest of their domain, and the pixel skew at the slow
+    # corner came out at 0.84 ns. A net driven by anything but a clock buffer or inverter still gets a buffer.
+    # Sign-off allows 150 ps at the typical corner; on the layout of run r2 the slow corner's clock slews were 1.55 to
+    # 1.62 times the typical ones, so 215 ps here stands for about 135 ps there.
+    step "clock slew"
+    set limit 0.215
+    clock_slew_report $out_dir/clock_slew_before.rpt $limit
+    set groups [dict create]
+    foreach pin [clock_pins] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set count 0
+    dict for {net pins} $groups {
+        # Gather the pins into groups of at most 75 um from their first pin, and buffer each group from its centre
+        # with a clkbuf_16. Groups of 150 um from the first pin behind a clkbuf_8 left 20 registers of run c7b at
+        # 235 ps at the typical corner, with 83 fF of routed wire on the buffer's net.
+        while {[llength $pins] > 0} {
+            lassign [pin_centre [lindex $pins 0]] seed_x seed_y
+            set group {}
+            set rest {}
+            set x_sum 0.0
+            set y_sum 0.0
+            foreach pin $pins {
+                lassign [pin_centre $pin] pin_x pin_y
+                if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= 75 * $dbu} {
+                    lappend group $pin
+                    set x_sum [expr {$x_sum + $pin_x}]
+                    set y_sum [expr {$y_sum + $pin_y}]
+                } else {
+                    lappend rest $pin
+                }
+            }
+            set x [expr {$x_sum / [llength $group] / $dbu}]
+            set y [expr {$y_sum / [llength $group] / $dbu}]
+            if {![clone_driver $net $group $x $y clock_slew_buffer_$count clock_slew_net_$count]} {
+                insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $group -location [list $x $y] \
+                    -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+            }
+            incr count
+            set pins $rest
+        }
+    }
+    puts "fix: $count clock buffers for [dict size $groups] nets over $limit ns, $::clones of them copies of the driver"
+
+    # Time the split nets on estimates before the skew is measured: their routed wires still reach the pins that
+    # moved to the copies
+    dict for {net pins} [net_signatures] {
+        if {[dict exists $before $net] && [dict get $before $net] eq $pins} continue
+        set db_net [$block findNet $net]
+        if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$db_net getWire]
+        }
+    }
+    read_parasitics
+
+    # Delay the early leaves of each domain. After routing, the core domain's registers saw the clock from 5.83 to
+    # 6.89 ns at this corner, one leaf net at a time within 10 ps, so a delay cell ahead of each early leaf driver
+    # closes the spread. Each leaf is brought up to 0.15 ns below the latest register at most; delays are the
+    # cells' Liberty values at this corner for a 0.22 ns input edge and a 5 to 10 fF load.
+    step "clock skew"
 
     set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
         sky130_fd_sc_hd__clkdlybuf4s15_2 0.43 sky130_fd_sc_hd__clkbuf_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.255}
