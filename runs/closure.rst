@@ -197,3 +197,44 @@ The sign-off command judged the route stage's database of c7b in part, with ``-D
     goals  die_area_um2 pass 6.4392e+06 (at most 6.44e+06)
 
 Setup met in both modes at every corner (+0.218 ns at the slow corner), so the setup miss of c5 at the grant clock gates is gone with the port stages. The goals check also asked for the bench figures, which a run without the bench does not measure. This layout is before the fix stage, which repairs hold at the typical and fast corners, splits clock nets with slow edges and balances the leaves; the port skew, the clock-pin slew and the typical and fast hold misses are the fix stage's work.
+
+The fix stage of c7b, judged before its antenna round (c7b-fix)
+----------------------------------------------------------------
+
+Run c7b was stopped in the fix stage's last detailed route, but the stage had saved its layout after the first detailed route, before the antenna round (``fix/detailed.odb``). The sign-off command judged that database in part (``--only clocks,timing``, ``-D final`` at a folder holding only that database), and ``make check-skew-fix`` measured the skew on the sign-off command's own extraction of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c7b-route (before the fix stage)
+     - c7b-fix
+   * - setup WNS, slow corner (ns)
+     - +0.218
+     - +0.319
+   * - hold WNS, typical / fast (ns)
+     - -0.014 / -0.034
+     - -0.108 (6 endpoints) / -0.052 (11 endpoints), ``phy_rx_data[4]`` into ``u_link_framer_0.data_word[4]``
+   * - port registers against the mean clock arrival (ns)
+     - 0.680
+     - within 0.5 (the check passed)
+   * - clock pins over 150 ps at the typical corner
+     - 196 (191.5 ps)
+     - 75 (234.7 ps), all on five nets behind the stage's own ``clkbuf_8`` slew buffers
+   * - skew at the slow corner, core / pixel (ns)
+     - 1.176 / 0.843
+     - 0.454 / 0.844
+   * - skew at the typical and fast corners, core / pixel (ns)
+     - 0.652 / 0.442, 0.413 / 0.269
+     - 0.259 / 0.444, 0.165 / 0.267
+   * - pins over the slew limit, slow corner
+     - 76
+     - 36 (``u_deskew_control.matched_stage[20]`` and ``net5975``, rerouted from 0.076 to 0.182 pF and from 0.136 to 0.231 pF of wire by the stage's detailed route)
+
+Three causes were read from these paths:
+
+* Hold at the typical and fast corners. In the typical session the clock net ``clknet_4_0__leaf_clk_pix_regs``, which the slow session had given nine delay cells, carried 20 fF, its pins' capacitance alone, where the layout carries 159 fF, and the leaf behind it arrived 0.17 ns later than the session saw. OpenSTA drops every parasitic of a corner when it reads a SPEF for it, so the placement estimates that the session made before reading the route stage's extraction were lost for every net that an earlier session had changed. Reproduced in a scratch session: after ``estimate_parasitics -placement`` the net read 0.2114 pF of wire, after ``read_spef`` 0. The fix stage and the ECO sessions now write the estimates with ``estimate_parasitics -spef_file`` and read them in the same file as the extraction (``flow/spef_keep.py``). On c7b's slow session, the typical session then found ``u_link_framer_0.data_word[22]`` at -0.226 ns before repair and repaired it.
+* Pixel skew. The clock slew split put 13 registers of ``u_deskew_control`` behind a ``clkbuf_8`` after their leaf, 0.57 ns later than the leaf (5.04 ns, the latest pixel register), while the stage's own view of them was 0.27 ns earlier. The split now copies the leaf driver beside each group, with any pad that feeds it alone, so the group stays at the leaf's depth; a first trial that copied only the driver hung five copies on one ``clkbuf_1`` pad, which then took 2 ns. On c7b's route stage the slow session with the copies put the latest pixel register at 4.17 ns (4.78 before) and added 216 delay cells (455 before), 290 cells in all (483), with 720 nets to route again (1,099).
+* Clock-pin slew. The five nets over 150 ps at the typical corner were the slow session's own ``clkbuf_8`` nets, with groups up to 150 um from their first pin and up to 83 fF of routed wire. Groups are now at most 75 um from their first pin, behind a ``clkbuf_16`` at least.
+
+The remaining slew misses come from nets that the stage's fresh global route (196 tracks of overflow) sent the detailed route round; they are not mended by these changes.
