@@ -263,6 +263,7 @@ if {$corner eq "slow"} {
         # Gather the pins into groups of at most 75 um from their first pin, and buffer each group from its centre
         # with a clkbuf_16. Groups of 150 um from the first pin behind a clkbuf_8 left 20 registers of run c7b at
         # 235 ps at the typical corner, with 83 fF of routed wire on the buffer's net.
+        set split {}
         while {[llength $pins] > 0} {
             lassign [pin_centre [lindex $pins 0]] seed_x seed_y
             set group {}
@@ -279,14 +280,28 @@ if {$corner eq "slow"} {
                     lappend rest $pin
                 }
             }
-            set x [expr {$x_sum / [llength $group] / $dbu}]
-            set y [expr {$y_sum / [llength $group] / $dbu}]
+            lappend split [list $group [expr {$x_sum / [llength $group] / $dbu}] [expr {$y_sum / [llength $group] / $dbu}]]
+            set pins $rest
+        }
+
+        # When the groups hold every load of the net, the first group stays on the driver: a driver left with no
+        # load keeps a one-pin net, which the global route gives no guide and the detailed route then stops on
+        # (DRT-0222 at clkbuf_leaf_4_u_lane_deskew_6.correlator_clk/X in a trial on the layout of run c7b)
+        set loads [llength [get_pins -of_objects [get_nets $net] -filter "direction==input"]]
+        set grouped 0
+        foreach entry $split {
+            incr grouped [llength [lindex $entry 0]]
+        }
+        if {$grouped >= $loads} {
+            set split [lrange $split 1 end]
+        }
+        foreach entry $split {
+            lassign $entry group x y
             if {![clone_driver $net $group $x $y clock_slew_buffer_$count clock_slew_net_$count]} {
                 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $group -location [list $x $y] \
                     -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
             }
             incr count
-            set pins $rest
         }
     }
     puts "fix: $count clock buffers for [dict size $groups] nets over $limit ns, $::clones of them copies of the driver"
