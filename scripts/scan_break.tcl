@@ -5,7 +5,14 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set chain $::env(SCAN_BAD_CHAIN)
 
-# Walk the chain halfway, passing through buffers
+# Walk the chain halfway, passing through buffers. Buffers are told from the Liberty functions, as in the check
+# itself: a name match missed the fix stage's hold delay cells (dlygate4sd3_1) on scan links in run c8.
+set buffers {}
+foreach lib_cell [get_lib_cells */*] {
+    if {[get_property $lib_cell is_buffer]} {
+        dict set buffers [get_name $lib_cell] 1
+    }
+}
 proc next_scan_input {net} {
     set nets [list $net]
     while {[llength $nets]} {
@@ -16,7 +23,7 @@ proc next_scan_input {net} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return $inst
             }
-            if {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+            if {[dict exists $::buffers [[$inst getMaster] getName]]} {
                 lappend nets [[$inst getFirstOutput] getNet]
             }
         }
