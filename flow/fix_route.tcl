@@ -75,11 +75,16 @@ proc route_changed {} {
 step "detailed route"
 route_changed
 
-# Repair the antennas that are left, with one more detailed route when there are any
+# Repair the antennas that are left, in up to three rounds of diodes and detailed routes. One round left 6 nets of
+# run c8 over the ratio, on met3 into logic gates, which the sign-off command found too; each round after the first
+# routes only what its diodes changed.
 step "antenna check"
 set antenna_nets [check_antennas -report_file $out_dir/antenna_first.rpt]
 write_db $out_dir/detailed.odb
-if {$antenna_nets > 0} {
+set round 0
+while {$antenna_nets > 0 && $round < 3} {
+    incr round
+    step "antenna round $round, $antenna_nets nets"
     # The new global route may overflow by a few tracks, which the detailed route clears; without
     # -allow_congestion the next detailed route stops on its guides (DRT-0352)
     # Release the pass-through hops, which repair may not buffer, so that a diode can join them
@@ -98,6 +103,7 @@ if {$antenna_nets > 0} {
     route_changed
     set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
 }
+puts "fix: $antenna_nets antenna nets after $round rounds"
 save_stage fix
 
 set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
