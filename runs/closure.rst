@@ -238,3 +238,25 @@ Three causes were read from these paths:
 * Clock-pin slew. The five nets over 150 ps at the typical corner were the slow session's own ``clkbuf_8`` nets, with groups up to 150 um from their first pin and up to 83 fF of routed wire. Groups are now at most 75 um from their first pin, behind a ``clkbuf_16`` at least.
 
 The remaining slew misses come from nets that the stage's fresh global route (196 tracks of overflow) sent the detailed route round; they are not mended by these changes.
+
+Run c8: the first full sign-off of the new flow
+-----------------------------------------------
+
+Run c8 is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6`` in a clone of 4a818cf, beside the shared lock, from an empty build folder. That commit repeats the pass-through hops with ``buf_8`` cells instead of ``buf_4``, whose gate area keeps a 530 um met4 segment within what one diode covers. While its route stage ran, the clone was moved to a7675df, which changes only the fix stage's scripts (and ``flow/spef_keep.py`` and the ECO's parasitics), so every stage before the fix stage ran on inputs equal by content to a7675df's. Its first fix stage stopped in the detailed route on a one-pin clock net (DRT-0222) that the first version of the driver copies left; a7675df keeps one group on the driver, and ``make signoff`` was started again in the same folder, which redid the fix stage and everything after it.
+
+* Route stage (40 minutes): 4,540 diodes before the detailed route, 0 router markers, 12 antenna nets, none of them a pass-through hop (c7b: 57, 40 on hops); 3.87 m of signal wire; setup -0.097 ns and hold -0.005 ns at the slow corner on its extraction, one endpoint each, which the fix stage repairs.
+* Fix stage (15 minutes): 1 late pad taken off, 47 clock nets split by copies of their drivers, 369 delay cells ahead of early leaves, 470 cells added in all and 923 nets routed again; global route overflow 0 (c7b: 196); 6 antenna nets after one diode round.
+* ``make check-skew-fix`` on the fix stage's extraction: at the slow corner core 0.381 ns and pixel 0.368 ns; typical 0.251 and 0.227; fast 0.166 and 0.149. All within 0.6 ns, for the first time since the skew check counts the SRAM clock pins.
+
+The sign-off command read SIGNOFF FAIL with 25 checks passed. Every timing, clock and electrical item passed; the failures were the pending rows that no longer had a miss under them (hold, slew, capacitance, port skew, clock-pin slew), the recorded figures of c5 in ``runs/signoff.csv``, and the 6 antenna nets::
+
+    slack       setup +0.11823 ns at ss_100C_1v60 (rep_read_address[1] to u_replay_engine.gen_grant[0].u_last_gate GATE);
+                hold +0.22467 ss, +0.07442 tt, +0.055125 ff
+    clocks      port skew 0.18759 ns for 0.5 (clk_core, ss); clock-pin slew 135.67 ps for 150 at tt, 0 of 9,994 over
+    electrical  0 pins over 1.5 ns at any corner (worst u_rep_b0_hi.u_macro/addr0[5], 1.343 ns at ss); 0 over capacitance
+    antenna     6 nets: _27729_ on met3 at _57831_/C (734.57 for 400), cap_write_data[4] at place6461/A (1086.67),
+                u_capture_writer.push_pair[11] at place4310/A (583.40) and 3 more
+    ir          0.122% VDD, 0.139% VSS; drc, lvs, routing, gatesim, equiv, bench, mutants, coverage: pass
+    figures     cell area 636,776 um2, wire 3.878 m, power 137.9 mW (workload at tt), die 6,439,161 um2
+
+The 6 antenna nets are logic nets on met3 that the fix stage's one diode round left. The fix stage now repairs antennas in up to three rounds (ea00890). The base's pending rows for the checks that c8 passed were taken off.

@@ -286,3 +286,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - not reached
      - not read
      - closure
+   * - c8: make signoff from an empty build folder, pass-through repeaters as buf_8
+     - 4a818cf to the route stage; a7675df from the fix stage on
+     - full sign-off and the ECO; SIGNOFF FAIL on 6 antenna nets and on stale pending rows
+     - +0.118 (sign-off)
+     - not read apart
+     - +0.055 ns fast, +0.074 typical, +0.225 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs); 6 antenna nets
+     - 0.637
+     - closure
