@@ -4,41 +4,42 @@ Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display ha
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run `c5` (flow of 1a7a7a1), the last layout that was streamed and signed off in full: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses through the channel between the banks, and the logic in the middle channel. The layout of run `c7b`, with the outer channels cut to 150 um and the pass-through repeaters in three rows of the pass-through channel, was not streamed before this commit; its placement, shared with run `c7`, is in `runs/placed_c7.png`, drawn by the place stage.
+The picture is the routed layout of run `c8`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel.
 
 ## Status
 
 **Not signed off.** Neither revision has a SIGNOFF PASS, and release 1.0 is not named.
 
-The base revision was last judged in full by the sign-off command on the layout of run `c5` (flow of 1a7a7a1, RTL of 328961a), which read SIGNOFF OPEN; its misses stand in `signoff/pending` with their figures. Since then the closure work has followed those misses to their causes (runs/closure.rst): the core height is split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops have their own driver and repeaters in the pass-through channel; the clock plan gives the SRAM clock pins buffers on the register tree and limits leaf nets to 100 um; the link ready ports reach flops only, through a two-entry port stage on each link (an RTL change, with its reason in the specification, RTL freeze); and repair cuts nets at 500 um with a fifth of each limit in hand. The outline is the frozen one, now a limit.
+The base revision was last judged in full on the layout of run `c8`: `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6` in a clone of 4a818cf from an empty build folder, whose clone was moved to a7675df before its fix stage (that commit changes only the fix stage's and the ECO's scripts, so every earlier stage ran on inputs equal by content; runs/closure.rst, run c8). The sign-off command read SIGNOFF FAIL with 25 checks passed: setup, hold, port skew, clock-pin slew, slew and capacitance passed at every corner in both modes, with DRC, LVS, IR drop, power, equivalence, gate simulation, the bench, mutants and coverage. What failed was 6 antenna nets on met3 that the fix stage's one diode round left, the pending rows of the earlier misses that c8 no longer had, and the figures recorded from run `c5` in `runs/signoff.csv`. The project's skew check passed at every corner (0.381 ns core, 0.368 ns pixel at the slow corner). Since then the fix stage repairs antennas in up to three rounds, and the pending rows that c8 passed are gone, so `signoff/pending` lists nothing for the base.
 
-Run `c7b` is `make signoff THREADS=8` in a clone of b0d06e8, whose flow files are this commit's, in a build folder that already held run `c7`'s stages to the hold stage (4c6853e), whose inputs are equal by content, so it began at the route stage. Its route stage ended with setup met at the slow corner on its own extraction (+0.221 ns), 49 pins over the slew limit where `c5` had 1,051, and 57 antenna nets; its skew before the fix stage was 1.18 ns (core) and 0.84 ns (pixel) at the slow corner. The sign-off command judged the route stage's layout in part (run `c7b-route`, checks below); it was stopped in the fix stage's last detailed route (312 router markers left and falling) to land this commit, so its fill, GDS, views and full sign-off were not made, and no full sign-off of the new flow exists yet.
+What closed the misses of `c5` is in runs/closure.rst: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, and splits slow clock nets with copies of their drivers at the same depth of the tree.
 
-The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). Its first run, `e1`, on the layout of `c5`, met hold with 60 ps of uncertainty at every corner, moved 0.40% of the base's cells and kept the macros, pins, clock tree and pass-through registers, and was proved equivalent; its sign-off read SIGNOFF FAIL on transition (1.0 ns), setup at the slow corner, antennas and port skew, listed in `signoff/pending` (runs/eco.rst). It has not been run on a base from the new flow.
+The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). Its first run, `e1`, on the layout of `c5`, met hold with 60 ps of uncertainty at every corner, moved 0.40% of the base's cells and kept the macros, pins, clock tree and pass-through registers, and was proved equivalent; its sign-off read SIGNOFF FAIL on transition (1.0 ns), setup at the slow corner, antennas and port skew, listed in `signoff/pending` (runs/eco.rst).
 
-| Target | Limit | Last sign-off: `c5`, 1a7a7a1 | Flow of this commit: `c7b` | Source |
+| Target | Limit | Run `c5`, 1a7a7a1 | Run `c8`, 4a818cf and a7675df | Source |
 |---|---|---|---|---|
-| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 | 37,916 (port stages added) | sign-off `size`; synthesis report |
-| Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 44.0% | the same outline, 44.1% at the floorplan (44.3% in the floorplan check, with the pass-through drivers and repeaters); `c7b-route`: 6,439,161 um2, within the goal | sign-off `goals`; `floorplan-check` |
-| Setup, every mode and corner | 0 ns | -0.178 ns at the slow corner (10 endpoints) | route stage: +0.221 ns at the slow corner on its extraction; sign-off of the route stage's layout (`c7b-route`): +0.218 ns at the slow corner, met in both modes at every corner | sign-off `slack`; stage reports |
-| Hold, every mode and corner | 0 ns, 40 ps uncertainty | +0.061 slow, -0.015 typical, -0.037 fast | route stage: +0.092 ns at the slow corner; typical and fast are repaired by the fix stage; `c7b-route`: +0.135 slow, -0.014 typical (1 endpoint, `pt_rsp_in[10]`), -0.034 fast (15 endpoints) | sign-off `slack`; stage reports |
-| Skew per domain, SRAM clock pins counted from this commit | 0.6 ns at every corner | slow: core 0.674, pixel 0.738 (registers only) | route stage, before the fix stage: slow core 1.176, pixel 0.843; typical 0.652 and 0.442; fast 0.413 and 0.269 (`check_skew.tcl` on the route stage's SPEF) | `check-skew-fix` |
-| Port registers against the mean clock arrival | 0.5 ns | 0.497 ns | `c7b-route`: 0.680 ns (the pass-through stages at 5.90 ns, mean 5.22) | sign-off `clocks` |
-| Clock-pin slew at the typical corner | 150 ps | 137.0 ps | `c7b-route`: 191.5 ps (196 of 9,994 pins over) | sign-off `clocks` |
-| Slew 1.5 ns, capacitance | Liberty and SDC limits | 1,051 slew pins at the slow corner (worst 5.27 ns), 43 over capacitance | route stage: 49 slew pins and 27 diode pins, 10 over capacitance; `c7b-route`: 76 slew pins at the slow corner (worst 2.76 ns), 13 at typical, 10 over capacitance | sign-off `electrical`; stage reports |
-| Antennas | none | 30 nets | route stage: 57 nets, 40 of them pass-through hop segments; sign-off of the route stage's layout: 57 nets | sign-off `antenna`; stage reports |
-| Global route | no overflow | 0 | 0 | route stage |
-| Routing, DRC, LVS | clean | clean | router: 0 markers after the route stage; DRC and LVS not judged | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop | 2% | 0.15%, an estimate | not judged | sign-off `ir` |
-| Hold buffers | under 8% of cell area | 1.39% | not measured | `hold-area` |
-| Scan | 8 chains, one domain each, within 10% | 4 x 1,306 pixel, 4 x 1,164 core; shift simulation clean | 4 x 1,306 pixel, 4 x 1,192 to 1,193 core at placement | `scan-check`, `scan-sim` |
-| Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | 1,000 and 1,000 | bench `test=workload`, CI of 9d6f1ca |
-| Testbench | every run passes, under 40 s | 12 of 12 | 12 of 12, 30.1 s | sign-off `bench`, CI of 9d6f1ca |
-| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | 28 of 30 (93%), 18 of 20 (90%), new draw of the port-stage RTL | sign-off `mutants`, CI of 9d6f1ca |
-| Coverage | 90% of lines and branches | 98.2%, 98.1% | 98.2%, 98.2% | sign-off `coverage`, CI of 9d6f1ca |
-| ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | not run | `make eco`, `eco-check`, sign-off of `alyssum_dli_eco` |
+| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 | 37,916 (port stages added) | sign-off `size` |
+| Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 44.0% | 3,576.0 x 1,800.6 um, 6,439,161 um2 | sign-off `goals`; `floorplan-check` |
+| Setup, every mode and corner | 0 ns | -0.178 ns at the slow corner (10 endpoints) | +0.118 ns at the slow corner | sign-off `slack` |
+| Hold, every mode and corner | 0 ns, 40 ps uncertainty | +0.061 slow, -0.015 typical, -0.037 fast | +0.225 slow, +0.074 typical, +0.055 fast | sign-off `slack` |
+| Skew per domain, SRAM clock pins counted in `c8` | 0.6 ns at every corner | slow: core 0.674, pixel 0.738 (registers only) | slow 0.381 and 0.368; typical 0.251 and 0.227; fast 0.166 and 0.149 | `check-skew-fix` |
+| Port registers against the mean clock arrival | 0.5 ns | 0.497 ns | 0.188 ns | sign-off `clocks` |
+| Clock-pin slew at the typical corner | 150 ps | 137.0 ps | 135.7 ps | sign-off `clocks` |
+| Slew 1.5 ns, capacitance | Liberty and SDC limits | 1,051 slew pins at the slow corner (worst 5.27 ns), 43 over capacitance | none (worst 1.343 ns, an SRAM address pin) | sign-off `electrical` |
+| Antennas | none | 30 nets | 6 nets (met3, logic gates) | sign-off `antenna` |
+| Global route | no overflow | 0 | 0 at the route and fix stages | stage reports |
+| Routing, DRC, LVS | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
+| Static IR drop | 2% | 0.15%, an estimate | 0.14% | sign-off `ir` |
+| Power, workload at the typical corner | reported | 141.8 mW | 137.9 mW | sign-off `power` |
+| Hold buffers | under 8% of cell area | 1.39% | 770 cells, 1.21% | `hold-area` |
+| Scan | 8 chains, one domain each, within 10% | 4 x 1,306 pixel, 4 x 1,164 core; shift simulation clean | 4 x 1,306 pixel, 4 x 1,192 to 1,193 core; shift simulation clean (2,644 bits a chain); the broken-chain twin of `scan-check` stopped on a hold delay cell in `c8` and was mended in 2dd1e7c | `scan-check`, `scan-sim` |
+| Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | 1,000 and 1,000 | sign-off `bench` |
+| Testbench | every run passes, under 40 s | 12 of 12 | 16 of 16 items, 26.3 s of simulation | sign-off `bench` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | 28 of 30 (93%), 18 of 20 (90%) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 98.2%, 98.1% | 98.2%, 98.2% | sign-off `coverage` |
+| ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | see runs/eco.rst | `make eco`, `eco-check`, sign-off of `alyssum_dli_eco` |
 
-Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL: with more than one recorded frame waiting behind a slipped frame, a return to live can leave the replay session open (`STATUS.REPLAY_ACTIVE` stayed 1 for 80 live frames at 25 MHz in a scratch test), and the next session then starts from a later recorded frame; `REPLAY_SLIPS` may then count one slip a VSYNC. It is not covered by a bench run and is open. The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision (runs `e1` and `e2`), `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures of `c5` and `e1`.
+Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL: with more than one recorded frame waiting behind a slipped frame, a return to live can leave the replay session open (`STATUS.REPLAY_ACTIVE` stayed 1 for 80 live frames at 25 MHz in a scratch test), and the next session then starts from a later recorded frame; `REPLAY_SLIPS` may then count one slip a VSYNC. It is not covered by a bench run and is open. The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
 
 ## Running it
 
