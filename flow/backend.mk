@@ -23,7 +23,11 @@ route: $(BUILD)/route/$(DESIGN_TOP).odb check-skew-route
 fix: $(BUILD)/fix/$(DESIGN_TOP).odb check-skew-fix
 finish: $(BUILD)/final/$(DESIGN_TOP).gds
 views: $(BUILD)/final/views.done
-views-eco: $(BUILD)/eco/final/views.done
+# The ECO stage is built under a lock that eco-signoff also takes, since with make -j2 signoff both goals ran the
+# ECO's stages at once in run c8, and one rerouted the ECO while the sign-off command read it
+views-eco:
+	@mkdir -p $(BUILD)
+	flock $(BUILD)/eco.lock $(MAKE) $(BUILD)/eco/final/views.done
 
 backend-clean:
 	rm -rf $(BUILD)/cts $(BUILD)/hold $(BUILD)/route $(BUILD)/fix $(BUILD)/final $(BUILD)/check_skew_bad

@@ -129,7 +129,8 @@ eco-hold-area-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb
 
 # Sign-off of the ECO, and the project's own checks of it
 eco-signoff:
-	$(MAKE) eco $(ECO_FINAL)/$(DESIGN_TOP).gds
+	@mkdir -p $(BUILD)
+	flock $(BUILD)/eco.lock $(MAKE) eco $(ECO_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) -k eco-signoff-command eco-signoff-scripts
 
 eco-signoff-command:
