@@ -190,3 +190,37 @@ hand-off views of the ECO, the skew check and the scan shift simulation were not
 run. The final base layout has not been through the stage.
 
 ``runs/eco.png`` shows the layout of ``e1``, drawn by ``flow/routed_image.py`` from its GDS.
+
+Run e3: the ECO on the layout of run c8
+---------------------------------------
+
+Run ``e3`` is the ECO stage of a7675df as ``make -j2 signoff`` of run c8 ran it, on c8's routed layout (runs/closure.rst, run c8), at ``THREADS=8``. The base already met hold with the ECO's 60 ps of uncertainty at every corner (+0.056 ns typical, +0.036 ns fast in ``func``, from ``make eco-report`` on the base), since the fix stage keeps 60 ps at the typical and fast corners; so the typical and fast sessions added nothing. The slow session found 610 slew violations against the ECO's 1.0 ns and resized 450 cells and inserted 170 buffers on 351 nets, and 1,692 nets were routed again.
+
+``make eco-report``, one session a mode and corner, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c8 base
+     - e3
+   * - Setup WNS, func, ss / tt / ff (ns)
+     - +0.119 / 3.325 / 4.027
+     - +0.095 / 3.313 / 4.027
+   * - Hold WNS, func, ss / tt / ff (ns), 60 ps uncertainty
+     - +0.206 / +0.056 / +0.036
+     - +0.204 / +0.053 / +0.027
+   * - Pins over 1.0 ns at ss (worst)
+     - 2,135 (1.351 ns)
+     - 48 (1.207 ns)
+   * - Pins over 1.0 ns at tt and ff, over capacitance
+     - 0, 0
+     - 0, 0
+
+The sign-off command judged e3 on ``signoff/alyssum_dli_eco.toml`` against c8's layout. Before the run was stopped in its DRC (see below) it had passed ``frozen``, ``equiv``, ``lvs``, ``routing``, ``ir``, ``gatesim``, ``bench``, ``mutants``, ``coverage`` and every timing and clock item (setup, hold with 60 ps, port skew, clock-pin slew), and failed:
+
+* ``electrical``: 48 pins over 1.0 ns at ss_100C_1v60, worst ``_36242_/A`` at 1.207 ns, on the nets that ``u_deskew_control.matched_stage[134]`` and its neighbours drive. The slow session repaired them with 10% of the limit in hand on estimates, and they came out up to 21% over once routed. The ECO now keeps 30% in hand (97971cd).
+* ``antenna``: one net, ``clknet_4_2__leaf_clk_pix_regs`` at ``clock_slew_buffer_24_pad_1/A`` (1651.6 for 400), a clock net of the base that was already among the base's 6 antenna nets, and which the ECO keeps out of its repair with the rest of the clock tree.
+* the pending rows of e1 that had no miss under them any more (setup, port skew, capacitance).
+
+``make -j2 signoff`` ran ``eco-signoff`` and ``views-eco`` side by side, and both built the ECO's stages: the second copy rerouted the ECO while the sign-off command was judging it. The run was stopped there, in the sign-off's DRC, with ``eco-check`` (moved cells) and the ECO's views not made. The two goals now build the ECO under one lock (6ad695c).
