@@ -260,3 +260,25 @@ The sign-off command read SIGNOFF FAIL with 25 checks passed. Every timing, cloc
     figures     cell area 636,776 um2, wire 3.878 m, power 137.9 mW (workload at tt), die 6,439,161 um2
 
 The 6 antenna nets are logic nets on met3 that the fix stage's one diode round left. The fix stage now repairs antennas in up to three rounds (ea00890). The base's pending rows for the checks that c8 passed were taken off.
+
+Run c9: SIGNOFF PASS
+--------------------
+
+Run c9 is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clone of c0094b6, beside the shared lock, from an empty build folder. Its flow differs from c8's only in the fix stage's antenna repair, up to three rounds of diodes and detailed routes. While it ran, the clone was moved to 97971cd (the ECO's slew margin and the ECO's pending rows) and to 6ad695c (the lock on the ECO goals of make), before any of those files were used; every stage of the base ran on inputs equal by content to 6ad695c's.
+
+Every stage up to the route stage reproduced c8 exactly at 8 threads (12 antenna nets and 3,869,701 um of wire at the route stage). The fix stage found 23 antenna nets after its detailed route, 6 after the first diode round and none after the second; it took 27 minutes. The sign-off command read::
+
+    SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    slack       setup +0.11823 ns at ss_100C_1v60 (rep_read_address[1] to u_replay_engine.gen_grant[0].u_last_gate GATE);
+                hold +0.21693 ss, +0.074432 tt (phy_rx_data[32] into u_link_framer_1), +0.054275 ff
+    clocks      port skew 0.18697 ns for 0.5 (clk_core, ss); clock-pin slew 135.67 ps for 150 at tt, 0 of 9,994 over
+    electrical  0 pins over 1.5 ns (worst u_rep_b0_hi.u_macro/addr0[5], 1.343 ns at ss); 0 over capacitance
+    antenna     0 nets
+    ir          0.122% VDD, 0.139% VSS
+    figures     cell area 636,856 um2, wire 3.878 m, power 137.9 mW (workload at tt), die 6,439,161 um2, 47.1%
+                of the core with the macros; 16 figures written to runs/signoff.csv
+
+The project's checks on the same layout, from the run and from the same make goals in the same folder: ``check-skew-fix`` at the slow corner core 0.382 ns and pixel 0.368 ns, typical 0.250 and 0.227, fast 0.165 and 0.149; ``floorplan-final`` passed (44.4%, channels 146.8, 153.0 and 646.1 um); ``hold-area`` 770 cells, 1.21%; ``scan-check`` 4 x 1,306 and 4 x 1,192 to 1,193 flops; ``scan-sim`` 2,644 bits a chain without a mismatch; every failing twin failed (``check-skew-bad``, ``hold-area-bad``, ``scan-check-bad``, ``scan-sim-bad``, ``views-sdc-bad``). The worst path of each mode and corner is in ``runs/c9_paths.txt``, and the routed layout in ``runs/routed.png``.
+
+Against c5, the last full sign-off before this closure work: setup from -0.178 to +0.118 ns, hold at the fast corner from -0.037 to +0.054 ns, skew at the slow corner from 0.674 and 0.738 to 0.382 and 0.368 ns (with the SRAM clock pins now counted), slew pins from 1,051 to 0, antenna nets from 30 to 0, cell area from 662,300 to 636,856 um2, wire from 3.98 to 3.88 m, on the same outline.

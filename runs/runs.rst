@@ -296,3 +296,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs); 6 antenna nets
      - 0.637
      - closure
+   * - c9: make signoff from an empty build folder, three antenna rounds in the fix stage
+     - c0094b6, moved to 6ad695c during the run (ECO files only)
+     - full sign-off of the base: SIGNOFF PASS; the ECO still routing at the commit of this row
+     - +0.118 (sign-off)
+     - not read apart
+     - +0.054 ns fast, +0.074 typical, +0.217 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.637
+     - closure

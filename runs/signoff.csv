@@ -2,19 +2,19 @@ name,figure,value
 alyssum_dli,bench_capture_pairs_per_kcycle,1000
 alyssum_dli,bench_live_latency_pixclk,5
 alyssum_dli,bench_replay_pairs_per_kcycle,1000
-alyssum_dli,cell_area_um2,662300
+alyssum_dli,cell_area_um2,636856
 alyssum_dli,core_area_um2,6.32207e+06
 alyssum_dli,die_area_um2,6.43916e+06
-alyssum_dli,excepted_endpoints,1084
+alyssum_dli,excepted_endpoints,1080
 alyssum_dli,exceptions,17
-alyssum_dli,hold_slack_ns,-0.03711
+alyssum_dli,hold_slack_ns,0.054275
 alyssum_dli,max_delays_ns,75.528
 alyssum_dli,period_ns,12.195
-alyssum_dli,power_mw,141.766
-alyssum_dli,setup_slack_ns,-0.177939
-alyssum_dli,synth_cells,39284
-alyssum_dli,timed_endpoints,47211
-alyssum_dli,wire_length_um,3.98125e+06
+alyssum_dli,power_mw,137.915
+alyssum_dli,setup_slack_ns,0.118227
+alyssum_dli,synth_cells,40020
+alyssum_dli,timed_endpoints,47779
+alyssum_dli,wire_length_um,3.87795e+06
 alyssum_dli_eco,bench_capture_pairs_per_kcycle,1000
 alyssum_dli_eco,bench_live_latency_pixclk,5
 alyssum_dli_eco,bench_replay_pairs_per_kcycle,1000

@@ -4,40 +4,40 @@ Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display ha
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed layout of run `c8`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel.
+The picture is the routed layout of run `c9`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel.
 
 ## Status
 
-**Not signed off.** Neither revision has a SIGNOFF PASS, and release 1.0 is not named.
+**The base revision `alyssum_dli` is signed off: SIGNOFF PASS in run `c9`.** The ECO revision is not signed off yet, and release 1.0 is not named.
 
-The base revision was last judged in full on the layout of run `c8`: `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6` in a clone of 4a818cf from an empty build folder, whose clone was moved to a7675df before its fix stage (that commit changes only the fix stage's and the ECO's scripts, so every earlier stage ran on inputs equal by content; runs/closure.rst, run c8). The sign-off command read SIGNOFF FAIL with 25 checks passed: setup, hold, port skew, clock-pin slew, slew and capacitance passed at every corner in both modes, with DRC, LVS, IR drop, power, equivalence, gate simulation, the bench, mutants and coverage. What failed was 6 antenna nets on met3 that the fix stage's one diode round left, the pending rows of the earlier misses that c8 no longer had, and the figures recorded from run `c5` in `runs/signoff.csv`. The project's skew check passed at every corner (0.381 ns core, 0.368 ns pixel at the slow corner). Since then the fix stage repairs antennas in up to three rounds, and the pending rows that c8 passed are gone, so `signoff/pending` lists nothing for the base.
+Run `c9` is `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone of c0094b6, beside the shared lock, from an empty build folder. While it ran, the clone was moved to 97971cd and then 6ad695c, which change only the ECO's scripts, the ECO's rows of `signoff/pending` and the ECO goals of make, before any of those were used; every stage of the base ran on inputs equal by content to 6ad695c's. The sign-off command read SIGNOFF PASS for `alyssum_dli` with 29 checks passed (frozen, rebuilt, levels and faults not applicable, record written), and wrote `runs/signoff.csv`. The project's own checks passed on the same layout: skew per domain at every corner, floorplan and outline, hold buffer area, the eight scan chains and their shift simulation, and the SDC read-back of the hand-off views, each with its failing twin. The worst paths of every mode and corner are in `runs/c9_paths.txt`; the runs that led here are in runs/closure.rst.
 
-What closed the misses of `c5` is in runs/closure.rst: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, and splits slow clock nets with copies of their drivers at the same depth of the tree.
+What closed the misses of `c5`: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, splits slow clock nets with copies of their drivers at the same depth of the tree, and repairs antennas in up to three rounds.
 
-The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). Its first run, `e1`, on the layout of `c5`, met hold with 60 ps of uncertainty at every corner, moved 0.40% of the base's cells and kept the macros, pins, clock tree and pass-through registers, and was proved equivalent; its sign-off read SIGNOFF FAIL on transition (1.0 ns), setup at the slow corner, antennas and port skew, listed in `signoff/pending` (runs/eco.rst).
+The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). Its run on `c8`'s layout (`e3`, runs/eco.rst) met setup and hold with 60 ps at every corner, port skew, clock-pin slew, LVS, equivalence and the frozen items, and missed the 1.0 ns transition limit on 48 pins (worst 1.207 ns) and the antenna rule on one clock net of the base. The ECO now keeps 30% of the transition limit in hand, and the base of `c9` has no antenna net. Run `c9`'s ECO stage, on `c9`'s layout, was still routing when this commit was made: its sign-off is not recorded here, `signoff/pending` lists no ECO row, and `runs/signoff.csv` keeps the ECO figures of `e1`.
 
-| Target | Limit | Run `c5`, 1a7a7a1 | Run `c8`, 4a818cf and a7675df | Source |
+| Target | Limit | Run `c5`, 1a7a7a1 | Run `c9`, flow of 6ad695c | Source |
 |---|---|---|---|---|
 | Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 | 37,916 (port stages added) | sign-off `size` |
-| Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 44.0% | 3,576.0 x 1,800.6 um, 6,439,161 um2 | sign-off `goals`; `floorplan-check` |
+| Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 44.0% | 3,576.0 x 1,800.6 um, 6,439,161 um2; 44.4% in `floorplan-final` | sign-off `goals`; `floorplan-final` |
 | Setup, every mode and corner | 0 ns | -0.178 ns at the slow corner (10 endpoints) | +0.118 ns at the slow corner | sign-off `slack` |
-| Hold, every mode and corner | 0 ns, 40 ps uncertainty | +0.061 slow, -0.015 typical, -0.037 fast | +0.225 slow, +0.074 typical, +0.055 fast | sign-off `slack` |
-| Skew per domain, SRAM clock pins counted in `c8` | 0.6 ns at every corner | slow: core 0.674, pixel 0.738 (registers only) | slow 0.381 and 0.368; typical 0.251 and 0.227; fast 0.166 and 0.149 | `check-skew-fix` |
-| Port registers against the mean clock arrival | 0.5 ns | 0.497 ns | 0.188 ns | sign-off `clocks` |
+| Hold, every mode and corner | 0 ns, 40 ps uncertainty | +0.061 slow, -0.015 typical, -0.037 fast | +0.217 slow, +0.074 typical, +0.054 fast | sign-off `slack` |
+| Skew per domain, SRAM clock pins counted in `c9` | 0.6 ns at every corner | slow: core 0.674, pixel 0.738 (registers only) | slow 0.382 and 0.368; typical 0.250 and 0.227; fast 0.165 and 0.149 | `check-skew-fix` |
+| Port registers against the mean clock arrival | 0.5 ns | 0.497 ns | 0.187 ns | sign-off `clocks` |
 | Clock-pin slew at the typical corner | 150 ps | 137.0 ps | 135.7 ps | sign-off `clocks` |
 | Slew 1.5 ns, capacitance | Liberty and SDC limits | 1,051 slew pins at the slow corner (worst 5.27 ns), 43 over capacitance | none (worst 1.343 ns, an SRAM address pin) | sign-off `electrical` |
-| Antennas | none | 30 nets | 6 nets (met3, logic gates) | sign-off `antenna` |
+| Antennas | none | 30 nets | none (two diode rounds in the fix stage) | sign-off `antenna` |
 | Global route | no overflow | 0 | 0 at the route and fix stages | stage reports |
 | Routing, DRC, LVS | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
 | Static IR drop | 2% | 0.15%, an estimate | 0.14% | sign-off `ir` |
 | Power, workload at the typical corner | reported | 141.8 mW | 137.9 mW | sign-off `power` |
 | Hold buffers | under 8% of cell area | 1.39% | 770 cells, 1.21% | `hold-area` |
-| Scan | 8 chains, one domain each, within 10% | 4 x 1,306 pixel, 4 x 1,164 core; shift simulation clean | 4 x 1,306 pixel, 4 x 1,192 to 1,193 core; shift simulation clean (2,644 bits a chain); the broken-chain twin of `scan-check` stopped on a hold delay cell in `c8` and was mended in 2dd1e7c | `scan-check`, `scan-sim` |
+| Scan | 8 chains, one domain each, within 10% | 4 x 1,306 pixel, 4 x 1,164 core; shift simulation clean | 4 x 1,306 pixel, 4 x 1,192 to 1,193 core; shift simulation clean (2,644 bits a chain) | `scan-check`, `scan-sim` |
 | Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | 1,000 and 1,000 | sign-off `bench` |
-| Testbench | every run passes, under 40 s | 12 of 12 | 16 of 16 items, 26.3 s of simulation | sign-off `bench` |
+| Testbench | every run passes, under 40 s | 12 of 12 | 16 of 16 items, 32.2 s of simulation | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | 28 of 30 (93%), 18 of 20 (90%) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.2%, 98.1% | 98.2%, 98.2% | sign-off `coverage` |
-| ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | see runs/eco.rst | `make eco`, `eco-check`, sign-off of `alyssum_dli_eco` |
+| ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | run `e3` on `c8`: hold and setup met; 48 pins over 1.0 ns at the slow corner (worst 1.207 ns); one antenna net; not judged on `c9` at this commit | `make eco`, `eco-check`, sign-off of `alyssum_dli_eco` |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL: with more than one recorded frame waiting behind a slipped frame, a return to live can leave the replay session open (`STATUS.REPLAY_ACTIVE` stayed 1 for 80 live frames at 25 MHz in a scratch test), and the next session then starts from a later recorded frame; `REPLAY_SLIPS` may then count one slip a VSYNC. It is not covered by a bench run and is open. The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
 
@@ -48,14 +48,14 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 - `signoff lock`, the reference model's tests (`pytest tests`), the four-state Icarus check that no control output is unknown after reset (and the same check failing with the resets left unknown), and `signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants,coverage`;
 - the flow through placement with scan (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; `make floorplan-check`, which holds the placed design to the floorplan targets (and `floorplan-check-bad`, which must fail on a rotated macro); `make scan-check`, which traces the eight chains (and `scan-check-bad`, which must fail on a broken chain); and `signoff run --early` on the placed database.
 
-The clean-checkout CI run of 9d6f1ca, with an empty HOME, passed in 30 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, beside a flow run of 8 threads; the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
+The clean-checkout CI run of 97971cd, with an empty HOME, passed in 30 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, beside a flow run of 8 threads; the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `hold`, `route`, `fix`, `finish` | one flow stage each, redone only when the content of its inputs changes; `fix` is the post-route repair (clock slew and skew, slew, capacitance, setup and hold at each corner, one detailed route of what changed) |
 | `make views` | the hand-off views in `build/final`: GDS, abstract LEF, Liberty at the three corners, netlists, SPEF at the three corners, and the SDC of each mode written with the sign-off command's SDC procedures resolved, which must read back in a plain `sta` session at every corner |
 | `make views-eco` | the same views of the ECO revision in `build/eco/final`, from its patched constraints in `build/eco/constraints` |
-| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four and of the SDC read-back (`views-sdc-bad`); then `make eco-signoff` and `make views-eco` for the ECO revision on that base. It takes hours, and it has not yet run as one command with the ECO part |
+| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four and of the SDC read-back (`views-sdc-bad`); then `make eco-signoff` and `make views-eco` for the ECO revision on that base. It took 2 h 40 min to the base's SIGNOFF PASS in run `c9`, at 8 threads, with the ECO after it |
 | `make eco` | the ECO revision on the routed base in `ECO_BASE` (default `$(BUILD)/final`): patched constraints, repair one corner a session, routing of what changed, antennas, fill and extraction into `$(BUILD)/eco`, and a table of timing before and after in `$(BUILD)/eco/summary.txt` |
 | `make eco-signoff` | `make eco` and the ECO's GDS, then the sign-off command on `signoff/alyssum_dli_eco.toml` and the project's checks of the ECO: moved cells, macros, pass-through registers and clock tree against the base (`eco-check`, limit 4%), hold buffer area (`eco-hold-area`), with the failing twins of both |
 | `make bench-direct` | the bench without the sign-off command, with the kit's models |
