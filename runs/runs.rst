@@ -306,3 +306,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.637
      - closure
+   * - e3: ECO revision on the layout of c8
+     - a7675df
+     - ECO to GDS; its sign-off stopped in DRC, after every other check but record and goals
+     - +0.095 (own report after the ECO)
+     - not read apart
+     - +0.204 ns slow, +0.053 ns typical, +0.027 ns fast (own report, 60 ps uncertainty); sign-off hold passed
+     - 0 in the ECO's global route
+     - LVS and routing passed; DRC not finished; 1 antenna net (a clock net of the base)
+     - not read
+     - eco
