@@ -32,9 +32,10 @@ puts "eco: global route overflow $overflow"
 
 # Route in detail. The router can stop on a pin of an untouched net that has no access point (DRT-1231); taking
 # that net's wires off too and starting again routes it with the rest.
-proc route_changed {} {
+proc detailed_route_once {} {
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
-        if {![catch {tee -variable ::route_log [list detailed_route -output_drc $::out_dir/drc.rpt -verbose 1]} error]} {
+        if {![catch {tee -variable ::route_log [list detailed_route -output_drc $::out_dir/drc.rpt \
+            -droute_end_iter 20 -verbose 1]} error]} {
             return
         }
         if {![regexp {DRT-1231} $error] || ![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
@@ -58,6 +59,71 @@ proc route_changed {} {
     }
     error "eco: detailed route stopped on pin access eight times"
 }
+
+# Find a net by the name that a marker gives
+proc marker_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+    }
+    return $net
+}
+
+# Take the wires off the nets at each marker and route again, up to four passes. The untouched nets keep their
+# wires but get guides drawn afresh, and the router left the markers between them and the changed nets through
+# every later iteration (4,292 in the ECO of run c9, where one more pass after this cleared them). A frozen net
+# keeps its wires where another net at the marker can move, because repair_antennas cannot add a diode to it.
+proc route_changed {} {
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        detailed_route_once
+        set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $::route_log] end]
+        if {$markers eq ""} {
+            error "eco: no marker count in the detailed route report"
+        }
+        puts "eco: pass $pass of the detailed route left $markers markers"
+        if {$markers == 0 || $pass == 4} {
+            return
+        }
+        set report [open $::out_dir/drc.rpt]
+        set free_nets [dict create]
+        set frozen_nets [dict create]
+        while {[gets $report line] >= 0} {
+            if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+            set free {}
+            set frozen {}
+            foreach source [split [string trim $sources]] {
+                if {![string match net:* $source]} continue
+                set net [marker_net [string range $source 4 end]]
+                if {$net eq "NULL"} {
+                    error "eco: no net [string range $source 4 end] in the database"
+                }
+                if {[$net isSpecial]} continue
+                if {[$net isDoNotTouch]} {
+                    lappend frozen $net
+                } else {
+                    lappend free $net
+                }
+            }
+            foreach net $free {
+                dict set free_nets [$net getName] $net
+            }
+            if {[llength $free] == 0} {
+                foreach net $frozen {
+                    dict set frozen_nets [$net getName] $net
+                }
+            }
+        }
+        close $report
+        foreach net [concat [dict values $free_nets] [dict values $frozen_nets]] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "eco: routing [dict size $free_nets] nets and [dict size $frozen_nets] frozen nets again"
+    }
+}
+
 step "detailed route"
 route_changed
 
