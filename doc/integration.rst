@@ -266,16 +266,16 @@ Hand-off views
      - OpenRCX in one session, with the max, nominal and min rule decks for the slow, typical and fast corners
    * - timing model
      - ``alyssum_dli_<corner>.lib``
-     - ``write_timing_model`` in a session of that corner, with its own SPEF and the ``func`` constraints
+     - ``write_timing_model`` in a session of that corner, with its own SPEF and the ``func`` constraints less their ``set_driving_cell``
    * - constraints
      - ``alyssum_dli.func.sdc``, ``alyssum_dli.shift.sdc``
      - ``write_sdc`` in a session at ss_100C_1v60 with its SPEF, after the mode's constraints were read against the built clock tree
 
-The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The Liberty models take one session a corner because, with several corners loaded, ``clk_axi`` takes its latency up to the clock gate from another corner. They model the ``func`` mode only, so time scan shift from the netlist, the SPEF and the ``shift`` SDC. The SRAM has only a typical timing view, which every corner uses, so the timing of paths through the macros is an estimate.
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The Liberty models take one session a corner because, with several corners loaded, ``clk_axi`` takes its latency up to the clock gate from another corner. They model the ``func`` mode only, so time scan shift from the netlist, the SPEF and the ``shift`` SDC. The models are written without the constraints' input driving cell (``buf_4``), because ``write_timing_model`` adds its delay to every arc from the port, clock ports included, and your own drivers would then count twice. Give each input your driver or input transition, as with any cell. The SRAM has only a typical timing view, which every corner uses, so the timing of paths through the macros is an estimate.
 
 The project's constraints source the sign-off command's SDC procedures (``at_mean_arrival``) to place each port budget at the mean clock arrival. The hand-off SDCs have those calls resolved into plain commands. Each reference register is the one nearest the mean arrival at ss_100C_1v60 with extracted parasitics, so it can change from one layout to the next. Before ``views.done`` is written, each SDC is read back in a plain ``sta`` session at each of the three corners with the corner's cell Liberty, the SRAM Liberty and ``alyssum_dli.v``, with ``source`` refused. Any error or warning fails the build. ``make views-sdc-bad`` shows the check failing on the project's source constraints and on a written SDC with a renamed reference register.
 
-Each corner session also writes ``timing_<corner>.rpt`` with setup and hold WNS, TNS and failing endpoints, and ``worst_setup_<corner>.rpt`` and ``worst_hold_<corner>.rpt`` with the worst paths.
+Each corner session also writes ``timing_<corner>.rpt``, timed on the same copy without driving cells, with setup and hold WNS, TNS and failing endpoints, and ``worst_setup_<corner>.rpt`` and ``worst_hold_<corner>.rpt`` with the worst paths.
 
 ECO revision
 ------------

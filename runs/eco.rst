@@ -224,3 +224,21 @@ The sign-off command judged e3 on ``signoff/alyssum_dli_eco.toml`` against c8's 
 * the pending rows of e1 that had no miss under them any more (setup, port skew, capacitance).
 
 ``make -j2 signoff`` ran ``eco-signoff`` and ``views-eco`` side by side, and both built the ECO's stages: the second copy rerouted the ECO while the sign-off command was judging it. The run was stopped there, in the sign-off's DRC, with ``eco-check`` (moved cells) and the ECO's views not made. The two goals now build the ECO under one lock (6ad695c).
+
+The ECO's own route summary (``build/eco/final/route.txt``) was not read at the time. It gives 2,291 router markers left by the detailed route, so the DRC that the sign-off was stopped in would have failed. Run e4 below found the cause.
+
+Run e4: the ECO on the layout of run c9, stopped
+------------------------------------------------
+
+Run ``e4`` is the ECO stage of 6ad695c on the signed-off layout of run c9, started by ``make -j2 signoff`` of that run at ``THREADS=8``. The base met hold with 60 ps at every corner, so only the slow session changed the layout. It found the slew at 1.0 ns less 30% missed on many nets and resized 1,804 cells and added 566 buffers, so 2,370 cells were legalized, 848 base instances moved (0.78%, from ``scripts/check_eco.tcl`` on the repaired database) and 5,157 nets lost their wires.
+
+The detailed route then did not converge. Its markers fell from 27,113 to 4,292 in ten iterations and stayed at 4,292 up to the 64th::
+
+    [INFO DRT-0199]   Number of violations = 4292.
+    [INFO DRT-0198] Complete detail routing.
+
+They were spread over the whole core, 3,180 shorts and 1,103 spacing markers, 86% of them on met1, between 2,761 nets. Each sampled marker joined a changed net with an untouched one (``net5793``, a 38-pin net of a repaired ``buf_4``, against ``_12117_``, whose wires were the base's). The ECO's route session draws new global routes for every net, so that the changed nets are not led along their old paths, and the untouched nets then keep wires that their new guides do not follow. The first antenna round's detailed route kept the same 4,292 markers, and the session was stopped by the end of the working session in that round.
+
+A trial in a scratch folder took the wires off the 2,007 nets named at the markers whose names it could read and routed again from the same database. The markers fell to 0 in eight iterations (16,000, 1,974, 1,397, 84, 13, 11, 11, 0) in 15 minutes, and 113 nets broke the antenna rule, six of them clock nets that the trial had rerouted (``clknet_4_2__leaf_clk_pix_regs`` at 438 for 400). A second trial that routed every signal net afresh was stopped after its first iteration (33,856 markers, as many as the route stage's first), since the first trial had settled the question.
+
+The ECO route now does the same in its own session (baa4efb): each detailed route runs 20 iterations, and while markers remain, the nets at each marker lose their wires and are routed again, up to four passes. A frozen net keeps its wires where another net at the marker can move, because antenna repair adds no diode to a frozen net. Antenna repair gets up to four rounds instead of two.

@@ -313,6 +313,16 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - not read apart
      - +0.204 ns slow, +0.053 ns typical, +0.027 ns fast (own report, 60 ps uncertainty); sign-off hold passed
      - 0 in the ECO's global route
-     - LVS and routing passed; DRC not finished; 1 antenna net (a clock net of the base)
+     - LVS and routing passed; DRC not finished; 1 antenna net (a clock net of the base); 2,291 router markers in the ECO's own route summary, read later
+     - not read
+     - eco
+   * - e4: ECO revision on the layout of c9
+     - 6ad695c
+     - ECO detailed route, stopped in its first antenna round by the end of the session
+     - not timed
+     - not read apart
+     - not timed
+     - 0 in the ECO's global route
+     - 4,292 router markers that 64 iterations did not clear; 98 antenna nets
      - not read
      - eco
