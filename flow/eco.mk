@@ -5,7 +5,7 @@ ECO_DIR = $(BUILD)/eco
 ECO_FINAL = $(ECO_DIR)/final
 ECO_SDC_DIR = $(ECO_DIR)/constraints
 ECO_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-ECO_ANTENNA_ROUNDS ?= 4
+ECO_ROUTE_PASSES ?= 7
 ECO_MOVED_LIMIT_PCT ?= 4.0
 eco_spefs = $(foreach corner,$(ECO_CORNERS),$1/$(DESIGN_TOP).$(corner).spef)
 eco_role = $(if $(filter ss%,$1),slow,$(if $(filter tt%,$1),typical,fast))
@@ -44,7 +44,7 @@ $(call eco_spefs,$(ECO_DIR)/base) &: $(ECO_DIR)/base/inputs.sha
 $(ECO_DIR)/inputs.sha: $(ECO_BASE)/$(DESIGN_TOP).odb $(call eco_spefs,$(ECO_DIR)/base) $(ECO_SDC_DIR)/func.sdc FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/spef_keep.py \
-		$(BACKEND_INPUTS) -- THREADS=$(THREADS) "DONT_USE=$(DONT_USE)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+		$(BACKEND_INPUTS) -- THREADS=$(THREADS) "DONT_USE=$(DONT_USE)" ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
 
 ECO_SESSION = ECO_SDC=$(ECO_SDC_DIR)/func.sdc ECO_OUT=$(@D)
 $(ECO_DIR)/slow/$(DESIGN_TOP).odb: $(ECO_DIR)/inputs.sha
@@ -63,11 +63,23 @@ $(ECO_DIR)/fast/$(DESIGN_TOP).odb: $(ECO_DIR)/typical/$(DESIGN_TOP).odb
 	$(ECO_SESSION) ECO_FROM=$< ECO_SPEF=$(ECO_DIR)/base/$(DESIGN_TOP).ff_n40C_1v95.spef \
 		$(FAST_SESSION) -log $(ECO_DIR)/fast.log $(FLOW_DIR)/eco.tcl
 
-# Route what changed, repair antennas, fill, and extract the three corners
+# Route what changed in passes of one session each, until a pass leaves no marker and no antenna net or the passes
+# run out; then fill, and extract the three corners
 $(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_DIR)/fast/$(DESIGN_TOP).odb
 	@mkdir -p $(@D)
-	ECO_FROM=$< ECO_OUT=$(@D) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) $(SLOW_SESSION) -log $(ECO_DIR)/route.log \
-		$(FLOW_DIR)/eco_route.tcl
+	rm -f $(@D)/pass_* $(ECO_DIR)/route_*.log
+	@from=$<; \
+	for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
+		echo "eco: route pass $$pass from $$from, $$(date +%T)"; \
+		ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=$$pass $(SLOW_SESSION) -log $(ECO_DIR)/route_$$pass.log \
+			$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(ECO_DIR)/route_$$pass.log; exit 1; }; \
+		from=$(@D)/pass_$$pass.odb; \
+		cat $(@D)/pass_$$pass.txt; \
+		grep -qx "markers 0" $(@D)/pass_$$pass.txt && grep -qx "antenna_nets 0" $(@D)/pass_$$pass.txt && break; \
+	done; \
+	ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=finish $(SLOW_SESSION) -log $(ECO_DIR)/route_finish.log \
+		$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(ECO_DIR)/route_finish.log; exit 1; }
+	@cat $(@D)/route.txt
 	@echo "eco: routed $$(date +%T)"
 
 $(call eco_spefs,$(ECO_FINAL)) &: $(ECO_FINAL)/$(DESIGN_TOP).odb
