@@ -241,4 +241,6 @@ They were spread over the whole core, 3,180 shorts and 1,103 spacing markers, 86
 
 A trial in a scratch folder took the wires off the 2,007 nets named at the markers whose names it could read and routed again from the same database. The markers fell to 0 in eight iterations (16,000, 1,974, 1,397, 84, 13, 11, 11, 0) in 15 minutes, and 113 nets broke the antenna rule, six of them clock nets that the trial had rerouted (``clknet_4_2__leaf_clk_pix_regs`` at 438 for 400). A second trial that routed every signal net afresh was stopped after its first iteration (33,856 markers, as many as the route stage's first), since the first trial had settled the question.
 
-The ECO route now does the same in its own session (baa4efb): each detailed route runs 20 iterations, and while markers remain, the nets at each marker lose their wires and are routed again, up to four passes. A frozen net keeps its wires where another net at the marker can move, because antenna repair adds no diode to a frozen net. Antenna repair gets up to four rounds instead of two.
+The ECO route first did the same within its own session (baa4efb): a detailed route of 20 iterations, and while markers remained, the nets at each marker lost their wires and were routed again. Run on the same repaired database, the first pass again ended at 4,292 markers, and the second pass, in the same session, took 2,560 nets and 7 frozen nets off and came back to the same 4,292 markers on the same nets. The trial above had read its database in a new session. That version was stopped after its second pass.
+
+The ECO route now runs each pass as a session of its own (9438e91). The first pass routes the changed nets in 10 iterations. Each later pass reads the last one's database and either takes the wires off the nets at its markers or, with no marker left, adds diodes to the nets over the antenna ratio, then routes globally and in detail again. The passes end when one leaves no marker and no antenna net, or after seven, and a last session places fill. A frozen net keeps its wires where another net at the marker can move, because antenna repair adds no diode to a frozen net.
