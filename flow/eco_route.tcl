@@ -101,6 +101,7 @@ if {$pass eq "finish"} {
 # marker left, the nets over the antenna ratio get diodes. Each pass is a session of its own, since a second
 # detailed route in one session kept the first one's 4,292 markers of run c9's ECO after their nets had lost
 # their wires, while a new session routed them clean.
+set previous [dict create markers 0 antenna_nets 0]
 if {$pass == 1} {
     set unrouted 0
     foreach net [$block getNets] {
@@ -114,22 +115,6 @@ if {$pass == 1} {
     if {[dict get $previous markers] > 0} {
         step "clear markers"
         clear_marker_nets $out_dir/drc_[expr {$pass - 1}].rpt
-    } else {
-        # Make the frozen nets special while diodes go in, since repair_antennas also takes nets within its margin
-        # and stops on a dont_touch net (ODB-0373)
-        step "antenna diodes for [dict get $previous antenna_nets] nets"
-        set frozen_nets {}
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net isDoNotTouch]} {
-                lappend frozen_nets $net
-                $net setSpecial
-            }
-        }
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
-        foreach net $frozen_nets {
-            $net clearSpecial
-        }
-        global_connect
     }
 }
 
@@ -146,6 +131,25 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$
     error "eco: no overflow total in the global route report"
 }
 puts "eco: global route overflow $overflow"
+
+# Add antenna diodes after the global route, since repair_antennas crashed in mergeSegments in a session without
+# one. The frozen nets are made special while diodes go in, because repair_antennas also takes nets within its
+# margin and stops on a dont_touch net (ODB-0373).
+if {[dict get $previous markers] == 0 && [dict get $previous antenna_nets] > 0} {
+    step "antenna diodes for [dict get $previous antenna_nets] nets"
+    set frozen_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net isDoNotTouch]} {
+            lappend frozen_nets $net
+            $net setSpecial
+        }
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+    foreach net $frozen_nets {
+        $net clearSpecial
+    }
+    global_connect
+}
 
 # Route in detail, 10 iterations a pass. The untouched nets' markers with the changed nets stay through any number
 # of iterations (4,292 from the tenth to the 64th in run c9's ECO), and the next pass clears them. The router can
