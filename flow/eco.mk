@@ -63,8 +63,8 @@ $(ECO_DIR)/fast/$(DESIGN_TOP).odb: $(ECO_DIR)/typical/$(DESIGN_TOP).odb
 	$(ECO_SESSION) ECO_FROM=$< ECO_SPEF=$(ECO_DIR)/base/$(DESIGN_TOP).ff_n40C_1v95.spef \
 		$(FAST_SESSION) -log $(ECO_DIR)/fast.log $(FLOW_DIR)/eco.tcl
 
-# Route what changed in passes of one session each, until a pass leaves no marker and no antenna net or the passes
-# run out; then fill, and extract the three corners
+# Route what changed in passes of one session each, until a pass leaves no marker and no antenna net, reroutes
+# nothing or the passes run out; then fill, and extract the three corners
 $(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_DIR)/fast/$(DESIGN_TOP).odb
 	@mkdir -p $(@D)
 	rm -f $(@D)/pass_* $(ECO_DIR)/route_*.log
@@ -76,6 +76,7 @@ $(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_DIR)/fast/$(DESIGN_TOP).odb
 		from=$(@D)/pass_$$pass.odb; \
 		cat $(@D)/pass_$$pass.txt; \
 		grep -qx "markers 0" $(@D)/pass_$$pass.txt && grep -qx "antenna_nets 0" $(@D)/pass_$$pass.txt && break; \
+		grep -qx "rerouted 0" $(@D)/pass_$$pass.txt && break; \
 	done; \
 	ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=finish $(SLOW_SESSION) -log $(ECO_DIR)/route_finish.log \
 		$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(ECO_DIR)/route_finish.log; exit 1; }

@@ -71,6 +71,32 @@ proc clear_marker_nets {report_path} {
     puts "eco: [dict size $free_nets] nets and [dict size $frozen_nets] frozen nets at the markers lose their wires"
 }
 
+# Take the wires off the nets over the antenna ratio, frozen nets aside, so that they are routed again and get
+# diodes in the same session
+proc clear_antenna_nets {report_path} {
+    set report [open $report_path]
+    set cleared 0
+    set frozen 0
+    while {[gets $report line] >= 0} {
+        if {![regexp {^Net:\s*(\S+)\s*$} $line -> name]} continue
+        set net [marker_net $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name in the database"
+        }
+        if {[$net isDoNotTouch]} {
+            incr frozen
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    close $report
+    puts "eco: $cleared antenna nets lose their wires, $frozen frozen antenna nets keep them"
+}
+
 # Fill the empty sites again and write the revision
 if {$pass eq "finish"} {
     step "fill"
@@ -98,25 +124,28 @@ if {$pass eq "finish"} {
 }
 
 # Each pass after the first mends what the one before left: the nets at its markers lose their wires, or, with no
-# marker left, the nets over the antenna ratio get diodes. Each pass is a session of its own, since a second
-# detailed route in one session kept the first one's 4,292 markers of run c9's ECO after their nets had lost
-# their wires, while a new session routed them clean.
-set previous [dict create markers 0 antenna_nets 0]
-if {$pass == 1} {
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            incr unrouted
-        }
-    }
-    puts "eco: $unrouted nets to route"
-} else {
+# marker left, the nets over the antenna ratio do. Each pass is a session of its own, since a second detailed route
+# in one session kept the first one's 4,292 markers of run c9's ECO after their nets had lost their wires, while a
+# new session routed them clean.
+if {$pass > 1} {
     set previous [pass_figures [expr {$pass - 1}]]
     if {[dict get $previous markers] > 0} {
         step "clear markers"
         clear_marker_nets $out_dir/drc_[expr {$pass - 1}].rpt
+    } else {
+        step "clear antenna nets"
+        clear_antenna_nets $out_dir/antenna_[expr {$pass - 1}].rpt
     }
 }
+
+# Count the nets that this pass routes
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "eco: pass $pass routes $unrouted nets"
 
 # Route globally afresh with the route stage's reserve on each layer, since the guides in the database are the
 # route stage's and would lead the changed nets along their old paths
@@ -132,11 +161,51 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$
 }
 puts "eco: global route overflow $overflow"
 
-# Add antenna diodes after the global route, since repair_antennas crashed in mergeSegments in a session without
-# one. The frozen nets are made special while diodes go in, because repair_antennas also takes nets within its
-# margin and stops on a dont_touch net (ODB-0373).
-if {[dict get $previous markers] == 0 && [dict get $previous antenna_nets] > 0} {
-    step "antenna diodes for [dict get $previous antenna_nets] nets"
+# Route in detail, 10 iterations at a time. The untouched nets' markers with the changed nets stay through any
+# number of iterations (4,292 from the tenth to the 64th in run c9's ECO), and the next pass clears them. The router
+# can stop on a pin of an untouched net that has no access point (DRT-1231); taking that net's wires off too and
+# starting again routes it with the rest.
+proc route_in_detail {} {
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        if {![catch {tee -variable ::route_log [list detailed_route -output_drc $::out_dir/drc_$::pass.rpt \
+            -droute_end_iter 10 -verbose 1]} error]} {
+            set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $::route_log] end]
+            if {$markers eq ""} {
+                error "eco: no marker count in the detailed route report"
+            }
+            return $markers
+        }
+        if {![regexp {DRT-1231} $error] || ![regexp {Pin (\S+) does not have access point} $::route_log -> pin]} {
+            error $error
+        }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$::block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        puts "eco: no access point at $pin, routing [$net getName] again"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    error "eco: detailed route stopped on pin access eight times"
+}
+step "detailed route"
+set markers [route_in_detail]
+step "antenna check"
+set antenna_nets [check_antennas -report_file $out_dir/antenna_$pass.rpt]
+
+# With no marker left, add diodes and route in the same session, after the global route that repair_antennas needs
+# (without one it crashed in mergeSegments). The frozen nets are made special while diodes go in, because
+# repair_antennas also takes nets within its margin and stops on a dont_touch net (ODB-0373).
+if {$markers == 0 && $antenna_nets > 0 && $unrouted > 0} {
+    step "antenna diodes for $antenna_nets nets"
     set frozen_nets {}
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net isDoNotTouch]} {
@@ -149,54 +218,18 @@ if {[dict get $previous markers] == 0 && [dict get $previous antenna_nets] > 0} 
         $net clearSpecial
     }
     global_connect
+    step "detailed route after diodes"
+    set markers [route_in_detail]
+    step "antenna check"
+    set antenna_nets [check_antennas -report_file $out_dir/antenna_$pass.rpt]
 }
 
-# Route in detail, 10 iterations a pass. The untouched nets' markers with the changed nets stay through any number
-# of iterations (4,292 from the tenth to the 64th in run c9's ECO), and the next pass clears them. The router can
-# stop on a pin of an untouched net that has no access point (DRT-1231); taking that net's wires off too and
-# starting again routes it with the rest.
-step "detailed route"
-set routed 0
-for {set attempt 1} {$attempt <= 8 && !$routed} {incr attempt} {
-    if {![catch {tee -variable route_log [list detailed_route -output_drc $out_dir/drc_$pass.rpt \
-        -droute_end_iter 10 -verbose 1]} error]} {
-        set routed 1
-        break
-    }
-    if {![regexp {DRT-1231} $error] || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-        error $error
-    }
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco: no instance $inst_name"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco: no access point at $pin, routing [$net getName] again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-if {!$routed} {
-    error "eco: detailed route stopped on pin access eight times"
-}
-set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
-if {$markers eq ""} {
-    error "eco: no marker count in the detailed route report"
-}
-
-step "antenna check"
-set antenna_nets [check_antennas -report_file $out_dir/antenna_$pass.rpt]
 write_db $out_dir/pass_$pass.odb
 set summary [open $out_dir/pass_$pass.txt w]
 puts $summary "overflow $overflow"
 puts $summary "markers $markers"
 puts $summary "antenna_nets $antenna_nets"
+puts $summary "rerouted $unrouted"
 close $summary
 puts "eco: pass $pass left $markers markers and $antenna_nets antenna nets"
 puts [format "eco route pass %s: finished in %.1f s" $pass [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
