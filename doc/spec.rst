@@ -339,7 +339,7 @@ The automotive-grade revision of the block is an ECO on the routed base layout. 
 
 The sign-off configuration cannot state the two new values. ``[limits]`` takes only the bars that ``signoff help limits`` lists, and the transition limit and the clock uncertainties come from the locked limits file, which no other file may set again. The sign-off command therefore judges the ECO against the patched constraints, and ``make eco`` fails if the patch did not set both values in both modes.
 
-``make eco`` takes the base layout from ``ECO_BASE`` (``$(BUILD)/final`` unless you set it) and writes into ``$(BUILD)/eco``. It extracts the base at the three corners, and repairs it in one session a corner, like the fix stage. Every session repairs slew and capacitance at its corner and hold with a margin of 20 ps, and the slow session also repairs setup. Each session times the nets that keep their wires on the base extraction and the changed nets on estimates. The typical and fast sessions keep 2 and 3 ns of setup margin, as in the fix stage. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. A last session routes globally afresh and routes the changed nets in detail, places fill and writes ``$(BUILD)/eco/final``, with the same files as ``$(BUILD)/final``. The router cannot clear a marker between an untouched net, which keeps its wires, and a changed one, and a second detailed route in the same session keeps the first one's markers. The route therefore runs in passes of one session each, up to seven. The first routes the changed nets in 10 iterations, and each later pass takes the wires off the nets at the last pass's markers or, with none left, adds antenna diodes, and routes again. A frozen net (clock tree or port) keeps its wires where another net at the marker can move, since antenna repair adds no diode to it.
+``make eco`` takes the base layout from ``ECO_BASE`` (``$(BUILD)/final`` unless you set it) and writes into ``$(BUILD)/eco``. It extracts the base at the three corners, and repairs it in one session a corner, like the fix stage. Every session repairs slew and capacitance at its corner and hold with a margin of 20 ps, and the slow session also repairs setup. Each session times the nets that keep their wires on the base extraction and the changed nets on estimates. The typical and fast sessions keep 2 and 3 ns of setup margin, as in the fix stage. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. A last session routes globally afresh and routes the changed nets in detail, places fill and writes ``$(BUILD)/eco/route``. The router cannot clear a marker between an untouched net, which keeps its wires, and a changed one, and a second detailed route in the same session keeps the first one's markers. The route therefore runs in passes of one session each, up to seven. The first routes the changed nets in 10 iterations, and each later pass takes the wires off the nets at the last pass's markers or, with none left, adds antenna diodes, and routes again. A frozen net (clock tree or port) keeps its wires where another net at the marker can move, since antenna repair adds no diode to it. The routed ECO is then extracted, and a second slow-corner session repairs it from that extraction with 10% of the transition limit in hand, since nets that the passes reroute can come out longer than their estimates. What it changes is routed in passes the same way into ``$(BUILD)/eco/final``.
 
 The clock nets, the clock tree's buffers, inverters and delay cells, and the nets at the ports are set dont_touch. Registers, clock gates and macros are kept in their sizes by ``set_dont_use`` and stay in place because they are locked during legalization. They are not set dont_touch, because in this OpenROAD a dont_touch instance also keeps its pin connections, and ``repair_design`` stops with RSZ-3006 at the first net that needs a buffer in front of such a pin.
 

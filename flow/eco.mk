@@ -64,24 +64,43 @@ $(ECO_DIR)/fast/$(DESIGN_TOP).odb: $(ECO_DIR)/typical/$(DESIGN_TOP).odb
 		$(FAST_SESSION) -log $(ECO_DIR)/fast.log $(FLOW_DIR)/eco.tcl
 
 # Route what changed in passes of one session each, until a pass leaves no marker and no antenna net, reroutes
-# nothing or the passes run out; then fill, and extract the three corners
-$(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_DIR)/fast/$(DESIGN_TOP).odb
+# nothing or the passes run out; then fill
+define eco_route_passes
 	@mkdir -p $(@D)
-	rm -f $(@D)/pass_* $(ECO_DIR)/route_*.log
+	rm -f $(@D)/pass_* $(@D)/route_*.log
 	@from=$<; \
 	for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
 		echo "eco: route pass $$pass from $$from, $$(date +%T)"; \
-		ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=$$pass $(SLOW_SESSION) -log $(ECO_DIR)/route_$$pass.log \
-			$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(ECO_DIR)/route_$$pass.log; exit 1; }; \
+		ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=$$pass $(SLOW_SESSION) -log $(@D)/route_$$pass.log \
+			$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(@D)/route_$$pass.log; exit 1; }; \
 		from=$(@D)/pass_$$pass.odb; \
 		cat $(@D)/pass_$$pass.txt; \
 		grep -qx "markers 0" $(@D)/pass_$$pass.txt && grep -qx "antenna_nets 0" $(@D)/pass_$$pass.txt && break; \
 		grep -qx "rerouted 0" $(@D)/pass_$$pass.txt && break; \
 	done; \
-	ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=finish $(SLOW_SESSION) -log $(ECO_DIR)/route_finish.log \
-		$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(ECO_DIR)/route_finish.log; exit 1; }
+	ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=finish $(SLOW_SESSION) -log $(@D)/route_finish.log \
+		$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(@D)/route_finish.log; exit 1; }
 	@cat $(@D)/route.txt
 	@echo "eco: routed $$(date +%T)"
+endef
+
+$(ECO_DIR)/route/$(DESIGN_TOP).odb: $(ECO_DIR)/fast/$(DESIGN_TOP).odb
+	$(eco_route_passes)
+
+# Repair the slow corner once more from the routed ECO's own extraction, since nets that the passes rerouted can
+# come out longer than their estimates (20 pins of run e5 at up to 1.359 ns), and route what that changed. The
+# margin is 10%, as the parasitics are extracted now.
+$(call eco_spefs,$(ECO_DIR)/route) &: $(ECO_DIR)/route/$(DESIGN_TOP).odb
+	EXTRACT_DB=$< EXTRACT_DIR=$(ECO_DIR)/route CORNERS=slow $(BACKEND_OPENROAD) -log $(ECO_DIR)/route/extract.log \
+		$(FLOW_DIR)/eco_extract.tcl
+
+$(ECO_DIR)/post/$(DESIGN_TOP).odb: $(call eco_spefs,$(ECO_DIR)/route)
+	@mkdir -p $(@D)
+	$(ECO_SESSION) ECO_FROM=$(ECO_DIR)/route/$(DESIGN_TOP).odb ECO_SPEF=$(ECO_DIR)/route/$(DESIGN_TOP).ss_100C_1v60.spef \
+		ECO_SLEW_MARGIN=10 $(SLOW_SESSION) -log $(ECO_DIR)/post.log $(FLOW_DIR)/eco.tcl
+
+$(ECO_FINAL)/$(DESIGN_TOP).odb: $(ECO_DIR)/post/$(DESIGN_TOP).odb
+	$(eco_route_passes)
 
 $(call eco_spefs,$(ECO_FINAL)) &: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	EXTRACT_DB=$< EXTRACT_DIR=$(ECO_FINAL) CORNERS=slow $(BACKEND_OPENROAD) -log $(ECO_DIR)/extract.log \

@@ -135,9 +135,11 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance, then setup at the slow corner, where it binds. The ECO's 1.0 ns transition limit is
 # met with 30% in hand on estimates: with 10%, the ECO of run c8 left 48 pins at 1.0 to 1.207 ns at the slow corner
-# once its changed nets were routed (u_deskew_control.matched_stage[134] and the nets that it drives).
+# once its changed nets were routed (u_deskew_control.matched_stage[134] and the nets that it drives). The round
+# after the first route sets ECO_SLEW_MARGIN, since it times every net on its extraction.
 step "repair design"
-repair_design -slew_margin 30 -cap_margin 20
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 30}]
+repair_design -slew_margin $slew_margin -cap_margin 20
 if {$corner eq "slow"} {
     step "repair setup"
     repair_timing -setup -setup_margin 0.03 -repair_tns 100

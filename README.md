@@ -12,6 +12,8 @@ The picture is the routed layout of run `c9`, drawn from its GDS by `flow/routed
 
 Run `c9` is `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone of c0094b6, beside the shared lock, from an empty build folder. While it ran, the clone was moved to 97971cd and then 6ad695c, which change only the ECO's scripts, the ECO's rows of `signoff/pending` and the ECO goals of make, before any of those were used; every stage of the base ran on inputs equal by content to 6ad695c's. The sign-off command read SIGNOFF PASS for `alyssum_dli` with 29 checks passed (frozen, rebuilt, levels and faults not applicable, record written), and wrote `runs/signoff.csv`. The project's own checks passed on the same layout: skew per domain at every corner, floorplan and outline, hold buffer area, the eight scan chains and their shift simulation, and the SDC read-back of the hand-off views, each with its failing twin. The worst paths of every mode and corner are in `runs/c9_paths.txt`; the runs that led here are in runs/closure.rst.
 
+Later, with the clone at baa4efb, the base's hand-off views were written again (Liberty models without the input driving cells), and `signoff run signoff/alyssum_dli.toml --release --out build/signoff/release -j 5` read SIGNOFF PASS for `alyssum_dli` on the same layout with the release bars: 30 checks passed, `record` among them, which holds the figures to `runs/signoff.csv`.
+
 What closed the misses of `c5`: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, splits slow clock nets with copies of their drivers at the same depth of the tree, and repairs antennas in up to three rounds.
 
 The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). Its run on `c8`'s layout (`e3`, runs/eco.rst) met setup and hold with 60 ps at every corner, port skew, clock-pin slew, LVS, equivalence and the frozen items, and missed the 1.0 ns transition limit on 48 pins (worst 1.207 ns) and the antenna rule on one clock net of the base. The ECO now keeps 30% of the transition limit in hand, and the base of `c9` has no antenna net. Run `c9`'s ECO stage, on `c9`'s layout, was still routing when this commit was made: its sign-off is not recorded here, `signoff/pending` lists no ECO row, and `runs/signoff.csv` keeps the ECO figures of `e1`.
