@@ -283,3 +283,5 @@ ECO revision
 The ECO revision repairs the routed base to meet two tighter limits from qualification. Hold uncertainty rises from 40 ps to 60 ps on every clock in both modes, and the maximum transition falls from 1.5 ns to 1.0 ns on every net, clock nets included. The repair only adds or resizes cells, and moves at most 4% of the instances. The clock tree, the macros, the pins and the 608 pass-through flops of ``u_pass_through`` are frozen.
 
 For you this means that the outline, pins, supply straps and macro places are those of the base, and the abstract and the chip's floorplan stay valid. The GDS, both netlists, the SPEF, the Liberty models and the SDCs change and must be taken from ``build/eco/final`` together. Its SDCs are written from patched copies of the two constraint files, ``build/eco/constraints/func.sdc`` and ``build/eco/constraints/shift.sdc`` (make variables ``ECO_FUNC_SDC`` and ``ECO_SHIFT_SDC``), which carry the 60 ps and the 1.0 ns. The reference registers of the port budgets are chosen again on the ECO layout.
+
+On the layout of run c9 the ECO (run e6, runs/eco.rst) added 1,044 cells, 461 of them antenna diodes, resized 1,811 and moved 852 of the base's 108,350 instances without fill (0.79%). The macros, the pass-through registers and the clock tree's cells and nets were unchanged. Setup at ss_100C_1v60 went from +0.119 to +0.084 ns, hold with 60 ps of uncertainty was +0.196, +0.067 and +0.022 ns at the slow, typical and fast corners, and no pin was over 1.0 ns or over its capacitance limit.

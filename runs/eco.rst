@@ -189,7 +189,7 @@ scan-check`` passed on the ECO's database (8 chains, 1,306 and 1,164 flops). The
 hand-off views of the ECO, the skew check and the scan shift simulation were not run on it. ``e2`` has no sign-off
 run. The final base layout has not been through the stage.
 
-``runs/eco.png`` shows the layout of ``e1``, drawn by ``flow/routed_image.py`` from its GDS.
+The picture of ``e1``'s layout that stood in ``runs/eco.png`` has been replaced by that of run e6.
 
 Run e3: the ECO on the layout of run c8
 ---------------------------------------
@@ -244,3 +244,96 @@ A trial in a scratch folder took the wires off the 2,007 nets named at the marke
 The ECO route first did the same within its own session (baa4efb): a detailed route of 20 iterations, and while markers remained, the nets at each marker lost their wires and were routed again. Run on the same repaired database, the first pass again ended at 4,292 markers, and the second pass, in the same session, took 2,560 nets and 7 frozen nets off and came back to the same 4,292 markers on the same nets. The trial above had read its database in a new session. That version was stopped after its second pass.
 
 The ECO route now runs each pass as a session of its own (9438e91). The first pass routes the changed nets in 10 iterations. Each later pass reads the last one's database and either takes the wires off the nets at its markers or, with no marker left, adds diodes to the nets over the antenna ratio, then routes globally and in detail again. The passes end when one leaves no marker and no antenna net, or after seven, and a last session places fill. A frozen net keeps its wires where another net at the marker can move, because antenna repair adds no diode to a frozen net.
+
+Run e5: the ECO in route passes on the layout of run c9
+-------------------------------------------------------
+
+Run ``e5`` is ``make eco-signoff views-eco THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` of d87c87d in the clone of run c9, on c9's signed-off layout. The repair sessions made the same changes as in e4. The route took four passes, from 04:29 to 05:42:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Nets routed
+     - What the pass did
+     - Markers left
+     - Antenna nets left
+   * - 1
+     - 5,157
+     - route the changed nets
+     - 4,295
+     - 98
+   * - 2
+     - 2,568
+     - take the wires off the nets at the markers (7 of them frozen), route them, then 438 diodes and a route in the same session
+     - 0
+     - 4
+   * - 3
+     - 4
+     - take the wires off the 4 antenna nets and route them
+     - 24
+     - 2
+   * - 4
+     - 19
+     - take the wires off the nets at the markers, route them, then 23 diodes and a route in the same session
+     - 0
+     - 0
+
+``make eco-report`` on the result met setup and hold with 60 ps in both modes at every corner, but 20 pins on six nets stayed over 1.0 ns at ss_100C_1v60 (worst ``_36244_/C`` at 1.359 ns, driven by ``place5840``), and setup at the slow corner fell to +0.010 ns. The nets had been repaired on estimates with 30% in hand and came out longer once the passes had routed them. The sign-off command had passed ``lock``, ``design``, ``size``, ``structure``, ``equiv``, ``antenna``, ``crossings`` and ``bench`` when it was stopped, since its ``electrical`` check would fail on those pins. ``scripts/check_eco.tcl`` on the layout gave 848 base instances moved (0.78%), 1,804 resized and 1,027 added.
+
+The ECO now extracts its routed layout and repairs the slow corner once more from that extraction, with 10% in hand, and routes what that changes in passes (f4dfd45).
+
+Run e6: the ECO with its second repair round
+--------------------------------------------
+
+A make run of f4dfd45 would have started the ECO over, since its repair script changed (by one environment variable whose default keeps the first round as it was), and would not have ended within the working session. Run ``e6`` therefore ran the recipes of f4dfd45's new stages by hand on e5's routed layout, which is what f4dfd45's route stage builds: the second repair session (``flow/eco.tcl`` with ``ECO_SLEW_MARGIN=10`` on e5's slow-corner extraction), the route passes and fill (``flow/eco_route.tcl``), the extraction (``flow/eco_extract.tcl``), and then ``make`` for the GDS, ``eco-report``, ``eco-check``, ``eco-hold-area`` and the views with the folder set by ``ECO_DIR`` and the finished files marked old (``make -o``). The sign-off command ran on it with ``-D eco=build/eco6``.
+
+The second session added 6 cells and resized or moved 17, which changed 41 nets, and raised setup at the slow corner from +0.010 to +0.084 ns. One route pass routed them with no marker and no antenna net.
+
+``make eco-report``, one session a mode and corner, before (c9) and after (e6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - c9 base
+     - e6
+   * - Setup WNS, func, ss / tt / ff (ns)
+     - +0.119 / 3.327 / 4.027
+     - +0.084 / 3.367 / 4.025
+   * - Setup WNS, shift, ss / tt / ff (ns)
+     - 22.581 / 22.799 / 22.863
+     - 22.589 / 22.807 / 22.866
+   * - Hold WNS and TNS, func, ss / tt / ff (ns), 60 ps uncertainty
+     - +0.196 / +0.056 / +0.034, TNS 0
+     - +0.196 / +0.067 / +0.022, TNS 0
+   * - Hold WNS and TNS, shift, ss / tt / ff (ns), 60 ps uncertainty
+     - +0.196 / +0.066 / +0.034, TNS 0
+     - +0.196 / +0.078 / +0.022, TNS 0
+   * - Pins over 1.0 ns, ss / tt / ff
+     - 2,144 (worst 1.351 ns) / 0 / 0
+     - 0 / 0 / 0
+   * - Pins over capacitance
+     - 0
+     - 0
+   * - Cells added, resized, moved (share of 108,350 base instances without fill), ``make eco-check``
+     - 
+     - 1,044 added (461 of them antenna diodes; the sign-off command counts 572 without them), 1,811 resized, 852 moved (0.79%)
+   * - Hold buffers, ``make eco-hold-area``
+     - 770 cells, 1.21% of cell area
+     - 770 cells, 1.19%
+   * - Router markers, antenna nets (ECO route summary)
+     - 0, 0
+     - 0, 0
+   * - Equivalence, frozen items, sign-off verdict
+     - 
+     - equivalent, frozen items passed; SIGNOFF PASS (30 checks)
+
+``eco-check`` found the eight macros, the 608 pass-through registers and the clock tree's 2,505 nets and 2,941 cells unchanged, and its failing twin failed on a moved macro and 5.74% of the cells moved. ``runs/eco.png`` shows the layout of ``e6``, drawn by ``flow/routed_image.py`` from its GDS.
+
+The sign-off command on ``signoff/alyssum_dli_eco.toml`` with ``-D eco=build/eco6 --record`` read::
+
+    SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.084 ns (func, ss_100C_1v60), hold +0.021 ns (ff_n40C_1v95) with 60 ps of uncertainty, port skew 0.183 ns, clock-pin slew 137.0 ps, no slew or capacitance miss, 0 router markers, DRC and LVS clean, IR drop 0.14%, 138.2 mW, and 8,110 nets rerouted against the base. It wrote the ECO rows of ``runs/signoff.csv``. Its worst paths are in ``runs/e6_paths.txt``. Not run on e6: the sign-off command's ``--release`` bars for the ECO configuration.
+

@@ -326,3 +326,33 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - 4,292 router markers that 64 iterations did not clear; 98 antenna nets
      - not read
      - eco
+   * - c9 release check
+     - baa4efb (base unchanged since c9)
+     - ``signoff run signoff/alyssum_dli.toml --release`` on c9's layout: SIGNOFF PASS, 30 checks, ``record`` included
+     - +0.118 (sign-off)
+     - not read apart
+     - +0.054 ns fast, +0.074 typical, +0.217 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.637
+     - closure
+   * - e5: ECO in route passes on the layout of c9
+     - d87c87d
+     - ECO to GDS in four route passes; sign-off stopped after 8 passing checks, with 20 pins over 1.0 ns in the own report
+     - +0.010 (own report after the ECO)
+     - not read apart
+     - +0.194 ns slow, +0.067 ns typical, +0.018 ns fast (own report, 60 ps uncertainty)
+     - 0 in each pass's global route
+     - 0 router markers and 0 antenna nets after pass 4
+     - not read
+     - eco
+   * - e6: second ECO repair round on e5's route
+     - f4dfd45 (its new recipes run by hand)
+     - ECO to GDS and views; sign-off of ``alyssum_dli_eco``: SIGNOFF PASS, 30 checks
+     - +0.084 (sign-off)
+     - not read apart
+     - +0.195 ns slow, +0.066 ns typical, +0.021 ns fast (sign-off, 60 ps uncertainty)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.650 (``eco-hold-area``)
+     - eco

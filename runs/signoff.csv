@@ -18,16 +18,16 @@ alyssum_dli,wire_length_um,3.87795e+06
 alyssum_dli_eco,bench_capture_pairs_per_kcycle,1000
 alyssum_dli_eco,bench_live_latency_pixclk,5
 alyssum_dli_eco,bench_replay_pairs_per_kcycle,1000
-alyssum_dli_eco,cell_area_um2,688235
+alyssum_dli_eco,cell_area_um2,649814
 alyssum_dli_eco,core_area_um2,6.32207e+06
 alyssum_dli_eco,die_area_um2,6.43916e+06
-alyssum_dli_eco,excepted_endpoints,1084
+alyssum_dli_eco,excepted_endpoints,1080
 alyssum_dli_eco,exceptions,17
-alyssum_dli_eco,hold_slack_ns,0.019515
+alyssum_dli_eco,hold_slack_ns,0.021438
 alyssum_dli_eco,max_delays_ns,75.528
 alyssum_dli_eco,period_ns,12.195
-alyssum_dli_eco,power_mw,144.525
-alyssum_dli_eco,setup_slack_ns,-0.833074
-alyssum_dli_eco,synth_cells,39284
-alyssum_dli_eco,timed_endpoints,47211
-alyssum_dli_eco,wire_length_um,4.12054e+06
+alyssum_dli_eco,power_mw,138.242
+alyssum_dli_eco,setup_slack_ns,0.083685
+alyssum_dli_eco,synth_cells,40020
+alyssum_dli_eco,timed_endpoints,47779
+alyssum_dli_eco,wire_length_um,3.91234e+06

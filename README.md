@@ -8,7 +8,7 @@ The picture is the routed layout of run `c9`, drawn from its GDS by `flow/routed
 
 ## Status
 
-**The base revision `alyssum_dli` is signed off: SIGNOFF PASS in run `c9`.** The ECO revision is not signed off yet, and release 1.0 is not named.
+**Both revisions are signed off: the base `alyssum_dli` with SIGNOFF PASS in run `c9` (and in a `--release` run of the same layout), the ECO `alyssum_dli_eco` with SIGNOFF PASS in run `e6`.** Release 1.0 is not named yet, because the ECO's `--release` run has not been made.
 
 Run `c9` is `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone of c0094b6, beside the shared lock, from an empty build folder. While it ran, the clone was moved to 97971cd and then 6ad695c, which change only the ECO's scripts, the ECO's rows of `signoff/pending` and the ECO goals of make, before any of those were used; every stage of the base ran on inputs equal by content to 6ad695c's. The sign-off command read SIGNOFF PASS for `alyssum_dli` with 29 checks passed (frozen, rebuilt, levels and faults not applicable, record written), and wrote `runs/signoff.csv`. The project's own checks passed on the same layout: skew per domain at every corner, floorplan and outline, hold buffer area, the eight scan chains and their shift simulation, and the SDC read-back of the hand-off views, each with its failing twin. The worst paths of every mode and corner are in `runs/c9_paths.txt`; the runs that led here are in runs/closure.rst.
 
@@ -16,9 +16,9 @@ Later, with the clone at baa4efb, the base's hand-off views were written again (
 
 What closed the misses of `c5`: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, splits slow clock nets with copies of their drivers at the same depth of the tree, and repairs antennas in up to three rounds.
 
-The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). Its run on `c8`'s layout (`e3`, runs/eco.rst) met setup and hold with 60 ps at every corner, port skew, clock-pin slew, LVS, equivalence and the frozen items, and missed the 1.0 ns transition limit on 48 pins (worst 1.207 ns) and the antenna rule on one clock net of the base. The ECO now keeps 30% of the transition limit in hand, and the base of `c9` has no antenna net. Run `c9`'s ECO stage, on `c9`'s layout, was still routing when this commit was made: its sign-off is not recorded here, `signoff/pending` lists no ECO row, and `runs/signoff.csv` keeps the ECO figures of `e1`.
+The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). On `c9`'s layout, run `e5` (d87c87d, `make eco-signoff views-eco`) repaired the slow corner on estimates and routed the changes in four passes of one session each to no router marker and no antenna net, but left 20 pins over 1.0 ns (worst 1.359 ns) on nets that the passes had routed longer than their estimates. The ECO now repairs the slow corner once more from the routed ECO's own extraction (f4dfd45). Run `e6` ran that second round's recipes by hand on `e5`'s route, since a make run would have started the ECO over and not ended within the working session; the GDS, reports, own checks and views were then made by `make` with `ECO_DIR` set to its folder and the finished files marked old. The sign-off command on `signoff/alyssum_dli_eco.toml` with `-D eco=build/eco6 --record` read `SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. The project's checks of the ECO passed: 852 base instances moved (0.79%, limit 4%), macros, pass-through registers and clock tree unchanged (`eco-check`, and its failing twin failed), hold buffers 1.19% (`eco-hold-area`, and its twin failed). The figures are in runs/eco.rst, the worst paths in `runs/e6_paths.txt`, the ECO's layout picture in `runs/eco.png`, and the ECO rows of `runs/signoff.csv` were written by that run. Not yet done: a `make signoff` of f4dfd45 or later that builds the ECO with both repair rounds in one run, and the ECO's `--release` run.
 
-| Target | Limit | Run `c5`, 1a7a7a1 | Run `c9`, flow of 6ad695c | Source |
+| Target | Limit | Run `c5`, 1a7a7a1 | Run `c9`, flow of 6ad695c (ECO row: run `e6`) | Source |
 |---|---|---|---|---|
 | Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,236 | 37,916 (port stages added) | sign-off `size` |
 | Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 44.0% | 3,576.0 x 1,800.6 um, 6,439,161 um2; 44.4% in `floorplan-final` | sign-off `goals`; `floorplan-final` |
@@ -39,7 +39,7 @@ The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `fl
 | Testbench | every run passes, under 40 s | 12 of 12 | 16 of 16 items, 32.2 s of simulation | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 27 of 30, 17 of 20 | 28 of 30 (93%), 18 of 20 (90%) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.2%, 98.1% | 98.2%, 98.2% | sign-off `coverage` |
-| ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | run `e3` on `c8`: hold and setup met; 48 pins over 1.0 ns at the slow corner (worst 1.207 ns); one antenna net; not judged on `c9` at this commit | `make eco`, `eco-check`, sign-off of `alyssum_dli_eco` |
+| ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | run `e6` on `c9`: setup +0.084 ns, hold +0.196 / +0.067 / +0.022 ns (own report); no pin over 1.0 ns; 1.19%; 0.79% moved; equivalent; SIGNOFF PASS | `make eco`, `eco-check`, `eco-hold-area`, sign-off of `alyssum_dli_eco` |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL: with more than one recorded frame waiting behind a slipped frame, a return to live can leave the replay session open (`STATUS.REPLAY_ACTIVE` stayed 1 for 80 live frames at 25 MHz in a scratch test), and the next session then starts from a later recorded frame; `REPLAY_SLIPS` may then count one slip a VSYNC. It is not covered by a bench run and is open. The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
 
@@ -50,7 +50,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 - `signoff lock`, the reference model's tests (`pytest tests`), the four-state Icarus check that no control output is unknown after reset (and the same check failing with the resets left unknown), and `signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants,coverage`;
 - the flow through placement with scan (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; `make floorplan-check`, which holds the placed design to the floorplan targets (and `floorplan-check-bad`, which must fail on a rotated macro); `make scan-check`, which traces the eight chains (and `scan-check-bad`, which must fail on a broken chain); and `signoff run --early` on the placed database.
 
-The clean-checkout CI run of 97971cd, with an empty HOME, passed in 30 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, beside a flow run of 8 threads; the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
+The clean-checkout CI run of 9438e91, with an empty HOME, passed (11 checks) in 30 minutes with `THREADS=4` and `SIGNOFF_JOBS=3`, beside a flow run of 8 threads; the commits after it change the ECO's scripts and make goals, the timing models' constraints and documents, none of which CI runs; the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -58,7 +58,7 @@ The clean-checkout CI run of 97971cd, with an empty HOME, passed in 30 minutes w
 | `make views` | the hand-off views in `build/final`: GDS, abstract LEF, Liberty at the three corners, netlists, SPEF at the three corners, and the SDC of each mode written with the sign-off command's SDC procedures resolved, which must read back in a plain `sta` session at every corner |
 | `make views-eco` | the same views of the ECO revision in `build/eco/final`, from its patched constraints in `build/eco/constraints` |
 | `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four and of the SDC read-back (`views-sdc-bad`); then `make eco-signoff` and `make views-eco` for the ECO revision on that base. It took 2 h 40 min to the base's SIGNOFF PASS in run `c9`, at 8 threads, with the ECO after it |
-| `make eco` | the ECO revision on the routed base in `ECO_BASE` (default `$(BUILD)/final`): patched constraints, repair one corner a session, routing of what changed, antennas, fill and extraction into `$(BUILD)/eco`, and a table of timing before and after in `$(BUILD)/eco/summary.txt` |
+| `make eco` | the ECO revision on the routed base in `ECO_BASE` (default `$(BUILD)/final`): patched constraints, repair one corner a session, routing of what changed in passes of one session each (markers, then antenna diodes), a second slow-corner repair from the routed ECO's extraction and its own route passes, fill and extraction into `$(BUILD)/eco`, and a table of timing before and after in `$(BUILD)/eco/summary.txt` |
 | `make eco-signoff` | `make eco` and the ECO's GDS, then the sign-off command on `signoff/alyssum_dli_eco.toml` and the project's checks of the ECO: moved cells, macros, pass-through registers and clock tree against the base (`eco-check`, limit 4%), hold buffer area (`eco-hold-area`), with the failing twins of both |
 | `make bench-direct` | the bench without the sign-off command, with the kit's models |
 | `make model` | the two Murphi models of the replay refill protocol (Debian package `rumur`, outside CI, about two minutes) |
