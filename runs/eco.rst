@@ -279,7 +279,7 @@ Run ``e5`` is ``make eco-signoff views-eco THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAG
      - 0
      - 0
 
-``make eco-report`` on the result met setup and hold with 60 ps in both modes at every corner, but 20 pins on six nets stayed over 1.0 ns at ss_100C_1v60 (worst ``_36244_/C`` at 1.359 ns, driven by ``place5840``), and setup at the slow corner fell to +0.010 ns. The nets had been repaired on estimates with 30% in hand and came out longer once the passes had routed them. The sign-off command had passed ``lock``, ``design``, ``size``, ``structure``, ``equiv``, ``antenna``, ``crossings`` and ``bench`` when it was stopped, since its ``electrical`` check would fail on those pins. ``scripts/check_eco.tcl`` on the layout gave 848 base instances moved (0.78%), 1,804 resized and 1,027 added.
+``make eco-report`` on the result met setup and hold with 60 ps in both modes at every corner, but 20 pins on six nets stayed over 1.0 ns at ss_100C_1v60 (worst ``_36244_/C`` at 1.359 ns, driven by ``place5840``), and setup at the slow corner fell to +0.010 ns. The nets had been repaired on estimates with 30% in hand and came out longer once the passes had routed them. The sign-off command had passed ``lock``, ``design``, ``size``, ``structure``, ``equiv``, ``frozen``, ``antenna``, ``crossings`` and ``bench`` when it was stopped, since its ``electrical`` check would fail on those pins. ``scripts/check_eco.tcl`` on the layout gave 848 base instances moved (0.78%), 1,804 resized and 1,027 added.
 
 The ECO now extracts its routed layout and repairs the slow corner once more from that extraction, with 10% in hand, and routes what that changes in passes (f4dfd45).
 

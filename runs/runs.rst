@@ -338,7 +338,7 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - closure
    * - e5: ECO in route passes on the layout of c9
      - d87c87d
-     - ECO to GDS in four route passes; sign-off stopped after 8 passing checks, with 20 pins over 1.0 ns in the own report
+     - ECO to GDS in four route passes; sign-off stopped after 9 passing checks, with 20 pins over 1.0 ns in the own report
      - +0.010 (own report after the ECO)
      - not read apart
      - +0.194 ns slow, +0.067 ns typical, +0.018 ns fast (own report, 60 ps uncertainty)
