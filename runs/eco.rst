@@ -335,5 +335,11 @@ The sign-off command on ``signoff/alyssum_dli_eco.toml`` with ``-D eco=build/eco
 
     SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Its figures: setup +0.084 ns (func, ss_100C_1v60), hold +0.021 ns (ff_n40C_1v95) with 60 ps of uncertainty, port skew 0.183 ns, clock-pin slew 137.0 ps, no slew or capacitance miss, 0 router markers, DRC and LVS clean, IR drop 0.14%, 138.2 mW, and 8,110 nets rerouted against the base. It wrote the ECO rows of ``runs/signoff.csv``. Its worst paths are in ``runs/e6_paths.txt``. Not run on e6: the sign-off command's ``--release`` bars for the ECO configuration.
+Its figures: setup +0.084 ns (func, ss_100C_1v60), hold +0.021 ns (ff_n40C_1v95) with 60 ps of uncertainty, port skew 0.183 ns, clock-pin slew 137.0 ps, no slew or capacitance miss, 0 router markers, DRC and LVS clean, IR drop 0.14%, 138.2 mW, and 8,110 nets rerouted against the base. It wrote the ECO rows of ``runs/signoff.csv``. Its worst paths are in ``runs/e6_paths.txt``.
+
+Later, with the clone at 08c7820 (whose ECO scripts and configuration are those of e6, and whose ``runs/signoff.csv`` holds e6's rows), ``signoff run signoff/alyssum_dli_eco.toml --release --out build/signoff/eco6rel -j 7 -D build=build -D base=build/final -D eco=build/eco6`` read, in 44 minutes::
+
+    SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its ``record`` check held the run's figures to the ECO rows of ``runs/signoff.csv`` (18 of 18 items).
 

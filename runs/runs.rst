@@ -356,3 +356,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.650 (``eco-hold-area``)
      - eco
+   * - e6 release check
+     - 08c7820 (ECO unchanged since e6)
+     - ``signoff run signoff/alyssum_dli_eco.toml --release`` on e6's layout: SIGNOFF PASS, 31 checks, ``record`` included
+     - +0.084 (sign-off)
+     - not read apart
+     - +0.021 ns fast (sign-off, 60 ps uncertainty)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.650 (``eco-hold-area``)
+     - eco

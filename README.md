@@ -8,7 +8,7 @@ The picture is the routed layout of run `c9`, drawn from its GDS by `flow/routed
 
 ## Status
 
-**Both revisions are signed off: the base `alyssum_dli` with SIGNOFF PASS in run `c9` (and in a `--release` run of the same layout), the ECO `alyssum_dli_eco` with SIGNOFF PASS in run `e6`.** Release 1.0 is not named yet, because the ECO's `--release` run has not been made.
+**Release 1.0. Both revisions are signed off: the base `alyssum_dli` with SIGNOFF PASS in run `c9` and in a `--release` run of the same layout, the ECO `alyssum_dli_eco` with SIGNOFF PASS in run `e6` and in a `--release` run of the same layout.** The release is described below, under Release 1.0.
 
 Run `c9` is `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone of c0094b6, beside the shared lock, from an empty build folder. While it ran, the clone was moved to 97971cd and then 6ad695c, which change only the ECO's scripts, the ECO's rows of `signoff/pending` and the ECO goals of make, before any of those were used; every stage of the base ran on inputs equal by content to 6ad695c's. The sign-off command read SIGNOFF PASS for `alyssum_dli` with 29 checks passed (frozen, rebuilt, levels and faults not applicable, record written), and wrote `runs/signoff.csv`. The project's own checks passed on the same layout: skew per domain at every corner, floorplan and outline, hold buffer area, the eight scan chains and their shift simulation, and the SDC read-back of the hand-off views, each with its failing twin. The worst paths of every mode and corner are in `runs/c9_paths.txt`; the runs that led here are in runs/closure.rst.
 
@@ -16,7 +16,7 @@ Later, with the clone at baa4efb, the base's hand-off views were written again (
 
 What closed the misses of `c5`: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, splits slow clock nets with copies of their drivers at the same depth of the tree, and repairs antennas in up to three rounds.
 
-The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). On `c9`'s layout, run `e5` (d87c87d, `make eco-signoff views-eco`) repaired the slow corner on estimates and routed the changes in four passes of one session each to no router marker and no antenna net, but left 20 pins over 1.0 ns (worst 1.359 ns) on nets that the passes had routed longer than their estimates. The ECO now repairs the slow corner once more from the routed ECO's own extraction (f4dfd45). Run `e6` ran that second round's recipes by hand on `e5`'s route, since a make run would have started the ECO over and not ended within the working session; the GDS, reports, own checks and hand-off views (with their SDC read-back) were then made by `make` with `ECO_DIR` set to its folder and the finished files marked old. The sign-off command on `signoff/alyssum_dli_eco.toml` with `-D eco=build/eco6 --record` read `SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. The project's checks of the ECO passed: 852 base instances moved (0.79%, limit 4%), macros, pass-through registers and clock tree unchanged (`eco-check`, and its failing twin failed), hold buffers 1.19% (`eco-hold-area`, and its twin failed). The figures are in runs/eco.rst, the worst paths in `runs/e6_paths.txt`, the ECO's layout picture in `runs/eco.png`, and the ECO rows of `runs/signoff.csv` were written by that run. Not yet done: a `make signoff` of f4dfd45 or later that builds the ECO with both repair rounds in one run, and the ECO's `--release` run.
+The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). On `c9`'s layout, run `e5` (d87c87d, `make eco-signoff views-eco`) repaired the slow corner on estimates and routed the changes in four passes of one session each to no router marker and no antenna net, but left 20 pins over 1.0 ns (worst 1.359 ns) on nets that the passes had routed longer than their estimates. The ECO now repairs the slow corner once more from the routed ECO's own extraction (f4dfd45). Run `e6` ran that second round's recipes by hand on `e5`'s route, since a make run would have started the ECO over and not ended within the working session; the GDS, reports, own checks and hand-off views (with their SDC read-back) were then made by `make` with `ECO_DIR` set to its folder and the finished files marked old. The sign-off command on `signoff/alyssum_dli_eco.toml` with `-D eco=build/eco6 --record` read `SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. The project's checks of the ECO passed: 852 base instances moved (0.79%, limit 4%), macros, pass-through registers and clock tree unchanged (`eco-check`, and its failing twin failed), hold buffers 1.19% (`eco-hold-area`, and its twin failed). The figures are in runs/eco.rst, the worst paths in `runs/e6_paths.txt`, the ECO's layout picture in `runs/eco.png`, and the ECO rows of `runs/signoff.csv` were written by that run. Later, with the clone at 08c7820, `signoff run signoff/alyssum_dli_eco.toml --release` with `-D eco=build/eco6` read `SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults` on the same layout, `record` among them. Not yet done: a `make signoff` of f4dfd45 or later that builds the ECO with both repair rounds in one run.
 
 | Target | Limit | Run `c5`, 1a7a7a1 | Run `c9`, flow of 6ad695c (ECO row: run `e6`) | Source |
 |---|---|---|---|---|
@@ -42,6 +42,19 @@ The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `fl
 | ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | run `e6` on `c9`: setup +0.084 ns, hold +0.196 / +0.067 / +0.022 ns (own report); no pin over 1.0 ns; 1.19%; 0.79% moved; equivalent; SIGNOFF PASS | `make eco`, `eco-check`, `eco-hold-area`, sign-off of `alyssum_dli_eco` |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL: with more than one recorded frame waiting behind a slipped frame, a return to live can leave the replay session open (`STATUS.REPLAY_ACTIVE` stayed 1 for 80 live frames at 25 MHz in a scratch test), and the next session then starts from a later recorded frame; `REPLAY_SLIPS` may then count one slip a VSYNC. It is not covered by a bench run and is open. The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
+
+## Release 1.0
+
+Release 1.0 is this commit's scripts and documents with the two signed-off layouts that they build:
+
+| Revision | Configuration | Layout | Sign-off | Release check |
+|---|---|---|---|---|
+| base | `signoff/alyssum_dli.toml` | run `c9`, `make signoff` from an empty build folder (flow of 6ad695c) | SIGNOFF PASS, 29 checks, record written | `--release` at baa4efb: SIGNOFF PASS, 30 checks |
+| ECO | `signoff/alyssum_dli_eco.toml` | run `e6`, the ECO of f4dfd45 on `c9`'s layout | SIGNOFF PASS, 30 checks, record written | `--release` at 08c7820: SIGNOFF PASS, 31 checks |
+
+The hand-off views of each revision are written by `make views` and `make views-eco` (GDS, abstract LEF, Liberty and SPEF at the three corners, netlists with and without supplies, an SDC per mode), and doc/integration.rst describes them for chip integration. No view is kept in the repository. The scripts, constraints and RTL that built the two layouts are unchanged in this release, which adds only run records and documents.
+
+Open in the release: the ECO's two repair rounds have not been built in one make run (run `e6` ran the second round by hand on `e5`'s route), and the replay weakness described above is not covered by a bench run and is not fixed in the RTL.
 
 ## Running it
 
