@@ -1284,6 +1284,186 @@ module alyssum_dli_tb;
   endtask
 
   //------------------------------------------------------------------
+  // Return to live with frames waiting behind a slipped frame
+  //------------------------------------------------------------------
+
+  // Wait for the panel slot of an input VSYNC and give its pair
+  task automatic panel_at_vsync(input longint number, output logic [55:0] words, output longint index,
+                                output bit found);
+    longint limit;
+    found = 0;
+    limit = 3 * longint'(u_phy.line_length * u_phy.frame_lines);
+    for (longint i = 0; i < limit && !found; i++) begin
+      @(posedge clk_pix);
+      if (panel_valid && u_board.vsync_number.exists(panel_slot - u_board.latency)
+          && u_board.vsync_number[panel_slot - u_board.latency] == number) begin
+        words = panel_words;
+        index = panel_slot - u_board.latency;
+        found = 1;
+      end
+    end
+  endtask
+
+  // Give the recorded frame whose first entry a panel pair carries, or -1
+  function automatic int first_entry_frame(logic [55:0] words);
+    logic [31:0] address;
+    for (int f = 0; f < u_board.frames_effective(); f++) begin
+      address = u_board.replay_base + 32'(f) * u_board.replay_stride;
+      if (words == encode_entry(recording_entry(address, u_board.content_seed), 0)) return f;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_replay_backlog();
+    localparam int          LINE = 40;
+    localparam int          LINES = 10;
+    localparam int          FRAME = LINE * LINES;
+    localparam int          ENTRIES = 610;
+    localparam int          RECORDED = 32;
+    localparam int          LIVE_FRAMES = 4;
+    localparam logic [31:0] BASE = 32'h0600_0000;
+    localparam logic [31:0] STRIDE = 32'h0000_1400;
+    int          waiting;
+    int          samples;
+    int          playing;
+    int          frame;
+    int          active_frames;
+    longint      first_sample;
+    longint      back_to_live;
+    longint      expected_live;
+    longint      bound;
+    longint      resumed;
+    longint      session_sample;
+    longint      index;
+    logic [55:0] words;
+    logic [31:0] status;
+    logic [31:0] slips;
+    logic [31:0] slips_live;
+    bit          found;
+
+    waiting = 2;
+    void'($value$plusargs("waiting=%d", waiting));
+    if (waiting < 1 || waiting > 8) begin
+      fail($sformatf("+waiting=%0d is outside 1 to 8", waiting));
+      return;
+    end
+
+    // Find the fewest samples that leave that many frames behind the one playing at the return. With
+    // offset 0, frame i starts (i - 1) * ENTRIES slots after the first release and the return comes
+    // samples * FRAME slots after it. A frame that would start on the return VSYNC itself is avoided.
+    samples = 1;
+    do begin
+      samples++;
+      playing = samples * FRAME / ENTRIES + 1;
+    end while (samples < 40 && (samples - playing != waiting || (samples * FRAME) % ENTRIES == 0));
+    if (samples - playing != waiting) begin
+      fail($sformatf("no number of samples leaves %0d frames waiting", waiting));
+      return;
+    end
+    watchdog_us = 100.0 + real'((samples + 4 * waiting + 24) * FRAME) * pixel_period_ns / 1000.0;
+
+    bring_up();
+    program_replay(BASE, STRIDE, RECORDED, ENTRIES);
+    set_offset(0);
+    train(16, "training");
+    start_video(LINE, LINES);
+
+    // Replay frames longer than the live frame, so that each one after the first slips
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    first_sample = u_board.input_vsyncs + 1;
+    step($sformatf("replay of %0d-entry frames in frames of %0d pixel clocks, %0d samples from VSYNC %0d", ENTRIES,
+                   FRAME, samples, first_sample));
+    wait_frames(samples);
+    if (u_board.input_vsyncs != first_sample + samples - 1)
+      fail($sformatf("live selected after VSYNC %0d, expected after VSYNC %0d", u_board.input_vsyncs,
+                     first_sample + samples - 1));
+    set_control(0, 0, 0);
+    back_to_live = first_sample + samples + 1;
+    expected_live = first_sample + 1 + (samples * ENTRIES + FRAME - 1) / FRAME;
+
+    // The slipped frame has fewer than ENTRIES entries left at the return VSYNC, each waiting frame
+    // follows it with ENTRIES more, and blanking then lasts only to the next VSYNC. Live pixels must
+    // therefore be back within ceil((waiting + 1) * ENTRIES / FRAME) frames of the return.
+    bound = back_to_live + ((waiting + 1) * ENTRIES + FRAME - 1) / FRAME;
+    step($sformatf("live selected; at VSYNC %0d frame %0d of the session plays and %0d wait behind it", back_to_live,
+                   playing, samples - playing));
+    step($sformatf("live pixels are due at VSYNC %0d, at the latest by VSYNC %0d", expected_live, bound));
+
+    // Find the first VSYNC that carries the live pair
+    resumed = -1;
+    for (longint number = back_to_live; number <= bound && resumed < 0; number++) begin
+      panel_at_vsync(number, words, index, found);
+      if (!found) begin
+        fail($sformatf("VSYNC %0d never reached the panel", number));
+        break;
+      end
+      if ((words & ~SPARE_MASK) == u_board.live_expected(index)) resumed = number;
+    end
+    if (resumed < 0) begin
+      fail($sformatf("live pixels had not resumed by VSYNC %0d, %0d frames after the return", bound,
+                     bound - back_to_live));
+    end else begin
+      step($sformatf("live pixels resumed at VSYNC %0d, %0d frames after the return", resumed, resumed - back_to_live));
+      if (resumed < expected_live)
+        fail($sformatf("live pixels resumed at VSYNC %0d, before the waiting frames had played (due at VSYNC %0d)",
+                       resumed, expected_live));
+    end
+
+    // Check that the session has ended and the slips have stopped
+    wait_mid_frame();
+    reg_read(REG_STATUS, status);
+    reg_read(REG_REPLAY_SLIPS, slips_live);
+    step($sformatf("first live frame: STATUS %h, REPLAY_SLIPS %0d", status, slips_live));
+    if (status[STATUS_REPLAY])
+      fail($sformatf("STATUS %h: REPLAY_ACTIVE is still 1 in the first live frame (VSYNC %0d)", status,
+                     u_board.input_vsyncs));
+    if (slips_live != 32'(samples - 1))
+      fail($sformatf("REPLAY_SLIPS %0d in the first live frame, expected %0d, one for each frame after the first",
+                     slips_live, samples - 1));
+    active_frames = 0;
+    for (int k = 1; k <= LIVE_FRAMES; k++) begin
+      wait_mid_frame();
+      reg_read(REG_STATUS, status);
+      reg_read(REG_REPLAY_SLIPS, slips);
+      if (status[STATUS_REPLAY]) active_frames++;
+      if (slips != slips_live)
+        fail($sformatf("REPLAY_SLIPS went from %0d to %0d by live frame %0d (VSYNC %0d)", slips_live, slips, k + 1,
+                       u_board.input_vsyncs));
+      slips_live = slips;
+    end
+    if (active_frames > 0)
+      fail($sformatf("REPLAY_ACTIVE was still 1 in %0d of the next %0d live frames, STATUS %h", active_frames,
+                     LIVE_FRAMES, status));
+    step($sformatf("%0d more live frames: REPLAY_ACTIVE 1 in %0d, REPLAY_SLIPS %0d", LIVE_FRAMES, active_frames,
+                   slips));
+
+    // A new session must start from recorded frame 0
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    session_sample = u_board.input_vsyncs + 1;
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    panel_at_vsync(session_sample + 1, words, index, found);
+    frame = first_entry_frame(words);
+    if (!found)
+      fail($sformatf("VSYNC %0d never reached the panel", session_sample + 1));
+    else if (frame < 0)
+      fail($sformatf("the new session's first slot carries %h, the first entry of no recorded frame", words));
+    else if (frame != 0)
+      fail($sformatf("the new session starts with recorded frame %0d, expected frame 0", frame));
+    else
+      step($sformatf("the new session starts with recorded frame 0 at VSYNC %0d", session_sample + 1));
+
+    // Let it play out and return to live
+    wait_frames(LIVE_FRAMES);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_REPLAY])
+      fail($sformatf("STATUS %h: REPLAY_ACTIVE is still 1 %0d frames after a one-frame session", status, LIVE_FRAMES));
+    check_replay_done("return to live");
+  endtask
+
+  //------------------------------------------------------------------
   // Live or replay written around VSYNC
   //------------------------------------------------------------------
 
@@ -1906,17 +2086,18 @@ module alyssum_dli_tb;
     wait (clocks_ready);
     step($sformatf("core clock %0.3f ns, pixel clock %0.3f ns, seed %0d", core_period_ns, pixel_period_ns, seed));
     case (test_name)
-      "workload":      run_workload();
-      "training":      run_training();
-      "capture":       run_capture();
-      "replay":        run_replay();
-      "select":        run_select();
-      "registers":     run_registers();
-      "links":         run_links();
-      "overflow":      run_overflow();
-      "reset_alone":   run_reset_alone();
-      "reset_sweep":   run_reset_sweep();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":       run_workload();
+      "training":       run_training();
+      "capture":        run_capture();
+      "replay":         run_replay();
+      "select":         run_select();
+      "registers":      run_registers();
+      "links":          run_links();
+      "overflow":       run_overflow();
+      "reset_alone":    run_reset_alone();
+      "reset_sweep":    run_reset_sweep();
+      "replay_backlog": run_replay_backlog();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
