@@ -9,8 +9,13 @@ TB_RTL = $(shell $(TB_READ) '" ".join(d["files"])')
 TB_FILES = $(shell $(TB_READ) '" ".join(d["bench"]["files"])')
 TB_TOP = $(shell $(TB_READ) 'd["bench"]["top"]')
 TB_PERIOD = $(shell $(TB_READ) 'd["clocks"][0]["period_ns"]')
+TB_BINARY = $(TB_BUILD)/obj/V$(TB_TOP)
+TB_VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-DFUNCTIONAL "-DUNIT_DELAY=\#0" --build-jobs $(THREADS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj \
+	$(TB_CELLS)/primitives.v $(TB_CELLS)/sky130_fd_sc_hd.v $(TB_SRAM) $(TB_RTL) $(TB_FILES)
+TB_MISSES ?= tb/misses.txt
 
-.PHONY: bench bench-direct
+.PHONY: bench bench-direct bench-misses
 
 ifneq ($(wildcard $(SIGNOFF_CONFIG)),)
 bench:
@@ -23,9 +28,7 @@ endif
 bench-direct:
 	mkdir -p $(TB_BUILD)
 	rm -f $(TB_BUILD)/*.log
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		-DFUNCTIONAL "-DUNIT_DELAY=#0" --build-jobs $(THREADS) --top-module $(TB_TOP) -Mdir $(TB_BUILD)/obj \
-		$(TB_CELLS)/primitives.v $(TB_CELLS)/sky130_fd_sc_hd.v $(TB_SRAM) $(TB_RTL) $(TB_FILES)
+	$(TB_VERILATE)
 	$(TB_READ) '"\n".join(d["bench"]["plusargs"])' | while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 		echo "bench run $$name"; \
@@ -34,3 +37,23 @@ bench-direct:
 	done
 	! grep -L '^BENCH PASS$$' $(TB_BUILD)/*.log | grep .
 	! grep -l '^BENCH FAIL$$' $(TB_BUILD)/*.log
+
+# Run each entry of tb/misses.txt on the bench-direct build, verilated again only if a source is newer.
+# A known miss fails, so the target passes only once every entry prints BENCH PASS and exits cleanly.
+bench-misses:
+	mkdir -p $(TB_BUILD)/misses
+	rm -f $(TB_BUILD)/misses/*
+	if [ ! -x $(TB_BINARY) ] || [ -n "$$(find $(TB_RTL) $(TB_FILES) -newer $(TB_BINARY))" ]; then \
+		$(TB_VERILATE); \
+	fi
+	grep -v -e '^#' -e '^[[:space:]]*$$' $(TB_MISSES) | while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+		log=$(TB_BUILD)/misses/$$name.log; \
+		echo "bench miss $$name"; \
+		$(TB_BINARY) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1 || echo "exit status $$?" >> $$log; \
+		grep -E '^(BENCH|FIGURE|exit status)' $$log; \
+		if ! grep -qx 'BENCH PASS' $$log || grep -qx 'BENCH FAIL' $$log || grep -q '^exit status' $$log; then \
+			echo "$$args" >> $(TB_BUILD)/misses/failed; \
+		fi; \
+	done
+	if [ -s $(TB_BUILD)/misses/failed ]; then echo "bench misses that did not pass:"; cat $(TB_BUILD)/misses/failed; exit 1; fi
