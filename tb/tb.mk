@@ -38,14 +38,12 @@ bench-direct:
 	! grep -L '^BENCH PASS$$' $(TB_BUILD)/*.log | grep .
 	! grep -l '^BENCH FAIL$$' $(TB_BUILD)/*.log
 
-# Run each entry of tb/misses.txt on the bench-direct build, verilated again only if a source is newer.
-# A known miss fails, so the target passes only once every entry prints BENCH PASS and exits cleanly.
+# Run each entry of tb/misses.txt on a fresh build of the bench. A known miss fails, so the target passes only
+# once every entry prints BENCH PASS and exits cleanly.
 bench-misses:
 	mkdir -p $(TB_BUILD)/misses
 	rm -f $(TB_BUILD)/misses/*
-	if [ ! -x $(TB_BINARY) ] || [ -n "$$(find $(TB_RTL) $(TB_FILES) -newer $(TB_BINARY))" ]; then \
-		$(TB_VERILATE); \
-	fi
+	$(TB_VERILATE)
 	grep -v -e '^#' -e '^[[:space:]]*$$' $(TB_MISSES) | while read -r args; do \
 		name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 		log=$(TB_BUILD)/misses/$$name.log; \
