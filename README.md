@@ -41,7 +41,7 @@ The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `fl
 | Coverage | 90% of lines and branches | 98.2%, 98.1% | 98.2%, 98.2% | sign-off `coverage` |
 | ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | run `e6` on `c9`: setup +0.084 ns, hold +0.196 / +0.067 / +0.022 ns (own report); no pin over 1.0 ns; 1.19%; 0.79% moved; equivalent; SIGNOFF PASS | `make eco`, `eco-check`, `eco-hold-area`, sign-off of `alyssum_dli_eco` |
 
-Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL: with more than one recorded frame waiting behind a slipped frame, a return to live can leave the replay session open (`STATUS.REPLAY_ACTIVE` stayed 1 for 80 live frames at 25 MHz in a scratch test), and the next session then starts from a later recorded frame; `REPLAY_SLIPS` may then count one slip a VSYNC. It is not covered by a bench run and is open. The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
+Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL is a listed bench miss: on a return to live with two recorded frames waiting behind a slipped frame, only the first of them plays, live pixels resume two frames early, `STATUS.REPLAY_ACTIVE` stays 1, and the next session starts from the frame left in the replay FIFO in place of recorded frame 0. The bench test `replay_backlog` shows it, and fails at 25 and 75 MHz with `+waiting=2` (22 errors each), while it passes with one frame waiting. It is not in the sign-off bench, which judges the frozen RTL, but in `tb/misses.txt`, which `make bench-misses` runs and which fails until the RTL is mended. One likely cause, read from the RTL and not traced in a waveform, is the single `release_pending` bit of `injection_select`, which loses a second release that comes while one is pending. An earlier scratch test suggested that `REPLAY_SLIPS` could count one slip a VSYNC after such a return; `replay_backlog` did not show that (the count stayed at 5 over the live frames that followed). The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
 
 ## Release 1.0
 
@@ -54,7 +54,7 @@ Release 1.0 is this commit's scripts and documents with the two signed-off layou
 
 The hand-off views of each revision are written by `make views` and `make views-eco` (GDS, abstract LEF, Liberty and SPEF at the three corners, netlists with and without supplies, an SDC per mode), and doc/integration.rst describes them for chip integration. No view is kept in the repository. The scripts, constraints and RTL that built the two layouts are unchanged in this release, which adds only run records and documents.
 
-Open in the release: the ECO's two repair rounds have not been built in one make run (run `e6` ran the second round by hand on `e5`'s route), and the replay weakness described above is not covered by a bench run and is not fixed in the RTL.
+Open in the release: the ECO's two repair rounds have not been built in one make run (run `e6` ran the second round by hand on `e5`'s route), and the replay weakness described above is not fixed in the RTL.
 
 ## Running it
 
@@ -74,6 +74,7 @@ The clean-checkout CI run of 1b5ba4a, with an empty HOME, passed (11 checks) in 
 | `make eco` | the ECO revision on the routed base in `ECO_BASE` (default `$(BUILD)/final`): patched constraints, repair one corner a session, routing of what changed in passes of one session each (markers, then antenna diodes), a second slow-corner repair from the routed ECO's extraction and its own route passes, fill and extraction into `$(BUILD)/eco`, and a table of timing before and after in `$(BUILD)/eco/summary.txt` |
 | `make eco-signoff` | `make eco` and the ECO's GDS, then the sign-off command on `signoff/alyssum_dli_eco.toml` and the project's checks of the ECO: moved cells, macros, pass-through registers and clock tree against the base (`eco-check`, limit 4%), hold buffer area (`eco-hold-area`), with the failing twins of both |
 | `make bench-direct` | the bench without the sign-off command, with the kit's models |
+| `make bench-misses` | the known misses in `tb/misses.txt` on the same bench build; it fails while any entry fails, and fails today on `replay_backlog` |
 | `make model` | the two Murphi models of the replay refill protocol (Debian package `rumur`, outside CI, about two minutes) |
 | `make xcheck` | the four-state check alone |
 
