@@ -366,3 +366,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.650 (``eco-hold-area``)
      - eco
+   * - e7: the ECO in one make run on c9's layout
+     - 08c7820 (ECO scripts of f4dfd45)
+     - ``make eco-signoff views-eco``: ECO, GDS, sign-off of ``alyssum_dli_eco`` (SIGNOFF PASS, 31 checks, ``record`` matched), own checks and views; database byte-identical to e6's
+     - +0.084 (sign-off)
+     - not read apart
+     - +0.021 ns fast (sign-off, 60 ps uncertainty)
+     - 0 in each pass's global route
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.650 (``eco-hold-area``)
+     - eco

@@ -8,7 +8,7 @@ The picture is the routed layout of run `c9`, drawn from its GDS by `flow/routed
 
 ## Status
 
-**Release 1.0. Both revisions are signed off: the base `alyssum_dli` with SIGNOFF PASS in run `c9` and in a `--release` run of the same layout, the ECO `alyssum_dli_eco` with SIGNOFF PASS in run `e6` and in a `--release` run of the same layout.** The release is described below, under Release 1.0.
+**Release 1.0. Both revisions are signed off: the base `alyssum_dli` with SIGNOFF PASS in run `c9` and in a `--release` run of the same layout, the ECO `alyssum_dli_eco` with SIGNOFF PASS in run `e6`, in a `--release` run of the same layout, and in run `e7`, which rebuilt that layout by make alone.** The release is described below, under Release 1.0.
 
 Run `c9` is `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record` in a clone of c0094b6, beside the shared lock, from an empty build folder. While it ran, the clone was moved to 97971cd and then 6ad695c, which change only the ECO's scripts, the ECO's rows of `signoff/pending` and the ECO goals of make, before any of those were used; every stage of the base ran on inputs equal by content to 6ad695c's. The sign-off command read SIGNOFF PASS for `alyssum_dli` with 29 checks passed (frozen, rebuilt, levels and faults not applicable, record written), and wrote `runs/signoff.csv`. The project's own checks passed on the same layout: skew per domain at every corner, floorplan and outline, hold buffer area, the eight scan chains and their shift simulation, and the SDC read-back of the hand-off views, each with its failing twin. The worst paths of every mode and corner are in `runs/c9_paths.txt`; the runs that led here are in runs/closure.rst.
 
@@ -16,7 +16,7 @@ Later, with the clone at baa4efb, the base's hand-off views were written again (
 
 What closed the misses of `c5`: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, splits slow clock nets with copies of their drivers at the same depth of the tree, and repairs antennas in up to three rounds.
 
-The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). On `c9`'s layout, run `e5` (d87c87d, `make eco-signoff views-eco`) repaired the slow corner on estimates and routed the changes in four passes of one session each to no router marker and no antenna net, but left 20 pins over 1.0 ns (worst 1.359 ns) on nets that the passes had routed longer than their estimates. The ECO now repairs the slow corner once more from the routed ECO's own extraction (f4dfd45). Run `e6` ran that second round's recipes by hand on `e5`'s route, since a make run would have started the ECO over and not ended within the working session; the GDS, reports, own checks and hand-off views (with their SDC read-back) were then made by `make` with `ECO_DIR` set to its folder and the finished files marked old. The sign-off command on `signoff/alyssum_dli_eco.toml` with `-D eco=build/eco6 --record` read `SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. The project's checks of the ECO passed: 852 base instances moved (0.79%, limit 4%), macros, pass-through registers and clock tree unchanged (`eco-check`, and its failing twin failed), hold buffers 1.19% (`eco-hold-area`, and its twin failed). The figures are in runs/eco.rst, the worst paths in `runs/e6_paths.txt`, the ECO's layout picture in `runs/eco.png`, and the ECO rows of `runs/signoff.csv` were written by that run. Later, with the clone at 08c7820, `signoff run signoff/alyssum_dli_eco.toml --release` with `-D eco=build/eco6` read `SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults` on the same layout, `record` among them. Not yet done: a `make signoff` of f4dfd45 or later that builds the ECO with both repair rounds in one run.
+The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). On `c9`'s layout, run `e5` (d87c87d, `make eco-signoff views-eco`) repaired the slow corner on estimates and routed the changes in four passes of one session each to no router marker and no antenna net, but left 20 pins over 1.0 ns (worst 1.359 ns) on nets that the passes had routed longer than their estimates. The ECO now repairs the slow corner once more from the routed ECO's own extraction (f4dfd45). Run `e6` ran that second round's recipes by hand on `e5`'s route, since a make run would have started the ECO over and not ended within the working session; the GDS, reports, own checks and hand-off views (with their SDC read-back) were then made by `make` with `ECO_DIR` set to its folder and the finished files marked old. The sign-off command on `signoff/alyssum_dli_eco.toml` with `-D eco=build/eco6 --record` read `SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. The project's checks of the ECO passed: 852 base instances moved (0.79%, limit 4%), macros, pass-through registers and clock tree unchanged (`eco-check`, and its failing twin failed), hold buffers 1.19% (`eco-hold-area`, and its twin failed). The figures are in runs/eco.rst, the worst paths in `runs/e6_paths.txt`, the ECO's layout picture in `runs/eco.png`, and the ECO rows of `runs/signoff.csv` were written by that run. Later, with the clone at 08c7820, `signoff run signoff/alyssum_dli_eco.toml --release` with `-D eco=build/eco6` read `SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults` on the same layout, `record` among them. Run `e7` then built the ECO with both repair rounds in one make run: `make eco-signoff views-eco` in a clone at 08c7820, on copies of `c9`'s base stages (whose content stamps matched, so nothing of the base was rebuilt), took 2 h 43 min and read `SIGNOFF PASS alyssum_dli_eco: 31 passed`, with `record` matching `runs/signoff.csv` and both own checks and their twins as in `e6`. Its final database is byte-identical to `e6`'s. No single `make signoff` from an empty build folder has yet built both revisions in one run; `c9` built the base so, and `e7` the ECO on that base.
 
 | Target | Limit | Run `c5`, 1a7a7a1 | Run `c9`, flow of 6ad695c (ECO row: run `e6`) | Source |
 |---|---|---|---|---|
@@ -54,7 +54,7 @@ Release 1.0 is this commit's scripts and documents with the two signed-off layou
 
 The hand-off views of each revision are written by `make views` and `make views-eco` (GDS, abstract LEF, Liberty and SPEF at the three corners, netlists with and without supplies, an SDC per mode), and doc/integration.rst describes them for chip integration. No view is kept in the repository. The scripts, constraints and RTL that built the two layouts are unchanged in this release, which adds only run records and documents.
 
-Open in the release: the ECO's two repair rounds have not been built in one make run (run `e6` ran the second round by hand on `e5`'s route), and the replay weakness described above is not fixed in the RTL.
+After the release, run `e7` rebuilt the ECO by make alone (`make eco-signoff views-eco` on `c9`'s base stages) to a database byte-identical to `e6`'s, with SIGNOFF PASS. Open in the release: no single `make signoff` from an empty build folder has built both revisions in one run, and the replay weakness described above is not fixed in the RTL (it is a listed bench miss).
 
 ## Running it
 
@@ -70,7 +70,7 @@ The clean-checkout CI run of 1b5ba4a, with an empty HOME, passed (11 checks) in 
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `hold`, `route`, `fix`, `finish` | one flow stage each, redone only when the content of its inputs changes; `fix` is the post-route repair (clock slew and skew, slew, capacitance, setup and hold at each corner, one detailed route of what changed) |
 | `make views` | the hand-off views in `build/final`: GDS, abstract LEF, Liberty at the three corners, netlists, SPEF at the three corners, and the SDC of each mode written with the sign-off command's SDC procedures resolved, which must read back in a plain `sta` session at every corner |
 | `make views-eco` | the same views of the ECO revision in `build/eco/final`, from its patched constraints in `build/eco/constraints` |
-| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four and of the SDC read-back (`views-sdc-bad`); then `make eco-signoff` and `make views-eco` for the ECO revision on that base. It took 2 h 40 min to the base's SIGNOFF PASS in run `c9`, at 8 threads, with the ECO after it |
+| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four and of the SDC read-back (`views-sdc-bad`); then `make eco-signoff` and `make views-eco` for the ECO revision on that base. It took 2 h 40 min to the base's SIGNOFF PASS in run `c9`, at 8 threads, and `make eco-signoff views-eco` took 2 h 43 min more in run `e7` |
 | `make eco` | the ECO revision on the routed base in `ECO_BASE` (default `$(BUILD)/final`): patched constraints, repair one corner a session, routing of what changed in passes of one session each (markers, then antenna diodes), a second slow-corner repair from the routed ECO's extraction and its own route passes, fill and extraction into `$(BUILD)/eco`, and a table of timing before and after in `$(BUILD)/eco/summary.txt` |
 | `make eco-signoff` | `make eco` and the ECO's GDS, then the sign-off command on `signoff/alyssum_dli_eco.toml` and the project's checks of the ECO: moved cells, macros, pass-through registers and clock tree against the base (`eco-check`, limit 4%), hold buffer area (`eco-hold-area`), with the failing twins of both |
 | `make bench-direct` | the bench without the sign-off command, with the kit's models |
