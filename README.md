@@ -63,7 +63,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 - `signoff lock`, the reference model's tests (`pytest tests`), the four-state Icarus check that no control output is unknown after reset (and the same check failing with the resets left unknown), and `signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants,coverage`;
 - the flow through placement with scan (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; `make floorplan-check`, which holds the placed design to the floorplan targets (and `floorplan-check-bad`, which must fail on a rotated macro); `make scan-check`, which traces the eight chains (and `scan-check-bad`, which must fail on a broken chain); and `signoff run --early` on the placed database.
 
-The clean-checkout CI run of 1b5ba4a, with an empty HOME, passed (11 checks) in 25 minutes with `THREADS=8` and `SIGNOFF_JOBS=6` on an otherwise idle machine (and in 30 minutes at 9438e91 with `THREADS=4` and `SIGNOFF_JOBS=3`, beside a flow run of 8 threads); the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
+The clean-checkout CI run of 7b28a52, with an empty HOME, passed (11 checks) in 25 minutes with `THREADS=8` and `SIGNOFF_JOBS=6` on an otherwise idle machine, with 36.4 s of bench simulation against the 40 s that the bench may take (and in 30 minutes at 9438e91 with `THREADS=4` and `SIGNOFF_JOBS=3`, beside a flow run of 8 threads); the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
 
 | Target | What it does |
 |---|---|
