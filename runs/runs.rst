@@ -376,3 +376,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.650 (``eco-hold-area``)
      - eco
+   * - e7 make signoff
+     - cd5449c (scripts, constraints and RTL as in e7)
+     - ``make -j2 signoff`` in e7's build folder, every stage up to date by content: base views again, both sign-off commands and every own check with its twin; SIGNOFF PASS for ``alyssum_dli`` (30 checks) and ``alyssum_dli_eco`` (31), ``record`` matched in both
+     - +0.118 base, +0.084 ECO (sign-off)
+     - not read apart
+     - +0.054 ns base (40 ps), +0.021 ns ECO (60 ps), fast corner (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.637 base, 0.650 ECO
+     - eco

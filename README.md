@@ -16,7 +16,7 @@ Later, with the clone at baa4efb, the base's hand-off views were written again (
 
 What closed the misses of `c5`: the core height split by the data flow, with each ring's write stage at its port 0 edge and each macro's read capture at its `dout1` edge; the pass-through hops driven and repeated by `buf_8` cells in the pass-through channel; the clock plan with leaf limits and the SRAM clock pins on the register tree; two-entry port stages on the link ready ports (an RTL change, with its reason in the specification, RTL freeze); repair that cuts nets at 500 um with a fifth of each limit in hand; and a fix stage that times the nets it changed on estimates read in the same file as the extraction, splits slow clock nets with copies of their drivers at the same depth of the tree, and repairs antennas in up to three rounds.
 
-The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). On `c9`'s layout, run `e5` (d87c87d, `make eco-signoff views-eco`) repaired the slow corner on estimates and routed the changes in four passes of one session each to no router marker and no antenna net, but left 20 pins over 1.0 ns (worst 1.359 ns) on nets that the passes had routed longer than their estimates. The ECO now repairs the slow corner once more from the routed ECO's own extraction (f4dfd45). Run `e6` ran that second round's recipes by hand on `e5`'s route, since a make run would have started the ECO over and not ended within the working session; the GDS, reports, own checks and hand-off views (with their SDC read-back) were then made by `make` with `ECO_DIR` set to its folder and the finished files marked old. The sign-off command on `signoff/alyssum_dli_eco.toml` with `-D eco=build/eco6 --record` read `SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. The project's checks of the ECO passed: 852 base instances moved (0.79%, limit 4%), macros, pass-through registers and clock tree unchanged (`eco-check`, and its failing twin failed), hold buffers 1.19% (`eco-hold-area`, and its twin failed). The figures are in runs/eco.rst, the worst paths in `runs/e6_paths.txt`, the ECO's layout picture in `runs/eco.png`, and the ECO rows of `runs/signoff.csv` were written by that run. Later, with the clone at 08c7820, `signoff run signoff/alyssum_dli_eco.toml --release` with `-D eco=build/eco6` read `SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults` on the same layout, `record` among them. Run `e7` then built the ECO with both repair rounds in one make run: `make eco-signoff views-eco` in a clone at 08c7820, on copies of `c9`'s base stages (whose content stamps matched, so nothing of the base was rebuilt), took 2 h 43 min and read `SIGNOFF PASS alyssum_dli_eco: 31 passed`, with `record` matching `runs/signoff.csv` and both own checks and their twins as in `e6`. Its final database is byte-identical to `e6`'s. No single `make signoff` from an empty build folder has yet built both revisions in one run; `c9` built the base so, and `e7` the ECO on that base.
+The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `flow/eco*.tcl`, `signoff/alyssum_dli_eco.toml`). On `c9`'s layout, run `e5` (d87c87d, `make eco-signoff views-eco`) repaired the slow corner on estimates and routed the changes in four passes of one session each to no router marker and no antenna net, but left 20 pins over 1.0 ns (worst 1.359 ns) on nets that the passes had routed longer than their estimates. The ECO now repairs the slow corner once more from the routed ECO's own extraction (f4dfd45). Run `e6` ran that second round's recipes by hand on `e5`'s route, since a make run would have started the ECO over and not ended within the working session; the GDS, reports, own checks and hand-off views (with their SDC read-back) were then made by `make` with `ECO_DIR` set to its folder and the finished files marked old. The sign-off command on `signoff/alyssum_dli_eco.toml` with `-D eco=build/eco6 --record` read `SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record`. The project's checks of the ECO passed: 852 base instances moved (0.79%, limit 4%), macros, pass-through registers and clock tree unchanged (`eco-check`, and its failing twin failed), hold buffers 1.19% (`eco-hold-area`, and its twin failed). The figures are in runs/eco.rst, the worst paths in `runs/e6_paths.txt`, the ECO's layout picture in `runs/eco.png`, and the ECO rows of `runs/signoff.csv` were written by that run. Later, with the clone at 08c7820, `signoff run signoff/alyssum_dli_eco.toml --release` with `-D eco=build/eco6` read `SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults` on the same layout, `record` among them. Run `e7` then built the ECO with both repair rounds in one make run: `make eco-signoff views-eco` in a clone at 08c7820, on copies of `c9`'s base stages (whose content stamps matched, so nothing of the base was rebuilt), took 2 h 43 min and read `SIGNOFF PASS alyssum_dli_eco: 31 passed`, with `record` matching `runs/signoff.csv` and both own checks and their twins as in `e6`. Its final database is byte-identical to `e6`'s. After it, `make -j2 signoff THREADS=8 SIGNOFF_JOBS=6` in the same build folder at cd5449c, where every stage was up to date by content, wrote the base views again and ran both sign-off commands and every project check with its failing twin in 1 h 12 min: `SIGNOFF PASS alyssum_dli: 30 passed` and `SIGNOFF PASS alyssum_dli_eco: 31 passed`, each with `record` matching `runs/signoff.csv`, and the make run ended without an error. No single `make signoff` from an empty build folder has built both revisions in one run; `c9` built the base so, and `e7` the ECO on that base.
 
 | Target | Limit | Run `c5`, 1a7a7a1 | Run `c9`, flow of 6ad695c (ECO row: run `e6`) | Source |
 |---|---|---|---|---|
@@ -54,7 +54,7 @@ Release 1.0 is this commit's scripts and documents with the two signed-off layou
 
 The hand-off views of each revision are written by `make views` and `make views-eco` (GDS, abstract LEF, Liberty and SPEF at the three corners, netlists with and without supplies, an SDC per mode), and doc/integration.rst describes them for chip integration. No view is kept in the repository. The scripts, constraints and RTL that built the two layouts are unchanged in this release, which adds only run records and documents.
 
-After the release, run `e7` rebuilt the ECO by make alone (`make eco-signoff views-eco` on `c9`'s base stages) to a database byte-identical to `e6`'s, with SIGNOFF PASS. Open in the release: no single `make signoff` from an empty build folder has built both revisions in one run, and the replay weakness described above is not fixed in the RTL (it is a listed bench miss).
+After the release, run `e7` rebuilt the ECO by make alone (`make eco-signoff views-eco` on `c9`'s base stages) to a database byte-identical to `e6`'s, with SIGNOFF PASS, and `make signoff` in its build folder then passed for both revisions. Open in the release: no single `make signoff` from an empty build folder has built both revisions in one run, and the replay weakness described above is not fixed in the RTL (it is a listed bench miss).
 
 ## Running it
 
