@@ -45,14 +45,14 @@ Figures that rest on the SRAMs' typical-only model are estimates. Stage reports 
 
 ## Release 1.0
 
-Release 1.0 is this commit's scripts and documents with the two signed-off layouts that they build:
+Release 1.0 is the local tag `v1.0` (416074f): its scripts and documents, with the two signed-off layouts that they build.
 
 | Revision | Configuration | Layout | Sign-off | Release check |
 |---|---|---|---|---|
 | base | `signoff/alyssum_dli.toml` | run `c9`, `make signoff` from an empty build folder (flow of 6ad695c) | SIGNOFF PASS, 29 checks, record written | `--release` at baa4efb: SIGNOFF PASS, 30 checks |
 | ECO | `signoff/alyssum_dli_eco.toml` | run `e6`, the ECO of f4dfd45 on `c9`'s layout | SIGNOFF PASS, 30 checks, record written | `--release` at 08c7820: SIGNOFF PASS, 31 checks |
 
-The hand-off views of each revision are written by `make views` and `make views-eco` (GDS, abstract LEF, Liberty and SPEF at the three corners, netlists with and without supplies, an SDC per mode), and doc/integration.rst describes them for chip integration. No view is kept in the repository. The scripts, constraints and RTL that built the two layouts are unchanged in this release, which adds only run records and documents.
+The hand-off views of each revision are written by `make views` and `make views-eco` (GDS, abstract LEF, Liberty and SPEF at the three corners, netlists with and without supplies, an SDC per mode), and doc/integration.rst describes them for chip integration. No view is kept in the repository. The scripts, constraints and RTL that built the two layouts are unchanged in the release, which added only run records and documents. The commits after it add run records, the bench test `replay_backlog` with `make bench-misses`, which are not part of the sign-off bench, and documents.
 
 After the release, run `e7` rebuilt the ECO by make alone (`make eco-signoff views-eco` on `c9`'s base stages) to a database byte-identical to `e6`'s, with SIGNOFF PASS, and `make signoff` in its build folder then passed for both revisions. Open in the release: no single `make signoff` from an empty build folder has built both revisions in one run, and the replay weakness described above is not fixed in the RTL (it is a listed bench miss).
 
