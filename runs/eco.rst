@@ -348,7 +348,7 @@ Run e7: the ECO in one make run
 
 Run ``e7`` is ``make eco-signoff views-eco THREADS=8 SIGNOFF_JOBS=6`` in a clone at 08c7820, whose ECO scripts are those of f4dfd45, with a build folder that held copies of run c9's base stages. Their content stamps matched the clone's inputs, so make started at the ECO and rebuilt nothing of the base. The run took 2 h 43 min, from 08:07 to 10:50: the ECO and its extraction about 95 minutes, the sign-off command 52 minutes (DRC the last to end), then the own checks and the views.
 
-Every step repeated e5 and e6 at the same thread count. The first route passes left 4,295 markers and 98 antenna nets, then 0 and 4, and ended clean after the fourth. The second repair round added 6 cells and legalized 17, which changed 41 nets, and one route pass left no marker and no antenna net. The final database is byte-identical to e6's (the same md5 sum of the .odb and the DEF), and the summary of ``eco-report`` is the same file. The SPEF files differ only in their date line, and the GDS in its header.
+Every step repeated e5 and e6 at the same thread count. The first route passes left 4,295 markers and 98 antenna nets, then 0 and 4, and ended clean after the fourth. The second repair round added 6 cells and legalized 17, which changed 41 nets, and one route pass left no marker and no antenna net. The final database is byte-identical to e6's (the same md5 sum of the .odb and the DEF), and the summary of ``eco-report`` is the same file. The SPEF files differ only in their date line, and the GDS only in the time stamps of its library and structure records (all 2,232 differing bytes lie in those records).
 
 The sign-off command read::
 
