@@ -41,7 +41,7 @@ The ECO revision is a scripted stage on the routed base (`make eco`, `eco/`, `fl
 | Coverage | 90% of lines and branches | 98.2%, 98.1% | 98.2%, 98.2% | sign-off `coverage` |
 | ECO: hold 60 ps, transition 1.0 ns, setup 0 ns, hold buffers under 8%, at most 4% moved | | run `e1` on `c5`: hold met; 2,929 pins over 1.0 ns at the slow corner; setup -0.831 ns; 1.36%; 0.40% moved; equivalent; SIGNOFF FAIL | run `e6` on `c9`: setup +0.084 ns, hold +0.196 / +0.067 / +0.022 ns (own report); no pin over 1.0 ns; 1.19%; 0.79% moved; equivalent; SIGNOFF PASS | `make eco`, `eco-check`, `eco-hold-area`, sign-off of `alyssum_dli_eco` |
 
-Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL is a listed bench miss: on a return to live with two recorded frames waiting behind a slipped frame, only the first of them plays, live pixels resume two frames early, `STATUS.REPLAY_ACTIVE` stays 1, and the next session starts from the frame left in the replay FIFO in place of recorded frame 0. The bench test `replay_backlog` shows it, and fails at 25 and 75 MHz with `+waiting=2` (22 errors each), while it passes with one frame waiting. It is kept out of the sign-off bench, where it would fail the frozen RTL, and is listed in `tb/misses.txt` and, as the project check `bench-misses`, in `signoff/pending`; which `make bench-misses` runs and which fails until the RTL is mended. One likely cause, read from the RTL and not traced in a waveform, is the single `release_pending` bit of `injection_select`, which loses a second release that comes while one is pending. An earlier scratch test suggested that `REPLAY_SLIPS` could count one slip a VSYNC after such a return; `replay_backlog` did not show that (the count stayed at 5 over the live frames that followed). The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
+Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's. A weakness found by the bench work and left in the RTL is a listed bench miss: on a return to live with two recorded frames waiting behind a slipped frame, only the first of them plays, live pixels resume two frames early, `STATUS.REPLAY_ACTIVE` stays 1, and the next session starts from the frame left in the replay FIFO in place of recorded frame 0. The bench test `replay_backlog` shows it, and fails at 25 and 75 MHz with `+waiting=2` (22 errors each), while it passes with one frame waiting. It is kept out of the sign-off bench, where it would fail the frozen RTL, and is listed in `tb/misses.txt` and, as the project check `bench-misses`, in `signoff/pending`. `make bench-misses` runs the list and fails until the RTL is mended. One likely cause, read from the RTL and not traced in a waveform, is the single `release_pending` bit of `injection_select`, which loses a second release that comes while one is pending. An earlier scratch test suggested that `REPLAY_SLIPS` could count one slip a VSYNC after such a return; `replay_backlog` did not show that (the count stayed at 5 over the live frames that followed). The run records are in `runs/`: `closure.rst` for the closure runs after `c5`, `post_route_fix.rst` for the fix stage and run `c5`, `first_pass.rst` for the first pass to GDS, `views.rst` for the hand-off views (run `v1`), `eco.rst` for the ECO revision, `mutants.rst` for the mutant survivors, `runs.rst` for the table of runs, the `*_paths.txt` files for worst paths, and `signoff.csv` for the recorded figures.
 
 ## Release 1.0
 
