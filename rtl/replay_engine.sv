@@ -65,6 +65,8 @@ module replay_engine (
     logic        grant_full;
     logic        grant_add;
     logic        grant_waiting;
+    logic [GRANTS-1:0] last_load;
+    logic [10:0] last_request_pointer;
 
     logic [10:0] request_pointer;
     logic [10:0] offered_pointer;
@@ -190,6 +192,20 @@ module replay_engine (
         end
     end
 
+    // Note each grant's last request one cycle after it is issued. Each grant clock gate then takes its enable
+    // from a flop: from the issue logic the enable missed setup at the slow corner, since the gates take the
+    // clock about 1.9 ns ahead of the registers. The last entry is read from the ring at the earliest three
+    // cycles after its request is issued, so the slot is known before it can be read.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_load <= '0;
+            last_request_pointer <= '0;
+        end else begin
+            last_load <= {GRANTS{request_issue & request_last}} & (GRANTS'(1) << grant_request[3:0]);
+            last_request_pointer <= request_pointer;
+        end
+    end
+
     // Each grant keeps its restart bit and, once its last request is loaded, the slot of its last entry
     for (genvar i = 0; i < GRANTS; i++) begin : gen_grant
         logic        last_clk;
@@ -202,14 +218,14 @@ module replay_engine (
             end else if (grant_add && grant_write[3:0] == 4'(i)) begin
                 grant_restart[i] <= ~session;
                 grant_last_known[i] <= 1'b0;
-            end else if (request_issue && request_last && grant_request[3:0] == 4'(i)) begin
+            end else if (last_load[i]) begin
                 grant_last_known[i] <= 1'b1;
             end
         end
 
         clock_gate u_last_gate (
             .clk         (clk),
-            .enable      (request_issue & request_last & (grant_request[3:0] == 4'(i))),
+            .enable      (last_load[i]),
             .test_enable (scan_en),
             .gated_clk   (last_clk)
         );
@@ -218,7 +234,7 @@ module replay_engine (
             if (!rst_n) begin
                 last_pointer <= '0;
             end else begin
-                last_pointer <= request_pointer;
+                last_pointer <= last_request_pointer;
             end
         end
 
