@@ -138,7 +138,7 @@ One more round left 133, 122 of them hops. The hops therefore get a ``buf_4`` at
 Runs c6, c7, c7b and c7c
 ------------------------
 
-Each of these is ``make signoff THREADS=8`` in a clone of its commit beside the shared lock, with ``build/`` a link to a folder of its own.
+Each of these is ``make signoff THREADS=8`` in a clone of its commit beside the sign-off lock, with ``build/`` a link to a folder of its own.
 
 * c6 (9772ea6's parent, 451e738) synthesized the RTL with the port stages (37,916 logic cells) and sized the core from the cells, which grew the die to 3,580.64 x 1,803.36 um, 6,457,100 um2 against the limit of 6,440,000. It was stopped in the tree stage. The floorplan now keeps the frozen outline (9772ea6), and the placement that c6 had reached read -0.046 ns at the slow corner, on a replay base adder, with the ``mem_rd_req_ready`` paths gone from the worst list.
 * c7 (4c6853e, and 1053038 from the fix stage on) placed the design with the hop repeaters and built the tree of afce17a. Its tree stage left 0.788 ns of core skew at the slow corner, SRAM clock pins counted: the earliest sink was ``u_rep_b0_lo.u_macro/clk1`` at 5.377 ns and the latest a pass-through stage at 6.164 ns, behind two tree-stage pads that took 0.50 and 0.80 ns where their table gives 0.30 and 0.57 ns. The fix stage now takes such pads off (1053038); on c7's tree that moved the latest register from 6.164 to 5.891 ns. Global route had no overflow, and after its repair setup read -0.170 ns and 7 pins were over a limit. The route stage then stopped making progress in its second round of antenna diodes before the detailed route: after 3,081 diodes the global reroute maze-routed on one thread for over an hour (``grt::FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::repairAntennas``). It was stopped.
@@ -242,7 +242,7 @@ The remaining slew misses come from nets that the stage's fresh global route (19
 Run c8: the first full sign-off of the new flow
 -----------------------------------------------
 
-Run c8 is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6`` in a clone of 4a818cf, beside the shared lock, from an empty build folder. That commit repeats the pass-through hops with ``buf_8`` cells instead of ``buf_4``, whose gate area keeps a 530 um met4 segment within what one diode covers. While its route stage ran, the clone was moved to a7675df, which changes only the fix stage's scripts (and ``flow/spef_keep.py`` and the ECO's parasitics), so every stage before the fix stage ran on inputs equal by content to a7675df's. Its first fix stage stopped in the detailed route on a one-pin clock net (DRT-0222) that the first version of the driver copies left; a7675df keeps one group on the driver, and ``make signoff`` was started again in the same folder, which redid the fix stage and everything after it.
+Run c8 is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6`` in a clone of 4a818cf, beside the sign-off lock, from an empty build folder. That commit repeats the pass-through hops with ``buf_8`` cells instead of ``buf_4``, whose gate area keeps a 530 um met4 segment within what one diode covers. While its route stage ran, the clone was moved to a7675df, which changes only the fix stage's scripts (and ``flow/spef_keep.py`` and the ECO's parasitics), so every stage before the fix stage ran on inputs equal by content to a7675df's. Its first fix stage stopped in the detailed route on a one-pin clock net (DRT-0222) that the first version of the driver copies left; a7675df keeps one group on the driver, and ``make signoff`` was started again in the same folder, which redid the fix stage and everything after it.
 
 * Route stage (40 minutes): 4,540 diodes before the detailed route, 0 router markers, 12 antenna nets, none of them a pass-through hop (c7b: 57, 40 on hops); 3.87 m of signal wire; setup -0.097 ns and hold -0.005 ns at the slow corner on its extraction, one endpoint each, which the fix stage repairs.
 * Fix stage (15 minutes): 1 late pad taken off, 47 clock nets split by copies of their drivers, 369 delay cells ahead of early leaves, 470 cells added in all and 923 nets routed again; global route overflow 0 (c7b: 196); 6 antenna nets after one diode round.
@@ -264,7 +264,7 @@ The 6 antenna nets are logic nets on met3 that the fix stage's one diode round l
 Run c9: SIGNOFF PASS
 --------------------
 
-Run c9 is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clone of c0094b6, beside the shared lock, from an empty build folder. Its flow differs from c8's only in the fix stage's antenna repair, up to three rounds of diodes and detailed routes. While it ran, the clone was moved to 97971cd (the ECO's slew margin and the ECO's pending rows) and to 6ad695c (the lock on the ECO goals of make), before any of those files were used; every stage of the base ran on inputs equal by content to 6ad695c's.
+Run c9 is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clone of c0094b6, beside the sign-off lock, from an empty build folder. Its flow differs from c8's only in the fix stage's antenna repair, up to three rounds of diodes and detailed routes. While it ran, the clone was moved to 97971cd (the ECO's slew margin and the ECO's pending rows) and to 6ad695c (the lock on the ECO goals of make), before any of those files were used; every stage of the base ran on inputs equal by content to 6ad695c's.
 
 Every stage up to the route stage reproduced c8 exactly at 8 threads (12 antenna nets and 3,869,701 um of wire at the route stage). The fix stage found 23 antenna nets after its detailed route, 6 after the first diode round and none after the second; it took 27 minutes. The sign-off command read::
 
