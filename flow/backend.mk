@@ -93,12 +93,13 @@ $(BUILD)/route/$(DESIGN_TOP).odb: $(BUILD)/route/inputs.sha
 # Repair after routing, one corner a session: slow (clock slew and skew, slew, capacitance, setup and hold), then
 # typical and fast (hold). Each session times the nets that still have their wires on the route stage's extraction,
 # and the rest on estimates. One detailed route then takes every changed net, and the three corners are extracted
-# again.
+# again into fix/route_0.
+FIX_SCRIPTS = $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/fix_common.tcl $(FLOW_DIR)/fix_route.tcl $(FLOW_DIR)/fix_verify.tcl \
+	$(FLOW_DIR)/spef_keep.py
 FIX_SESSION = FIX_SPEF_DIR=$(BUILD)/route FIX_OUT=$(@D)
 $(BUILD)/fix/inputs.sha: $(BUILD)/route/$(DESIGN_TOP).odb FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $< $(FLOW_DIR)/fix.tcl $(FLOW_DIR)/fix_route.tcl $(FLOW_DIR)/spef_keep.py $(BACKEND_INPUTS) -- \
-		THREADS=$(THREADS) "DONT_USE=$(DONT_USE)"
+	@$(STAMP) $@ $< $(FIX_SCRIPTS) $(BACKEND_INPUTS) -- THREADS=$(THREADS) "DONT_USE=$(DONT_USE)"
 
 $(BUILD)/fix/slow/$(DESIGN_TOP).odb: $(BUILD)/fix/inputs.sha
 	@echo "fix: started $$(date +%T)"
@@ -110,9 +111,80 @@ $(BUILD)/fix/typical/$(DESIGN_TOP).odb: $(BUILD)/fix/slow/$(DESIGN_TOP).odb
 $(BUILD)/fix/fast/$(DESIGN_TOP).odb: $(BUILD)/fix/typical/$(DESIGN_TOP).odb
 	$(FIX_SESSION) FIX_FROM=$(<D) $(FAST_SESSION) -log $(BUILD)/fix/fast.log $(FLOW_DIR)/fix.tcl
 
-$(BUILD)/fix/$(DESIGN_TOP).odb: $(BUILD)/fix/fast/$(DESIGN_TOP).odb
-	FIX_FROM=$(<D) $(SLOW_SESSION) -log $(BUILD)/fix/route.log $(FLOW_DIR)/fix_route.tcl
+$(BUILD)/fix/route_0/$(DESIGN_TOP).odb: $(BUILD)/fix/fast/$(DESIGN_TOP).odb
+	FIX_FROM=$(<D) FIX_OUT=$(@D) $(SLOW_SESSION) -log $(BUILD)/fix/route.log $(FLOW_DIR)/fix_route.tcl
+
+# Check the routed layout at every corner on its own extraction, one session each, against the limits of the
+# constraints and Liberty. A round that misses one repairs from that extraction, and what it changed is routed and
+# extracted again, for up to FIX_VERIFY_ROUNDS rounds. The rounds stop early once a round changes nothing, and the
+# check after the last round only reports. What still misses is printed and written to fix/verify.txt, and does not
+# stop make. The FIX_*_LIMIT settings tighten the limits for a trial of the rounds.
+FIX_VERIFY_ROUNDS ?= 2
+FIX_SETUP_LIMIT_NS ?= 0.0
+FIX_HOLD_LIMIT_NS ?= 0.0
+FIX_SLEW_LIMIT_NS ?=
+FIX_CAP_LIMIT_PF ?=
+FIX_LIMITS = FIX_SETUP_LIMIT_NS=$(FIX_SETUP_LIMIT_NS) FIX_HOLD_LIMIT_NS=$(FIX_HOLD_LIMIT_NS) \
+	FIX_SLEW_LIMIT_NS=$(FIX_SLEW_LIMIT_NS) FIX_CAP_LIMIT_PF=$(FIX_CAP_LIMIT_PF)
+FIX_ROUNDS_FILES = $(DESIGN_TOP).def slow.spef typical.spef fast.spef timing.rpt electrical.rpt route.txt
+$(BUILD)/fix/verify.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ -- FIX_VERIFY_ROUNDS=$(FIX_VERIFY_ROUNDS) $(FIX_LIMITS)
+
+$(BUILD)/fix/$(DESIGN_TOP).odb: $(BUILD)/fix/route_0/$(DESIGN_TOP).odb $(BUILD)/fix/verify.sha
+	rm -rf $(BUILD)/fix/verify_* $(BUILD)/fix/route_[1-9]* $(BUILD)/fix/verify.txt
+	@start=$$(date +%s); routed=$(<D); round=0; \
+	while :; do \
+		round=$$((round + 1)); repair=0; [ $$round -le $(FIX_VERIFY_ROUNDS) ] && repair=1; \
+		from=$$routed; \
+		for corner in slow typical fast; do \
+			out=$(BUILD)/fix/verify_$$round/$$corner; mkdir -p $$out; \
+			echo "fix: round $$round, $$corner check of $$routed (repair $$repair), $$(date +%T)"; \
+			FIX_FROM=$$from FIX_SPEF_DIR=$$routed FIX_OUT=$$out FIX_REPAIR=$$repair $(FIX_LIMITS) CORNERS=$$corner \
+				$(BACKEND_OPENROAD) -log $$out.log $(FLOW_DIR)/fix_verify.tcl > /dev/null || { tail -20 $$out.log; exit 1; }; \
+			grep "^fix verify: worst clock gate" $$out.log || true; \
+			cat $$out/check.txt $$out/repair.txt; \
+			from=$$out; \
+		done; \
+		cat $(BUILD)/fix/verify_$$round/*/repair.txt | awk '$$2 > 0 {changed = 1} END {exit !changed}' || break; \
+		echo "fix: round $$round routes its repairs, $$(date +%T)"; \
+		FIX_FROM=$$from FIX_OUT=$(BUILD)/fix/route_$$round $(SLOW_SESSION) -log $(BUILD)/fix/route_$$round.log \
+			$(FLOW_DIR)/fix_route.tcl > /dev/null || { tail -20 $(BUILD)/fix/route_$$round.log; exit 1; }; \
+		cat $(BUILD)/fix/route_$$round/route.txt; \
+		routed=$(BUILD)/fix/route_$$round; \
+	done; \
+	{ echo "fix verify: $$(basename $$routed), checked in round $$round with $(FIX_VERIFY_ROUNDS) repair rounds allowed"; \
+		for corner in slow typical fast; do cat $(BUILD)/fix/verify_$$round/$$corner/check.txt; done; } \
+		> $(BUILD)/fix/verify.partial; \
+	if grep -q MISS $(BUILD)/fix/verify.partial; then echo "result MISS" >> $(BUILD)/fix/verify.partial; \
+	else echo "result met" >> $(BUILD)/fix/verify.partial; fi; \
+	for file in $(FIX_ROUNDS_FILES); do cp $$routed/$$file $(BUILD)/fix/$$file || exit 1; done; \
+	cp $(BUILD)/fix/verify_$$round/slow/clock_gates.rpt $(BUILD)/fix/clock_gates.rpt; \
+	echo "fix $$(($$(date +%s) - start)) s for the checks and their rounds on $(THREADS) threads" > $(BUILD)/fix/runtime.txt; \
+	mv $(BUILD)/fix/verify.partial $(BUILD)/fix/verify.txt; \
+	cp $$routed/$(DESIGN_TOP).odb $@.partial && mv $@.partial $@
+	@cat $(BUILD)/fix/verify.txt
+	@! grep -q "^result MISS" $(BUILD)/fix/verify.txt || \
+		echo "fix: MISS, the routed layout still misses a limit after $(FIX_VERIFY_ROUNDS) repair rounds (fix/verify.txt)"
 	@echo "fix: finished $$(date +%T)"
+
+# The routed check must miss all four limits on the fixed layout when they are tightened beyond it
+FIX_BAD_LIMITS = FIX_SETUP_LIMIT_NS=1.0 FIX_HOLD_LIMIT_NS=1.0 FIX_SLEW_LIMIT_NS=0.5 FIX_CAP_LIMIT_PF=0.05
+.PHONY: fix-verify-bad
+fix-verify-bad: $(BUILD)/fix/$(DESIGN_TOP).odb
+	@rm -rf $(BUILD)/fix/check_bad
+	@mkdir -p $(BUILD)/fix/check_bad
+	FIX_FROM=$(BUILD)/fix FIX_SPEF_DIR=$(BUILD)/fix FIX_OUT=$(BUILD)/fix/check_bad FIX_REPAIR=0 $(FIX_BAD_LIMITS) \
+		$(SLOW_SESSION) -log $(BUILD)/fix/check_bad/check.log $(FLOW_DIR)/fix_verify.tcl > /dev/null
+	@cat $(BUILD)/fix/check_bad/check.txt
+	@for miss in "setup .* under the 1.000 ns trial limit" "hold .* under the 1.000 ns trial limit" \
+		"slew on [0-9]* pins" "capacitance on [0-9]* pins"; do \
+		grep -q "MISS.* $$miss" $(BUILD)/fix/check_bad/check.txt || { \
+			echo "fix-verify-bad: the check did not report the miss '$$miss'"; exit 1; }; \
+	done
+	@grep -qx "rerouted_nets 0" $(BUILD)/fix/check_bad/repair.txt || { \
+		echo "fix-verify-bad: the check changed the layout"; exit 1; }
+	@echo "fix-verify-bad: the check missed setup, hold, slew and capacitance on the tightened limits, as expected"
 
 # Fill and connect supplies
 KLAYOUT_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt

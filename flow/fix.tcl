@@ -1,6 +1,7 @@
 # Post-route repair, one corner a session
 
 source $::env(FLOW_DIR)/backend_setup.tcl
+source $::env(FLOW_DIR)/fix_common.tcl
 set corner $::env(CORNERS)
 set from_dir $::env(FIX_FROM)
 set out_dir $::env(FIX_OUT)
@@ -12,63 +13,10 @@ free_test_inputs
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Time the nets that still have their wires on the routed stage's extraction, and the nets that an earlier session
-# changed on placement estimates, from one SPEF: OpenSTA drops every parasitic of a corner when it reads a SPEF,
-# so estimates made before read_spef are lost. Read after the estimates, the routed extraction alone left the
-# changed nets with pin capacitance only: in run c7b a clock net that the slow session had split carried 20 fF in
-# the typical session for 159 fF routed, its leaves came out 0.17 ns later than that session saw, and hold missed
-# by 0.108 ns at the typical corner (phy_rx_data[4] into u_link_framer_0).
+# Time the nets that have their wires on the route stage's extraction
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# With every net routed, as at the start of the slow session, the extraction is read alone. The estimator is then
-# not yet watching the database, so the clock slew step below may edit it directly; after estimate_parasitics, an
-# edit outside a repair command stops the next repair (EST-0104).
-proc read_parasitics {} {
-    set out_dir $::out_dir
-    set routed_nets [open $out_dir/routed_nets.txt w]
-    set estimated_nets [open $out_dir/estimated_nets.txt w]
-    set estimated_count 0
-    foreach net [$::block getNets] {
-        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {[$net getWire] ne "NULL"} {
-            puts $routed_nets [$net getName]
-        } else {
-            puts $estimated_nets [$net getName]
-            incr estimated_count
-        }
-    }
-    close $routed_nets
-    close $estimated_nets
-    if {$estimated_count == 0} {
-        exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(FIX_SPEF_DIR)/$::corner.spef $out_dir/routed_nets.txt \
-            $out_dir/routed.spef >@ stdout
-    } else {
-        estimate_parasitics -placement -spef_file $out_dir/estimated.spef
-        exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(FIX_SPEF_DIR)/$::corner.spef $out_dir/routed_nets.txt \
-            $out_dir/routed.spef $out_dir/estimated.spef $out_dir/estimated_nets.txt >@ stdout
-    }
-    read_spef -corner $::corner $out_dir/routed.spef
-    puts "fix: $estimated_count nets without wires timed on placement estimates"
-}
 read_parasitics
-
 report_corners $out_dir/timing_before.rpt "$corner before repair, extracted parasitics where routed"
-
-
-# Describe each net by its pins, their cells and places, so that the nets that a repair touches can be found after it
-proc net_signatures {} {
-    set signatures [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
 
 # Report every clock pin of a register or macro over the typical corner's limit
 proc clock_pins {} {
@@ -168,12 +116,33 @@ proc clone_driver {net_name pins x y inst_name net_name_new} {
     return 1
 }
 
+# Worst setup slack of the paths launched from the registers and macros on a leaf driver's net, or INF
+proc launch_slack {driver} {
+    set worst INF
+    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] {
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction==output"] {
+            set slack [get_property $output slack_max]
+            if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# Longest delay cell of a list, longest first, that fits a budget, or none
+proc pick_delay_cell {cells budget} {
+    foreach {cell delay} $cells {
+        if {$delay <= $budget} {
+            return $cell
+        }
+    }
+    return ""
+}
+
 set before [net_signatures]
 set cells_before [llength [$block getInsts]]
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+set masters_before [instance_masters]
 
 if {$corner eq "slow"} {
     step "late pads"
@@ -321,11 +290,18 @@ if {$corner eq "slow"} {
     # 6.89 ns at this corner, one leaf net at a time within 10 ps, so a delay cell ahead of each early leaf driver
     # closes the spread. Each leaf is brought up to 0.15 ns below the latest register at most; delays are the
     # cells' Liberty values at this corner for a 0.22 ns input edge and a 5 to 10 fF load.
+    # A delay also comes off every setup path that the leaf's registers launch. In run r1 the pads took the worst
+    # setup slack from +0.105 to -0.157 ns, repair won back only +0.013 ns on estimates, and the routed layout
+    # missed by 0.109 ns from rep_read_address[1] into a grant clock gate, whose clock comes about 2 ns before the
+    # registers'. A leaf therefore gets only a delay that leaves its launched paths the slow setup margin: a
+    # shorter cell, or none.
     step "clock skew"
-
     set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
         sky130_fd_sc_hd__clkdlybuf4s15_2 0.43 sky130_fd_sc_hd__clkbuf_1 0.33 sky130_fd_sc_hd__clkbuf_2 0.255}
     set count 0
+    set limited [open $out_dir/skew_pads.rpt w]
+    puts $limited "leaves whose pad the setup slack of their launched paths limits, margin $slow_setup_margin ns"
+    puts $limited [format "%-60s %7s %9s %-32s %-32s" leaf_driver gap_ns slack_ns planned padded]
     foreach clocks {{clk_core clk_axi} clk_pix} {
         set leaves [dict create]
         set latest 0.0
@@ -340,21 +316,22 @@ if {$corner eq "slow"} {
                 set latest [expr {max($latest, $arrival)}]
             }
         }
+
+        # Choose each leaf's delay cell before any goes in, so that every slack is read on the same timing. A pad
+        # takes slack only from the paths that its own leaf launches and gives it to the paths that end there,
+        # so a slack read before the other pads is never better than the one that follows them.
         set target [expr {$latest - 0.15}]
+        set plan {}
+        set skipped 0
+        set reduced 0
         dict for {driver arrivals} $leaves {
             set sorted [lsort -real $arrivals]
             set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
             set gap [expr {$target - $mean}]
             if {$gap < 0.22} continue
             set budget [expr {min($gap + 0.05, $latest - [lindex $sorted end] - 0.02)}]
-            set chosen ""
-            foreach {cell delay} $delay_cells {
-                if {$delay <= $budget} {
-                    set chosen $cell
-                    break
-                }
-            }
-            if {$chosen eq ""} continue
+            set planned [pick_delay_cell $delay_cells $budget]
+            if {$planned eq ""} continue
 
             # Delay only a driver whose net ends at registers, macros, dummy loads and diodes
             set inst [get_cells -of_objects [get_pins $driver]]
@@ -373,6 +350,28 @@ if {$corner eq "slow"} {
                 set input [get_pins -quiet [get_full_name $inst]/A]
             }
             if {[llength $input] != 1} continue
+
+            set slack [launch_slack $driver]
+            set chosen $planned
+            if {$slack ne "INF"} {
+                set chosen [pick_delay_cell $delay_cells [expr {min($budget, $slack - $slow_setup_margin)}]]
+            }
+            if {$chosen ne $planned} {
+                if {$chosen eq ""} {
+                    incr skipped
+                } else {
+                    incr reduced
+                }
+                puts $limited [format "%-60s %7.3f %9.3f %-32s %-32s" $driver $gap $slack $planned \
+                    [expr {$chosen eq "" ? "none" : $chosen}]]
+            }
+            if {$chosen ne ""} {
+                lappend plan [list $inst $input $chosen]
+            }
+        }
+
+        foreach entry $plan {
+            lassign $entry inst input chosen
             # Place the delay cell at its leaf driver, so that the long wire stays ahead of it
             set box [[sta::sta_to_db_inst $inst] getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -387,11 +386,36 @@ if {$corner eq "slow"} {
         }
         puts [format "fix: %s latest register at %.3f ns, leaves before %.3f ns delayed" [join $clocks ,] $latest \
             [expr {$target - 0.22}]]
+        puts [format "fix: %s %d leaves left without a pad and %d given a shorter one for setup" [join $clocks ,] \
+            $skipped $reduced]
     }
+    close $limited
     puts "fix: $count delay cells ahead of early leaves"
+
+    # Report the spread and the worst setup slack that the pads leave, before repair
+    foreach clocks {{clk_core clk_axi} clk_pix} {
+        set arrivals {}
+        foreach clock $clocks {
+            foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+                if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+                lappend arrivals [get_property $pin arrival_max_rise]
+            }
+        }
+        set sorted [lsort -real $arrivals]
+        puts [format "fix: %s registers from %.3f to %.3f ns after the pads" [join $clocks ,] [lindex $sorted 0] \
+            [lindex $sorted end]]
+    }
+    # Take the worst slack from the paths: after the direct edits above, report_worst_slack read -14.993 ns on the
+    # layout of run c9, where no path was worse than -0.097 ns
+    set worst [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1]
+    puts [format "fix: worst setup slack %.3f ns after the pads" [get_property [lindex $worst 0] slack]]
 }
 
-# Repair slew, capacitance and setup at the slow corner, where they bind
+# Repair slew, capacitance and setup at the slow corner, where they bind. Setup keeps 0.03 ns in hand, not the
+# pads' 0.15 ns. In a trial on the routed layout of run c9 the wider margin also upsized _55266_ (nor3_2 to nor3_4),
+# a load of the net that _54209_ drives on the path into gen_grant[12]'s clock gate. That net came out at 38 fF
+# routed for 31 fF, and the routed worst slack at 0.063 ns for 0.119 ns. The routed check at the end of the stage
+# repairs what the estimates miss.
 if {$corner eq "slow"} {
     step "repair design"
     repair_design -slew_margin 10 -cap_margin 10
@@ -399,75 +423,20 @@ if {$corner eq "slow"} {
     repair_timing -setup -setup_margin 0.03 -repair_tns 100
 }
 
-# Repair hold at each corner. Setup is judged only at this session's corner, so a margin that covers the slow
-# corner's longer delays keeps the hold buffers off paths that are tight there. The typical and fast corners keep
-# 60 ps, since the layout of run c5 missed hold there by up to 37 ps once the changed nets were routed.
-set setup_margin [dict get {slow 0.0 typical 2.0 fast 3.0} $corner]
-set hold_margin [dict get {slow 0.03 typical 0.06 fast 0.06} $corner]
+# Repair hold at each corner
 step "repair hold"
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin [dict get $hold_margins $corner] -setup_margin [dict get $hold_setup_margins $corner] \
+    -max_buffer_percent 10
 
-# Swap an and2_0 that abuts an o21ai_0 for an and2_1 of the same width. The upper npc shapes of the two cells
-# stop 0.08 um short of their common edge, which leaves 0.16 um against the 0.27 um of npc.2.
 step "npc spacing"
-set and2_1 [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
-set rows [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {$master ne "sky130_fd_sc_hd__and2_0" && $master ne "sky130_fd_sc_hd__o21ai_0"} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $master $inst]
-}
-set swapped 0
-dict for {y cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    for {set i 1} {$i < [llength $cells]} {incr i} {
-        lassign [lindex $cells [expr {$i - 1}]] left_min left_max left_master left_inst
-        lassign [lindex $cells $i] right_min right_max right_master right_inst
-        if {$left_max != $right_min || $left_master eq $right_master} continue
-        set inst [expr {$left_master eq "sky130_fd_sc_hd__and2_0" ? $left_inst : $right_inst}]
-        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__and2_0"} {
-            $inst swapMaster $and2_1
-            incr swapped
-        }
-    }
-}
-puts "fix: $swapped and2_0 cells swapped for and2_1"
+swap_npc_cells
 
-# Legalize only the new and resized cells: the rest stay locked where they were routed
 step "legalize"
-set locked {}
-set moved_cells 0
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        incr moved_cells
-        continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+set moved_cells [legalize_changed $masters_before]
 puts "fix: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $moved_cells new or resized cells legalized"
 
 # Take the wires off every net whose pins changed or moved, for the last session to route
-set after [net_signatures]
-set rerouted 0
-dict for {net pins} $after {
-    if {[dict exists $before $net] && [dict get $before $net] eq $pins} continue
-    set db_net [$block findNet $net]
-    set wire [$db_net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "fix: $rerouted nets to route again"
+set rerouted [clear_changed_nets $before]
 global_connect
 write_db $out_dir/$design.odb
 set file [open $out_dir/fix.txt w]

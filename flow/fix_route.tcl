@@ -1,9 +1,10 @@
-# Detailed route after the post-route repair
+# Route after a post-route repair
 
 source $::env(FLOW_DIR)/backend_setup.tcl
 read_db $::env(FIX_FROM)/$design.odb
 design_settings
-set out_dir $build/fix
+set out_dir $::env(FIX_OUT)
+file mkdir $out_dir
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -104,7 +105,15 @@ while {$antenna_nets > 0 && $round < 3} {
     set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
 }
 puts "fix: $antenna_nets antenna nets after $round rounds"
-save_stage fix
+
+# Save before extraction, which drops the router's patches
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+set seconds [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+set file [open $out_dir/runtime.txt w]
+puts $file [format "fix route %.1f s on %s threads" $seconds $::env(THREADS)]
+close $file
+puts [format "fix route: finished in %.1f s" $seconds]
 
 set markers [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
 if {$markers eq ""} {
