@@ -13,21 +13,23 @@ eco_role = $(if $(filter ss%,$1),slow,$(if $(filter tt%,$1),typical,fast))
 .PHONY: eco eco-report eco-check eco-check-bad eco-hold-area eco-hold-area-bad eco-signoff eco-signoff-command \
 	eco-signoff-scripts eco-clean
 
-eco: $(ECO_FINAL)/$(DESIGN_TOP).odb $(call eco_spefs,$(ECO_FINAL)) eco-report
+eco: $(ECO_FINAL)/$(DESIGN_TOP).odb $(call eco_spefs,$(ECO_FINAL)) $(ECO_DIR)/verify.txt eco-report
 
 eco-clean:
 	rm -rf $(ECO_DIR) $(BUILD)/eco_check_bad
 
-# Patch copies of both modes' constraints
-$(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc &: constraints/func.sdc constraints/shift.sdc eco/constraints.patch
+# Patch copies of both modes' constraints, and take the ECO's transition limit and hold uncertainty from them. The
+# limits script fails unless the patch set each once in both modes, away from the base value.
+$(ECO_DIR)/constraints.sha: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ constraints/func.sdc constraints/shift.sdc eco/constraints.patch $(FLOW_DIR)/eco_limits.tcl
+
+$(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc $(ECO_SDC_DIR)/limits.txt &: $(ECO_DIR)/constraints.sha
 	rm -rf $(ECO_SDC_DIR)
 	mkdir -p $(ECO_SDC_DIR)
 	cp constraints/func.sdc constraints/shift.sdc $(ECO_SDC_DIR)/
 	patch -s -p1 --fuzz=0 -d $(ECO_DIR) -i $(CURDIR)/eco/constraints.patch
-	@for mode in func shift; do \
-		grep -q "^set_clock_uncertainty -hold 0.060 " $(ECO_SDC_DIR)/$$mode.sdc && \
-		grep -q "^set_max_transition 1.0 " $(ECO_SDC_DIR)/$$mode.sdc || { echo "eco: $$mode.sdc was not patched"; exit 1; }; \
-	done
+	tclsh $(FLOW_DIR)/eco_limits.tcl constraints $(ECO_SDC_DIR) $(ECO_SDC_DIR)/limits.txt
 
 # Extract the base layout at the three corners
 $(ECO_DIR)/base/inputs.sha: $(ECO_BASE)/$(DESIGN_TOP).odb FORCE
@@ -106,6 +108,45 @@ $(call eco_spefs,$(ECO_FINAL)) &: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	EXTRACT_DB=$< EXTRACT_DIR=$(ECO_FINAL) CORNERS=slow $(BACKEND_OPENROAD) -log $(ECO_DIR)/extract.log \
 		$(FLOW_DIR)/eco_extract.tcl
 
+# Verify the routed ECO on its own extraction, and repair, route and extract again while a figure misses its limit.
+# A miss that is left after the last round goes into verify.txt and the summary, and does not stop make.
+ECO_VERIFY_DIR = $(ECO_DIR)/verify
+ECO_VERIFY_SDC_DIR ?= $(ECO_SDC_DIR)
+ECO_VERIFY_ROUNDS ?= 2
+ECO_VERIFY_SLEW_MARGIN ?= 15
+ECO_VERIFY_SETUP_MARGIN ?= 0.12
+ECO_VERIFY_SETTINGS = ECO_VERIFY_ROUNDS=$(ECO_VERIFY_ROUNDS) ECO_VERIFY_SLEW_MARGIN=$(ECO_VERIFY_SLEW_MARGIN) \
+	ECO_VERIFY_SETUP_MARGIN=$(ECO_VERIFY_SETUP_MARGIN) ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES) \
+	ECO_MOVED_LIMIT_PCT=$(ECO_MOVED_LIMIT_PCT) HOLD_AREA_LIMIT_PCT=$(HOLD_AREA_LIMIT_PCT)
+
+$(ECO_VERIFY_DIR)/inputs.sha: $(addprefix $(ECO_VERIFY_SDC_DIR)/,func.sdc shift.sdc limits.txt) FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(addprefix $(FLOW_DIR)/,eco_verify.tcl eco_report.tcl eco.tcl eco_route.tcl \
+		eco_extract.tcl spef_keep.py) scripts/check_eco.tcl scripts/check_hold_area.tcl $(BACKEND_INPUTS) -- \
+		THREADS=$(THREADS) "DONT_USE=$(DONT_USE)" $(ECO_VERIFY_SETTINGS)
+
+# A round's layout replaces the one in $(ECO_FINAL), where sign-off and the views read it. Copy the parasitics after
+# the database and verify.txt last, so that neither the extraction nor this rule is made again.
+$(ECO_DIR)/verify.txt: $(ECO_VERIFY_DIR)/inputs.sha $(call eco_spefs,$(ECO_FINAL))
+	rm -f $@
+	ECO_VERIFY_FROM=$(ECO_FINAL) ECO_VERIFY_DIR=$(ECO_VERIFY_DIR) ECO_VERIFY_SDC_DIR=$(ECO_VERIFY_SDC_DIR) \
+		ECO_BASE_DB=$(ECO_BASE)/$(DESIGN_TOP).odb $(ECO_VERIFY_SETTINGS) $(FLOW_ENV) FAST_CELL_LIB=$(FAST_CELL_LIB) \
+		QT_QPA_PLATFORM=offscreen tclsh $(FLOW_DIR)/eco_verify.tcl
+	@layout=$$(sed -n 's/^eco verify: layout //p' $(ECO_VERIFY_DIR)/verify.txt); \
+	if [ -z "$$layout" ]; then echo "eco: no layout named in $(ECO_VERIFY_DIR)/verify.txt"; exit 1; fi; \
+	if [ "$$layout" != "$(ECO_FINAL)" ]; then \
+		echo "eco: $$layout replaces the layout in $(ECO_FINAL)"; \
+		cp $$layout/$(DESIGN_TOP).odb $$layout/$(DESIGN_TOP).def $$layout/route.txt $(ECO_FINAL)/ && \
+		cp $(call eco_spefs,$$layout) $(ECO_FINAL)/ || exit 1; \
+	fi
+	cp $(ECO_VERIFY_DIR)/verify.txt $@
+
+# Stamp the layout that the verify step leaves, so that what reads it is made again only when a round replaced it
+$(ECO_VERIFY_DIR)/layout.sha: $(ECO_DIR)/verify.txt FORCE
+	@$(STAMP) $@ $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_FINAL)/$(DESIGN_TOP).def $(call eco_spefs,$(ECO_FINAL))
+
+$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_VERIFY_DIR)/layout.sha
+
 # Time both modes at each corner, one session each, on the base and on the ECO
 ECO_MODE_CORNERS = $(foreach mode,func shift,$(foreach corner,$(ECO_CORNERS),$(mode)_$(corner)))
 ECO_BEFORE = $(foreach run,$(ECO_MODE_CORNERS),$(ECO_DIR)/before/$(run).tsv)
@@ -116,28 +157,32 @@ eco_report = REPORT_DB=$1 REPORT_SPEF=$2/$(DESIGN_TOP).$(eco_corner).spef REPORT
 	REPORT_SDC=$(ECO_SDC_DIR)/$(eco_mode).sdc REPORT_FILE=$@ CORNERS=$(call eco_role,$(eco_corner)) \
 	$(BACKEND_OPENROAD) -log $(@D)/$*.log $(FLOW_DIR)/eco_report.tcl > /dev/null
 
-$(ECO_DIR)/before/%.tsv: $(call eco_spefs,$(ECO_DIR)/base) $(ECO_SDC_DIR)/func.sdc $(FLOW_DIR)/eco_report.tcl
+$(ECO_DIR)/report.sha: $(ECO_SDC_DIR)/func.sdc $(ECO_SDC_DIR)/shift.sdc FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(FLOW_DIR)/eco_report.tcl $(BACKEND_INPUTS) -- THREADS=$(THREADS)
+
+$(ECO_DIR)/before/%.tsv: $(call eco_spefs,$(ECO_DIR)/base) $(ECO_DIR)/report.sha
 	@mkdir -p $(@D)
 	$(call eco_report,$(ECO_BASE)/$(DESIGN_TOP).odb,$(ECO_DIR)/base)
 
-$(ECO_DIR)/after/%.tsv: $(call eco_spefs,$(ECO_FINAL)) $(ECO_SDC_DIR)/func.sdc $(FLOW_DIR)/eco_report.tcl
+$(ECO_DIR)/after/%.tsv: $(ECO_VERIFY_DIR)/layout.sha $(ECO_DIR)/report.sha
 	@mkdir -p $(@D)
 	$(call eco_report,$(ECO_FINAL)/$(DESIGN_TOP).odb,$(ECO_FINAL))
 
-eco-report: $(ECO_BEFORE) $(ECO_AFTER)
-	@for side in before after; do \
+# Write both tables and the verify outcome into the summary
+eco-report: $(ECO_BEFORE) $(ECO_AFTER) $(ECO_DIR)/verify.txt
+	@{ for side in before after; do \
 		echo "eco: $$side"; head -1 $(firstword $(ECO_BEFORE)); \
 		for run in $(ECO_MODE_CORNERS); do tail -1 $(ECO_DIR)/$$side/$$run.tsv; done; \
-	done | tee $(ECO_DIR)/summary.txt
+	done; grep "^eco verify: " $(ECO_DIR)/verify.txt; } | tee $(ECO_DIR)/summary.txt
 
 # Hold the ECO to what the sign-off configuration cannot state: moved cells, macros, pass-through registers and
 # the clock tree, against the base
 CHECK_ECO = $(FLOW_ENV) openroad -exit -no_init -no_splash -threads $(THREADS) scripts/check_eco.tcl
-eco-check: $(ECO_FINAL)/$(DESIGN_TOP).odb
+eco-check: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
 	ECO_BASE_DB=$(ECO_BASE)/$(DESIGN_TOP).odb ECO_DB=$< ECO_MOVED_LIMIT_PCT=$(ECO_MOVED_LIMIT_PCT) $(CHECK_ECO)
 
 # The same check must fail on a copy with one macro and 5% of the cells moved
-eco-check-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb
+eco-check-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
 	@mkdir -p $(BUILD)/eco_check_bad
 	DAMAGE_FROM=$< DAMAGE_TO=$(BUILD)/eco_check_bad/$(DESIGN_TOP).odb $(FLOW_ENV) \
 		openroad -exit -no_init -no_splash -threads $(THREADS) scripts/eco_damage.tcl > $(BUILD)/eco_check_bad/damage.log 2>&1 || { \
@@ -153,10 +198,10 @@ eco-check-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb
 	@echo "eco-check-bad: the check failed on the moved macro and cells, as expected"
 
 # Hold buffer area of the ECO, and its failing twin
-eco-hold-area: $(ECO_FINAL)/$(DESIGN_TOP).odb
+eco-hold-area: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
 	$(MAKE) hold-area HOLD_DB=$<
 
-eco-hold-area-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb
+eco-hold-area-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
 	$(MAKE) hold-area-bad HOLD_DB=$<
 
 # Sign-off of the ECO, and the project's own checks of it

@@ -15,14 +15,17 @@ read_spef -corner $corner $::env(REPORT_SPEF)
 # Sum the worst slack of every failing endpoint
 proc slack_summary {delay} {
     set worst [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1]
-    set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+    set wns none
+    if {[llength $worst]} {
+        set wns [format %.3f [get_property [lindex $worst 0] slack]]
+    }
     set tns 0.0
     set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
                      -slack_max 0.0]
     foreach path $failing {
         set tns [expr {$tns + [get_property $path slack]}]
     }
-    return [list [expr {$wns eq "none" ? $wns : [format %.3f $wns]}] [format %.3f $tns] [llength $failing]]
+    return [list $wns [format %.3f $tns] [llength $failing]]
 }
 
 # Count the pins over the slew and capacitance limits
@@ -42,11 +45,15 @@ lassign [slack_summary max] setup_wns setup_tns setup_failing
 lassign [slack_summary min] hold_wns hold_tns hold_failing
 lassign [violators -max_slew $base.slew.rpt] slew_pins slew_worst
 lassign [violators -max_capacitance $base.capacitance.rpt] cap_pins cap_worst
+
+# Keep the least slew and capacitance slack of any pin, so that the margin under the limits shows
+set slew_slack [format %.3f [sta::max_slew_check_slack]]
+set cap_slack [format %.4f [sta::max_capacitance_check_slack]]
 set report [open $report_file w]
 puts $report [join {mode corner setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing slew_pins slew_worst
-    cap_pins} "\t"]
+    cap_pins slew_slack cap_slack} "\t"]
 puts $report [join [list $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing \
-    $slew_pins $slew_worst $cap_pins] "\t"]
+    $slew_pins $slew_worst $cap_pins $slew_slack $cap_slack] "\t"]
 close $report
 puts [exec cat $report_file]
 
