@@ -63,8 +63,8 @@
       "+test=workload",
       "+test=training",
       "+test=capture",
-      "+test=replay +pix_ns=40",
-      "+test=replay +pix_ns=13.333",
+      "+test=replay +pix_ns=40 +waiting=1,2,4,8,16",
+      "+test=replay +pix_ns=13.333 +waiting=1,2,4,8,16",
       "+test=select",
       "+test=registers",
       "+test=links",

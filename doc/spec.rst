@@ -106,6 +106,16 @@ The live path stays on ``clk_pix``. A word passes the PHY input register and the
 
 Each live pair is pushed into the capture FIFO on every pixel clock, and the core pops one entry in every cycle in which the FIFO is not empty. Because the core clock is faster than the fastest pixel clock, the capture FIFO never fills in operation, and a full ring is handled in the core by discarding the rest of the frame.
 
+Replayed pairs reach the panel through ``injection_select``. At each live VSYNC it samples the replay choice, and each replay sample that the replay engine takes gives one release of the next frame, in the VSYNC slot itself for an offset of 0 and otherwise from one of two countdown timers. A release that finds no frame playing and none owed starts the frame at the head of the replay FIFO in its own slot. A release that comes while a frame plays, or while earlier releases are still owed, is a slip. It adds one to ``release_count``, the count of owed releases, and the frame it stands for starts from the count in the slot after the previous frame pops its last entry. A release in the same slot as such a start takes the place of the one that was used, so the count stays. Frames that wait behind a slipped frame therefore play back to back, in the order in which they were taken.
+
+When you return to live, new releases stop, but the owed ones still play. The live pairs come back at the first live VSYNC at which no frame plays and no release is owed, so blanking lasts from the end of the last taken frame to the next VSYNC. The replay engine ends its session once every taken frame has been read into the replay FIFO, and ``STATUS.REPLAY_ACTIVE`` falls when the last of them has been read from the ring. The FIFO is empty when that frame ends, so the next session starts at recorded frame 0.
+
+A sample that finds sixteen taken frames waiting is refused by the replay engine, and the pixel domain must not release a frame for it. The engine flips ``refusal_toggle`` for each refused sample, and the register file sends the settings again whenever the toggle has changed, with the toggle as bit 35 of the settings word. ``injection_select`` compares the received toggle with the last one (``refusal_received``) and marks the sample as dropped (``sample_dropped``), so that the next live VSYNC releases nothing. The frame is still a replay frame, so it shows blanking or the rest of a frame that is still playing. The toggle must arrive before that VSYNC, so a live frame must be longer than the delay given in Crossings.
+
+A core reset drops every taken frame, so while it lasts ``injection_select`` clears the count, disarms both timers and marks the sample of the last VSYNC as dropped. A frame that is playing underruns, since the core side of the replay FIFO is flushed, and ends at the next live VSYNC (``frame_flushed``). Every release is therefore backed by a taken frame, and any other frame plays on through an underrun, also across a live VSYNC. A release in that slot is a slip like any other.
+
+The count stops at 16, the most taken frames that the replay engine can hold. A flop beside the count (``release_pending``) holds whether the count is above zero, so the slot decision and the FIFO pop start from one flop, as they did before the count was added.
+
 Training
 --------
 
@@ -169,6 +179,8 @@ Crossings
      - ``sync_2ff``
 
 A VSYNC event carries the replay choice sampled at that VSYNC and the underruns and slips counted since the last event. A round of the handshake takes at most about ten pixel clocks, far less than any frame.
+
+The settings word also carries the replay engine's refusal toggle back to the pixel domain. From the VSYNC of a refused sample, the VSYNC event crosses to the core, the engine flips the toggle, the register file sees it at its next ``clk_axi`` edge, and the settings handshake carries it across, after the end of any round already under way. In the bench runs the toggle arrived 11 to 13 pixel clocks after the VSYNC at 75 MHz and 7 to 8 at 25 MHz, with the handshake idle. A round already under way adds at most about ten, so the toggle arrives within about 25 pixel clocks of the VSYNC, and every live frame must be longer than that.
 
 Sizes and margins
 -----------------
@@ -348,4 +360,29 @@ RTL freeze
 
 The RTL was frozen at commit 328961a. The first pass to GDS asked for no RTL change: the paths from ``mem_rd_req_ready`` into the replay engine's grant gates, which missed by 0.96 ns at the slow corner while repair was drawn to the scan enable, met timing once that was mended. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-One change has been made since. In the sign-off of run c5 the same paths missed setup by 0.178 ns at the slow corner on 10 endpoints, because the grant gates take the clock about 2 ns ahead of the registers' mean arrival, from which the 5.5 ns port budget is counted. Each link now leaves the block through a two-entry port stage, made of the output register and one held entry. A request or write beat that arrives while the port is stalled waits in the held entry, and nothing new enters the stage while it is full. ``mem_rd_req_ready`` and ``mem_wr_ready`` therefore reach only the stage's valid and held flags and the load enable of its output register, which is a D-input mux, never a clock gate enable, a counter or a pointer. The stage adds no cycle when the link is ready and keeps one beat per core cycle. Behind the write link's stage, the eight-entry beat queue of the capture writer takes the ring reads that are still in flight when the stage fills, since a read reaches the stage two cycles after it is issued. Ring reads are issued against seven credits, which return as beats enter the stage, so the queue never overflows and never looks empty when full. On a pixel reset the held read request is dropped and taken off the request pointer, so only a request already offered at the port is still owed a response. If the port takes the offered request on that same edge, the held one is still dropped and is not offered, since the valid flag takes the held entry only outside a pixel reset.
+Three changes have been made since. In the first, made after the sign-off of run c5, the same paths missed setup by 0.178 ns at the slow corner on 10 endpoints, because the grant gates take the clock about 2 ns ahead of the registers' mean arrival, from which the 5.5 ns port budget is counted. Each link now leaves the block through a two-entry port stage, made of the output register and one held entry. A request or write beat that arrives while the port is stalled waits in the held entry, and nothing new enters the stage while it is full. ``mem_rd_req_ready`` and ``mem_wr_ready`` therefore reach only the stage's valid and held flags and the load enable of its output register, which is a D-input mux, never a clock gate enable, a counter or a pointer. The stage adds no cycle when the link is ready and keeps one beat per core cycle. Behind the write link's stage, the eight-entry beat queue of the capture writer takes the ring reads that are still in flight when the stage fills, since a read reaches the stage two cycles after it is issued. Ring reads are issued against seven credits, which return as beats enter the stage, so the queue never overflows and never looks empty when full. On a pixel reset the held read request is dropped and taken off the request pointer, so only a request already offered at the port is still owed a response. If the port takes the offered request on that same edge, the held one is still dropped and is not offered, since the valid flag takes the held entry only outside a pixel reset.
+
+The second change mends the return to live with frames waiting behind a slipped frame, for the failing bench test ``replay_backlog``. ``injection_select`` kept one owed release in a single flag, so a release that came while a frame played and one release was already owed was lost. With two frames waiting (``+waiting=2``, 610-entry frames in live frames of 400 pixel clocks) the fourth release of the session was lost in this way, in the slot of the sixth live VSYNC, and the last taken frame was never released. Its first entries stayed at the head of the replay FIFO, so the ring could not drain, its grant never retired and ``STATUS.REPLAY_ACTIVE`` stayed at 1. Live pixels came back two frames early, and the next session played that frame instead of recorded frame 0. With more frames waiting, one release in every three live frames was lost, and the ring filled behind the frames that never played, so the frame taken by the next session was counted in ``REPLAY_PLAYED`` but never requested. The flag is now the count of owed releases described in Units and data flow. The same test with sixteen frames due to wait expects the samples that the replay engine refuses to release nothing and to count no slip, which the refusal toggle provides. While the change was checked with a read link ready in only 80% of its cycles at 75 MHz, a frame that underran across a live VSYNC was ended there, since every frame that played with the FIFO empty at a live VSYNC was ended, and the rest of it played under the next release, which lost a release in the same way. Only a frame that a core reset flushed is now ended at a VSYNC, and a core reset also voids the releases that it leaves without a frame.
+
+The third change takes the enable of each grant clock gate (``u_last_gate``) straight from a flop. In a rebuild of the layout the sign-off setup check missed by 0.110 ns at ss_100C_1v60 on the path from the read address to ``u_replay_engine.gen_grant[0].u_last_gate``, whose clock arrives about 1.9 ns before that of the registers. The data path ran through the ring-room compare and the last-request compare. ``last_load`` now registers the issue of each grant's last request, ``last_request_pointer`` registers its slot, and both reach the gate and ``grant_last_known`` one cycle later. The delay is safe because of the following cycle count, in which edge n is the edge at which the last request is issued and ``request_pointer`` steps past it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Request and entry
+     - Last slot of the grant
+   * - n
+     - ``mem_rd_req_valid`` rises
+     - ``last_load`` rises
+   * - n+1
+     - earliest acceptance at the port
+     - ``grant_last_pointer`` and ``grant_last_known`` are loaded
+   * - n+2
+     - earliest ``response_valid``, since the partner can answer only after the acceptance
+     -
+   * - n+3
+     - earliest ring write, ``write_pointer`` steps past the entry, and the read of the entry can be decided in the cycle that follows
+     -
+
+The last slot is therefore in place two cycles before the read of its entry can be decided. Before the change it was loaded at edge n, three cycles ahead.

@@ -117,9 +117,9 @@ module alyssum_dli #(
     logic                  replay_fifo_empty;
     logic                  settings_valid;
     logic                  settings_ready;
-    logic [34:0]           settings_data;
+    logic [35:0]           settings_data;
     logic                  settings_arrived;
-    logic [34:0]           settings_received;
+    logic [35:0]           settings_received;
     logic                  event_arrived;
     logic [24:0]           event_received;
     logic                  status_arrived;
@@ -140,6 +140,8 @@ module alyssum_dli #(
     logic [9:0]            replay_frames;
     logic [23:0]           replay_entries;
     logic                  replay_active;
+    logic                  refusal_toggle;
+    logic                  select_refusal;
     logic [31:0]           replay_played;
     logic [31:0]           replay_underruns;
     logic [31:0]           replay_slips;
@@ -440,15 +442,18 @@ module alyssum_dli #(
     // register file sends its values again.
     assign select_settings_valid = settings_arrived | core_reset_at_pix;
     assign select_replay = settings_received[1] & ~core_reset_at_pix;
+    assign select_refusal = settings_received[35] & ~core_reset_at_pix;
 
     injection_select u_injection_select (
         .clk                    (clk_pix),
         .rst_n                  (rst_pix_sync_n),
+        .core_reset             (core_reset_at_pix),
         .live_pair              (live_pair),
         .settings_valid         (select_settings_valid),
         .settings_jeida         (settings_received[0]),
         .settings_replay_select (select_replay),
         .settings_offset        (settings_received[25:2]),
+        .settings_refusal       (select_refusal),
         .deskew_locked          (deskew_locked),
         .jeida                  (applied_jeida),
         .replay_data            (replay_fifo_data),
@@ -523,7 +528,7 @@ module alyssum_dli #(
 
     // Send the pixel-domain settings from the register file
     bus_handshake #(
-        .WIDTH (35)
+        .WIDTH (36)
     ) u_settings_handshake (
         .source_clk        (clk_axi),
         .source_rst_n      (rst_core_sync_n),
@@ -606,6 +611,7 @@ module alyssum_dli #(
         .settings_ready          (settings_ready),
         .settings_data           (settings_data),
         .pixel_reset             (pix_reset_at_core),
+        .refusal_toggle          (refusal_toggle),
         .status_valid            (status_arrived),
         .status_data             (status_received),
         .capture_enable          (capture_enable),
@@ -675,6 +681,7 @@ module alyssum_dli #(
         .replay_frames        (replay_frames),
         .replay_entries       (replay_entries),
         .replay_active        (replay_active),
+        .refusal_toggle       (refusal_toggle),
         .replay_played        (replay_played),
         .replay_underruns     (replay_underruns),
         .replay_slips         (replay_slips),

@@ -23,8 +23,9 @@ module axil_regs (
     output logic [1:0]  axil_rresp,
     output logic        settings_valid,
     input  logic        settings_ready,
-    output logic [34:0] settings_data,
+    output logic [35:0] settings_data,
     input  logic        pixel_reset,
+    input  logic        refusal_toggle,
     input  logic        status_valid,
     input  logic [45:0] status_data,
     output logic        capture_enable,
@@ -117,6 +118,8 @@ module axil_regs (
     logic        replay_entries_clk;
 
     logic        settings_pending;
+    logic        refusal_seen;
+    logic        refusal_changed;
     logic        start_pending;
     logic        settings_taken;
     logic        pixel_reset_previous;
@@ -312,18 +315,21 @@ module axil_regs (
         end
     end
 
-    // Send the pixel-domain settings after a change, a core reset and a pixel reset
+    // Send the pixel-domain settings after a change, a refused sample, a core reset and a pixel reset
     assign settings_taken = settings_valid & settings_ready;
     assign pixel_reset_end = pixel_reset_previous & ~pixel_reset;
+    assign refusal_changed = refusal_toggle ^ refusal_seen;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             settings_pending <= 1'b1;
             start_pending <= 1'b0;
             pixel_reset_previous <= 1'b0;
+            refusal_seen <= 1'b0;
         end else begin
             pixel_reset_previous <= pixel_reset;
-            if (write_control || write_train || write_offset || pixel_reset_end) begin
+            refusal_seen <= refusal_toggle;
+            if (write_control || write_train || write_offset || pixel_reset_end || refusal_changed) begin
                 settings_pending <= 1'b1;
             end else if (settings_taken) begin
                 settings_pending <= 1'b0;
@@ -337,7 +343,7 @@ module axil_regs (
     end
 
     assign settings_valid = settings_pending;
-    assign settings_data = {start_pending, train_words, replay_offset, replay_select, jeida};
+    assign settings_data = {refusal_seen, start_pending, train_words, replay_offset, replay_select, jeida};
 
     // Show pixel status only once a sample has arrived since the pixel reset
     always_ff @(posedge clk or negedge rst_n) begin

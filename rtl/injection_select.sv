@@ -3,11 +3,13 @@
 module injection_select (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_reset,
     input  logic [53:0] live_pair,
     input  logic        settings_valid,
     input  logic        settings_jeida,
     input  logic        settings_replay_select,
     input  logic [23:0] settings_offset,
+    input  logic        settings_refusal,
     input  logic        deskew_locked,
     output logic        jeida,
     input  logic [55:0] replay_data,
@@ -25,6 +27,10 @@ module injection_select (
     logic        jeida_received;
     logic [23:0] offset_received;
     logic        offset_received_zero;
+    logic        refusal_received;
+    logic        refusal_notice;
+    logic        sample_dropped;
+    logic        sample_released;
 
     logic        vertical_sync_previous;
     logic        live_vsync;
@@ -45,11 +51,14 @@ module injection_select (
     logic        load_index;
     logic        release_due;
     logic        release_pending;
+    logic [4:0]  release_count;
+    logic        release_taken;
 
     logic        head_last;
     logic        head_first;
     logic        playing;
     logic        continuing;
+    logic        frame_flushed;
     logic        starting;
     logic        active;
     logic        discard;
@@ -72,11 +81,13 @@ module injection_select (
             jeida_received <= 1'b0;
             offset_received <= '0;
             offset_received_zero <= 1'b1;
+            refusal_received <= 1'b0;
         end else if (settings_valid) begin
             replay_choice <= settings_replay_select;
             jeida_received <= settings_jeida;
             offset_received <= settings_offset;
             offset_received_zero <= (settings_offset == 24'd0);
+            refusal_received <= settings_refusal;
         end
     end
 
@@ -113,6 +124,20 @@ module injection_select (
 
     assign frame_replay = live_vsync ? mode_next : mode_current;
 
+    // Release nothing at the next VSYNC for a sample that the replay engine refused or that a core reset
+    // dropped. A refusal toggle arrives well within the frame after the VSYNC that took the sample.
+    assign refusal_notice = settings_valid & ~core_reset & (settings_refusal ^ refusal_received);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_dropped <= 1'b0;
+        end else if (core_reset || refusal_notice) begin
+            sample_dropped <= 1'b1;
+        end else if (live_vsync) begin
+            sample_dropped <= 1'b0;
+        end
+    end
+
     // Time each release from its VSYNC. Two timers cover an offset of up to two frames, and a release
     // still waiting for a timer at a third VSYNC is made at once.
     for (genvar i = 0; i < 2; i++) begin : g_release_timer
@@ -120,16 +145,19 @@ module injection_select (
         assign timer_busy[i] = release_armed[i] & ~timer_due[i];
     end
 
-    assign timed_release = live_vsync & mode_next & ~offset_received_zero;
+    assign sample_released = live_vsync & mode_next & ~sample_dropped;
+    assign timed_release = sample_released & ~offset_received_zero;
     assign forced_release = timed_release & (&timer_busy);
     assign load_index = forced_release ? timer_oldest : timer_busy[0];
-    assign release_due = (|timer_due) | (live_vsync & mode_next & offset_received_zero) | forced_release;
+    assign release_due = (|timer_due) | (sample_released & offset_received_zero) | forced_release;
 
     for (genvar i = 0; i < 2; i++) begin : g_release_count
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 release_armed[i] <= 1'b0;
                 release_countdown[i] <= '0;
+            end else if (core_reset) begin
+                release_armed[i] <= 1'b0;
             end else if (timed_release && load_index == 1'(i)) begin
                 release_armed[i] <= 1'b1;
                 release_countdown[i] <= offset_received - 24'd1;
@@ -153,12 +181,13 @@ module injection_select (
     assign head_first = replay_data[54];
     assign head_last = replay_data[55];
 
-    // End a frame that is still starved at a VSYNC, so that a flushed FIFO cannot hold the output in blanking.
-    assign continuing = playing & ~(live_vsync & replay_empty);
+    // End a frame that a core reset flushed at the next VSYNC. Any other frame plays on through an underrun.
+    assign continuing = playing & ~(live_vsync & frame_flushed);
     assign starting = ~continuing & (release_pending | release_due);
     assign active = continuing | starting;
     assign underrun = active & replay_empty;
     assign slip = release_due & (continuing | release_pending);
+    assign release_taken = starting & release_pending;
 
     // Drop leftover entries of an ended frame while nothing plays
     assign discard = ~active & ~replay_empty & ~head_first;
@@ -167,10 +196,29 @@ module injection_select (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             playing <= 1'b0;
-            release_pending <= 1'b0;
+            frame_flushed <= 1'b0;
         end else begin
             playing <= active & ~(~replay_empty & head_last);
-            release_pending <= continuing ? (release_pending | release_due) : (release_pending & release_due);
+            frame_flushed <= core_reset | (frame_flushed & ~live_vsync);
+        end
+    end
+
+    // Count the releases owed behind the playing frame, up to 16, the most taken frames that the replay engine
+    // holds. release_pending repeats a nonzero count from a flop of its own, so that the slot decision does not
+    // wait for a compare.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_count <= '0;
+            release_pending <= 1'b0;
+        end else if (core_reset) begin
+            release_count <= '0;
+            release_pending <= 1'b0;
+        end else if (slip && !release_taken) begin
+            release_count <= release_count + {4'd0, ~release_count[4]};
+            release_pending <= 1'b1;
+        end else if (release_taken && !slip) begin
+            release_count <= release_count - 5'd1;
+            release_pending <= (release_count != 5'd1);
         end
     end
 

@@ -14,6 +14,7 @@ module replay_engine (
     input  logic [9:0]  replay_frames,
     input  logic [23:0] replay_entries,
     output logic        replay_active,
+    output logic        refusal_toggle,
     output logic [31:0] replay_played,
     output logic [31:0] replay_underruns,
     output logic [31:0] replay_slips,
@@ -189,6 +190,18 @@ module replay_engine (
         end else if (event_valid) begin
             session <= event_replay;
             grant_write <= grant_write + {4'd0, grant_add};
+        end
+    end
+
+    // Toggle for each refused sample. The register file sends the toggle to the pixel domain with the
+    // settings, so that a refused sample releases no frame there.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refusal_toggle <= 1'b0;
+        end else if (pixel_reset) begin
+            refusal_toggle <= 1'b0;
+        end else if (event_valid && event_replay && grant_full) begin
+            refusal_toggle <= ~refusal_toggle;
         end
     end
 

@@ -388,18 +388,22 @@ module alyssum_dli_tb;
   //------------------------------------------------------------------
 
   // Hand the AXI master to one process at a time, in order of arrival
-  int axi_ticket_next = 0;
-  int axi_ticket_serving = 0;
+  int   axi_ticket_next = 0;
+  int   axi_ticket_serving = 0;
+  event axi_turn;
 
+  // Wait on one shared event rather than on the ticket expression. Verilator gives every inlined call of
+  // wait (expression) a trigger of its own and evaluates all of them in every time step.
   task automatic axi_claim();
     int ticket;
     ticket = axi_ticket_next;
     axi_ticket_next++;
-    wait (axi_ticket_serving == ticket);
+    while (axi_ticket_serving != ticket) @(axi_turn);
   endtask
 
   task automatic axi_release();
     axi_ticket_serving++;
+    ->axi_turn;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
@@ -1092,6 +1096,7 @@ module alyssum_dli_tb;
   //------------------------------------------------------------------
 
   task automatic run_replay();
+    int counts [$];
     watchdog_us = 1200.0;
     bring_up();
     program_replay(32'h0300_0000, 32'h0000_1000, 3, 300);
@@ -1151,6 +1156,10 @@ module alyssum_dli_tb;
     replay_pointer_wrap();
     replay_long_frame();
     replay_backlog();
+
+    // Return to live with the frames waiting that +waiting lists
+    read_waiting(counts, "");
+    foreach (counts[i]) replay_return(counts[i], 0);
   endtask
 
   // Nine frames of 227 entries after a core reset leave the tenth frame, of 1,100 entries, to cross
@@ -1314,113 +1323,230 @@ module alyssum_dli_tb;
     return -1;
   endfunction
 
+  // Read +waiting=N, or a list such as +waiting=1,2,4,8,16
+  function automatic void read_waiting(output int counts [$], input string fallback);
+    string text;
+    string item;
+    int    start;
+    text = fallback;
+    void'($value$plusargs("waiting=%s", text));
+    counts.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > start) begin
+          item = text.substr(start, i - 1);
+          counts.push_back(item.atoi());
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  typedef struct {
+    int     taken;
+    int     refused;
+    int     playing;
+    int     behind;
+    longint last_end;
+    bit     unclear;
+  } session_plan_t;
+
+  // Lay out a session of samples with offset 0, in pixel clocks from the first release. Each taken frame
+  // starts at its release or right after the frame before it, and a sample that finds the limit of taken
+  // frames not yet played out is not taken. A frame end within the margin of a sample leaves the count
+  // unclear, since the core counts a frame only until it has been read into the replay FIFO.
+  function automatic session_plan_t plan_session(int samples, int frame, int entries, int limit, int margin);
+    session_plan_t plan;
+    longint        ends [$];
+    longint        now;
+    longint        start;
+    int            held_early;
+    int            held_late;
+    int            held;
+    plan = '{default: 0};
+    for (int k = 1; k <= samples; k++) begin
+      now = longint'(k - 2) * frame;
+      held = 0;
+      held_early = 0;
+      held_late = 0;
+      foreach (ends[j]) begin
+        if (ends[j] > now) held++;
+        if (ends[j] > now - margin) held_early++;
+        if (ends[j] > now + margin) held_late++;
+      end
+      if ((held_early >= limit) != (held_late >= limit)) plan.unclear = 1;
+      if (held >= limit) begin
+        plan.refused++;
+      end else begin
+        start = longint'(k - 1) * frame;
+        if (ends.size() > 0 && ends[$] > start) start = ends[$];
+        ends.push_back(start + entries);
+      end
+    end
+    plan.taken = ends.size();
+    now = longint'(samples) * frame;
+    plan.playing = 1;
+    foreach (ends[j]) if (ends[j] <= now) plan.playing++;
+    plan.behind = plan.taken - plan.playing;
+    plan.last_end = ends[$];
+    return plan;
+  endfunction
+
   task automatic run_replay_backlog();
+    int counts [$];
+    read_waiting(counts, "2");
+    if (counts.size() == 0) begin
+      fail("+waiting lists no count");
+      return;
+    end
+    bring_up();
+    foreach (counts[i]) replay_return(counts[i], i == 0);
+  endtask
+
+  // Return to live with frames waiting behind a slipped frame. The samples are counted so that the given
+  // number of frames would wait behind the one playing at the return if every sample were taken. From
+  // fifteen on some samples find sixteen taken frames held and are refused.
+  task automatic replay_return(input int waiting, input bit fresh);
     localparam int          LINE = 40;
     localparam int          LINES = 10;
     localparam int          FRAME = LINE * LINES;
     localparam int          ENTRIES = 610;
-    localparam int          RECORDED = 32;
+    // Sixty-four recorded frames, so that no session of up to 47 frames wraps to frame 0, where a stale
+    // frame at the start of the next session would pass for frame 0
+    localparam int          RECORDED = 64;
     localparam int          LIVE_FRAMES = 4;
+    localparam int          HELD_LIMIT = 16;
     localparam logic [31:0] BASE = 32'h0600_0000;
     localparam logic [31:0] STRIDE = 32'h0000_1400;
-    int          waiting;
-    int          samples;
-    int          playing;
-    int          frame;
-    int          active_frames;
-    longint      first_sample;
-    longint      back_to_live;
-    longint      expected_live;
-    longint      bound;
-    longint      resumed;
-    longint      session_sample;
-    longint      index;
-    logic [55:0] words;
-    logic [31:0] status;
-    logic [31:0] slips;
-    logic [31:0] slips_live;
-    bit          found;
+    session_plan_t plan;
+    string         label;
+    int            samples;
+    int            playing;
+    int            frame;
+    int            active_frames;
+    int            completed;
+    int            refused;
+    longint        first_sample;
+    longint        back_to_live;
+    longint        expected_live;
+    longint        resumed;
+    longint        session_sample;
+    longint        index;
+    logic [55:0]   words;
+    logic [31:0]   status;
+    logic [31:0]   played;
+    logic [31:0]   played_before;
+    logic [31:0]   slips;
+    logic [31:0]   slips_live;
+    bit            found;
 
-    waiting = 2;
-    void'($value$plusargs("waiting=%d", waiting));
-    if (waiting < 1 || waiting > 8) begin
-      fail($sformatf("+waiting=%0d is outside 1 to 8", waiting));
+    label = $sformatf("%0d waiting", waiting);
+    if (waiting < 1 || waiting > HELD_LIMIT) begin
+      fail($sformatf("+waiting=%0d is outside 1 to %0d", waiting, HELD_LIMIT));
       return;
     end
 
-    // Find the fewest samples that leave that many frames behind the one playing at the return. With
-    // offset 0, frame i starts (i - 1) * ENTRIES slots after the first release and the return comes
-    // samples * FRAME slots after it. A frame that would start on the return VSYNC itself is avoided.
+    // Find the fewest samples that would leave that many frames behind the one playing at the return.
+    // Frame i starts (i - 1) * ENTRIES slots after the first release and the return comes samples * FRAME
+    // slots after it. A frame that would start on the return VSYNC itself is avoided.
     samples = 1;
     do begin
       samples++;
       playing = samples * FRAME / ENTRIES + 1;
-    end while (samples < 40 && (samples - playing != waiting || (samples * FRAME) % ENTRIES == 0));
-    if (samples - playing != waiting) begin
-      fail($sformatf("no number of samples leaves %0d frames waiting", waiting));
+    end while (samples < 80 && (samples - playing != waiting || (samples * FRAME) % ENTRIES == 0));
+    plan = plan_session(samples, FRAME, ENTRIES, HELD_LIMIT, 48);
+    if (samples - playing != waiting || plan.unclear || plan.last_end % FRAME < 8
+        || plan.last_end % FRAME > FRAME - 8) begin
+      fail($sformatf("%s: no number of samples gives a clear session", label));
       return;
     end
-    watchdog_us = 100.0 + real'((samples + 4 * waiting + 24) * FRAME) * pixel_period_ns / 1000.0;
+    watchdog_us = $realtime / 1000.0 + 100.0
+                  + real'((samples + 4 * waiting + 24) * FRAME) * pixel_period_ns / 1000.0;
 
-    bring_up();
+    // Start from reset with the links trained
+    if (!fresh) both_reset(320.0);
     program_replay(BASE, STRIDE, RECORDED, ENTRIES);
     set_offset(0);
-    train(16, "training");
+    train(16, $sformatf("%s: training", label));
     start_video(LINE, LINES);
+    u_board.held_limit = HELD_LIMIT;
+    refused = u_board.refused_samples;
+    completed = u_board.replay_completed;
+    reg_read(REG_REPLAY_PLAYED, played_before);
 
-    // Replay frames longer than the live frame, so that each one after the first slips
+    // Replay frames longer than the live frame, so that each one after the first slips, and read
+    // REPLAY_PLAYED in every frame
     wait_mid_frame();
     set_control(0, 0, 1);
     first_sample = u_board.input_vsyncs + 1;
-    step($sformatf("replay of %0d-entry frames in frames of %0d pixel clocks, %0d samples from VSYNC %0d", ENTRIES,
-                   FRAME, samples, first_sample));
-    wait_frames(samples);
+    step($sformatf("%s: %0d-entry frames in frames of %0d pixel clocks, %0d samples from VSYNC %0d", label,
+                   ENTRIES, FRAME, samples, first_sample));
+    for (int k = 0; k < samples; k++) begin
+      wait_mid_frame();
+      reg_read(REG_REPLAY_PLAYED, played);
+      u_board.note_played_read(u_board.input_vsyncs, int'(played));
+    end
     if (u_board.input_vsyncs != first_sample + samples - 1)
-      fail($sformatf("live selected after VSYNC %0d, expected after VSYNC %0d", u_board.input_vsyncs,
+      fail($sformatf("%s: live selected after VSYNC %0d, expected after VSYNC %0d", label, u_board.input_vsyncs,
                      first_sample + samples - 1));
     set_control(0, 0, 0);
     back_to_live = first_sample + samples + 1;
-    expected_live = first_sample + 1 + (samples * ENTRIES + FRAME - 1) / FRAME;
 
-    // The slipped frame has fewer than ENTRIES entries left at the return VSYNC, each waiting frame
-    // follows it with ENTRIES more, and blanking then lasts only to the next VSYNC. Live pixels must
-    // therefore be back within ceil((waiting + 1) * ENTRIES / FRAME) frames of the return.
-    bound = back_to_live + ((waiting + 1) * ENTRIES + FRAME - 1) / FRAME;
-    step($sformatf("live selected; at VSYNC %0d frame %0d of the session plays and %0d wait behind it", back_to_live,
-                   playing, samples - playing));
-    step($sformatf("live pixels are due at VSYNC %0d, at the latest by VSYNC %0d", expected_live, bound));
+    // The last taken frame ends plan.last_end slots after the first release and blanking lasts only to
+    // the next VSYNC
+    expected_live = first_sample + 1 + (plan.last_end + FRAME - 1) / FRAME;
+    step($sformatf("%s: live selected; at VSYNC %0d frame %0d of the session plays and %0d wait behind it", label,
+                   back_to_live, plan.playing, plan.behind));
+    step($sformatf("%s: %0d samples taken and %0d refused; live pixels are due at VSYNC %0d", label, plan.taken,
+                   plan.refused, expected_live));
+    if (u_board.refused_samples - refused != plan.refused)
+      fail($sformatf("%s: the panel model refused %0d samples, the plan %0d", label,
+                     u_board.refused_samples - refused, plan.refused));
 
     // Find the first VSYNC that carries the live pair
     resumed = -1;
-    for (longint number = back_to_live; number <= bound && resumed < 0; number++) begin
+    for (longint number = back_to_live; number <= expected_live + 1 && resumed < 0; number++) begin
       panel_at_vsync(number, words, index, found);
       if (!found) begin
-        fail($sformatf("VSYNC %0d never reached the panel", number));
+        fail($sformatf("%s: VSYNC %0d never reached the panel", label, number));
         break;
       end
       if ((words & ~SPARE_MASK) == u_board.live_expected(index)) resumed = number;
     end
     if (resumed < 0) begin
-      fail($sformatf("live pixels had not resumed by VSYNC %0d, %0d frames after the return", bound,
-                     bound - back_to_live));
+      fail($sformatf("%s: live pixels had not resumed by VSYNC %0d, %0d frames after the return", label,
+                     expected_live + 1, expected_live + 1 - back_to_live));
     end else begin
-      step($sformatf("live pixels resumed at VSYNC %0d, %0d frames after the return", resumed, resumed - back_to_live));
+      step($sformatf("%s: live pixels resumed at VSYNC %0d, %0d frames after the return", label, resumed,
+                     resumed - back_to_live));
       if (resumed < expected_live)
-        fail($sformatf("live pixels resumed at VSYNC %0d, before the waiting frames had played (due at VSYNC %0d)",
-                       resumed, expected_live));
+        fail($sformatf("%s: live pixels resumed at VSYNC %0d, before the waiting frames had played (due at VSYNC %0d)",
+                       label, resumed, expected_live));
+      else if (resumed > expected_live)
+        fail($sformatf("%s: live pixels resumed at VSYNC %0d, after the VSYNC that follows the last frame (%0d)",
+                       label, resumed, expected_live));
     end
+    if (u_board.replay_completed - completed != plan.taken)
+      fail($sformatf("%s: %0d frames played whole, but %0d were taken", label, u_board.replay_completed - completed,
+                     plan.taken));
 
     // Check that the session has ended and the slips have stopped
     wait_mid_frame();
     reg_read(REG_STATUS, status);
     reg_read(REG_REPLAY_SLIPS, slips_live);
-    step($sformatf("first live frame: STATUS %h, REPLAY_SLIPS %0d", status, slips_live));
+    reg_read(REG_REPLAY_PLAYED, played);
+    step($sformatf("%s: first live frame: STATUS %h, REPLAY_SLIPS %0d, REPLAY_PLAYED %0d", label, status, slips_live,
+                   played - played_before));
     if (status[STATUS_REPLAY])
-      fail($sformatf("STATUS %h: REPLAY_ACTIVE is still 1 in the first live frame (VSYNC %0d)", status,
+      fail($sformatf("%s: STATUS %h: REPLAY_ACTIVE is still 1 in the first live frame (VSYNC %0d)", label, status,
                      u_board.input_vsyncs));
-    if (slips_live != 32'(samples - 1))
-      fail($sformatf("REPLAY_SLIPS %0d in the first live frame, expected %0d, one for each frame after the first",
-                     slips_live, samples - 1));
+    if (slips_live != 32'(plan.taken - 1))
+      fail($sformatf("%s: REPLAY_SLIPS %0d in the first live frame, expected %0d, one for each taken frame after the first",
+                     label, slips_live, plan.taken - 1));
+    if (played - played_before != 32'(plan.taken))
+      fail($sformatf("%s: REPLAY_PLAYED rose by %0d in the session, but %0d frames were taken", label,
+                     played - played_before, plan.taken));
     active_frames = 0;
     for (int k = 1; k <= LIVE_FRAMES; k++) begin
       wait_mid_frame();
@@ -1428,15 +1554,15 @@ module alyssum_dli_tb;
       reg_read(REG_REPLAY_SLIPS, slips);
       if (status[STATUS_REPLAY]) active_frames++;
       if (slips != slips_live)
-        fail($sformatf("REPLAY_SLIPS went from %0d to %0d by live frame %0d (VSYNC %0d)", slips_live, slips, k + 1,
-                       u_board.input_vsyncs));
+        fail($sformatf("%s: REPLAY_SLIPS went from %0d to %0d by live frame %0d (VSYNC %0d)", label, slips_live,
+                       slips, k + 1, u_board.input_vsyncs));
       slips_live = slips;
     end
     if (active_frames > 0)
-      fail($sformatf("REPLAY_ACTIVE was still 1 in %0d of the next %0d live frames, STATUS %h", active_frames,
-                     LIVE_FRAMES, status));
-    step($sformatf("%0d more live frames: REPLAY_ACTIVE 1 in %0d, REPLAY_SLIPS %0d", LIVE_FRAMES, active_frames,
-                   slips));
+      fail($sformatf("%s: REPLAY_ACTIVE was still 1 in %0d of the next %0d live frames, STATUS %h", label,
+                     active_frames, LIVE_FRAMES, status));
+    step($sformatf("%s: %0d more live frames: REPLAY_ACTIVE 1 in %0d, REPLAY_SLIPS %0d", label, LIVE_FRAMES,
+                   active_frames, slips));
 
     // A new session must start from recorded frame 0
     wait_mid_frame();
@@ -1447,20 +1573,26 @@ module alyssum_dli_tb;
     panel_at_vsync(session_sample + 1, words, index, found);
     frame = first_entry_frame(words);
     if (!found)
-      fail($sformatf("VSYNC %0d never reached the panel", session_sample + 1));
+      fail($sformatf("%s: VSYNC %0d never reached the panel", label, session_sample + 1));
     else if (frame < 0)
-      fail($sformatf("the new session's first slot carries %h, the first entry of no recorded frame", words));
+      fail($sformatf("%s: the new session's first slot carries %h, the first entry of no recorded frame", label,
+                     words));
     else if (frame != 0)
-      fail($sformatf("the new session starts with recorded frame %0d, expected frame 0", frame));
+      fail($sformatf("%s: the new session starts with recorded frame %0d, expected frame 0", label, frame));
     else
-      step($sformatf("the new session starts with recorded frame 0 at VSYNC %0d", session_sample + 1));
+      step($sformatf("%s: the new session starts with recorded frame 0 at VSYNC %0d", label, session_sample + 1));
 
     // Let it play out and return to live
     wait_frames(LIVE_FRAMES);
     reg_read(REG_STATUS, status);
     if (status[STATUS_REPLAY])
-      fail($sformatf("STATUS %h: REPLAY_ACTIVE is still 1 %0d frames after a one-frame session", status, LIVE_FRAMES));
-    check_replay_done("return to live");
+      fail($sformatf("%s: STATUS %h: REPLAY_ACTIVE is still 1 %0d frames after a one-frame session", label, status,
+                     LIVE_FRAMES));
+    check_replay_done($sformatf("%s: return to live", label));
+    if (u_board.played_reads_vsync.size() != 0)
+      fail($sformatf("%s: %0d REPLAY_PLAYED reads were never matched to a sample", label,
+                     u_board.played_reads_vsync.size()));
+    u_board.held_limit = 0;
   endtask
 
   //------------------------------------------------------------------

@@ -292,6 +292,7 @@ module dli_scoreboard
 
   int            pending_source = SOURCE_LIVE;
   replay_frame_t pending_frame;
+  bit            pending_refused = 0;
   bit            underruns_uncertain = 0;
   int            pending_counted = SOURCE_LIVE;
   bit            pending_aborted = 0;
@@ -310,6 +311,10 @@ module dli_scoreboard
   int            slips_seen = 0;
   longint        slot_checks = 0;
   int            frame_jeida = 0;
+
+  // Refuse a replay sample that finds this many taken frames not yet played out (0 takes every sample)
+  int            held_limit = 0;
+  int            refused_samples = 0;
 
   // Samples of REPLAY_SELECT by VSYNC number, and the count that REPLAY_PLAYED should hold
   int     played_after [longint];
@@ -384,9 +389,20 @@ module dli_scoreboard
     return f;
   endfunction
 
+  // Count the taken frames that have not played out, with the previous sample's frame if it was taken
+  function automatic int frames_held(bit previous_taken);
+    int count;
+    count = previous_taken ? 1 : 0;
+    if (playing && !replay_now.aborted) count++;
+    foreach (replay_queue[i]) if (!replay_queue[i].aborted) count++;
+    return count;
+  endfunction
+
   // Start a frame on the panel at the slot of a live VSYNC pair
   function automatic void frame_start(longint slot, longint index, logic [55:0] seen);
     int            source;
+    bit            refused;
+    int            held;
     bit            ambiguous;
     int            other;
     int            sample;
@@ -403,6 +419,7 @@ module dli_scoreboard
     // Resolve a sample that a write near the VSYNC left open
     source = pending_source;
     f = pending_frame;
+    refused = pending_refused;
     if (source == SOURCE_EITHER) begin
       if (replay_busy()) begin
         fail("bench cannot tell the source of a frame while a replay still plays");
@@ -433,18 +450,32 @@ module dli_scoreboard
     frame_jeida = jeida_setting.at(index, ambiguous, other);
     if (ambiguous) fail("bench wrote JEIDA within 16 pixel clocks of a VSYNC");
     sample = select_setting.at(index, ambiguous, other);
+    pending_refused = 0;
     if (ambiguous) begin
       pending_source = SOURCE_EITHER;
     end else begin
       pending_source = sample;
-      if (sample == SOURCE_REPLAY) pending_frame = session_take();
+      if (sample == SOURCE_REPLAY && held_limit > 0) begin
+        held = frames_held(source == SOURCE_REPLAY && !refused);
+
+        // The core counts a frame until it has been read into the replay FIFO, some way ahead of the
+        // panel, so a count at the limit is unclear while the playing frame is close to its end
+        if (held == held_limit && playing && replay_now.entries - entry_next < 48)
+          fail($sformatf("bench cannot tell whether the sample at VSYNC %0d finds %0d frames held", number,
+                         held_limit));
+        pending_refused = held >= held_limit;
+      end
+      if (pending_refused) refused_samples++;
+      else if (sample == SOURCE_REPLAY) pending_frame = session_take();
       else session_active = 0;
     end
-    pending_counted = pending_source;
+    pending_counted = pending_refused ? SOURCE_LIVE : pending_source;
 
     if (source == SOURCE_LIVE) begin
       frame_mode = replay_busy() ? MODE_SPOILED : MODE_LIVE;
       live_shown++;
+    end else if (refused) begin
+      frame_mode = MODE_REPLAY;
     end else begin
       f.release_slot = slot + offset;
       f.aborted = pending_aborted;
@@ -455,10 +486,11 @@ module dli_scoreboard
     end
     pending_aborted = 0;
     if (verbose)
-      $display("%0t frame at VSYNC %0d, slot %0d: %s%s, next sample %0d, offset %0d, JEIDA %0d", $time, number, slot,
-               (source == SOURCE_LIVE) ? "live" : $sformatf("replay of recorded frame %0d from slot %0d", f.index,
-               f.release_slot), (frame_mode == MODE_SPOILED) ? " (blank after the replay)" : "", pending_source,
-               offset, frame_jeida);
+      $display("%0t frame at VSYNC %0d, slot %0d: %s%s, next sample %0d%s, offset %0d, JEIDA %0d", $time, number,
+               slot, (source == SOURCE_LIVE) ? "live" : refused ? "replay with no frame taken"
+               : $sformatf("replay of recorded frame %0d from slot %0d", f.index, f.release_slot),
+               (frame_mode == MODE_SPOILED) ? " (blank after the replay)" : "", pending_source,
+               pending_refused ? " (refused)" : "", offset, frame_jeida);
   endfunction
 
   // Report the first slot of a run of mismatches, and the length of the run when it ends
@@ -555,8 +587,10 @@ module dli_scoreboard
   // Resets
   //------------------------------------------------------------------
 
-  // Apply what a core reset does to the model
+  // Apply what a core reset does to the model. REPLAY_UNDERRUNS restarts from 0, so only frames that the
+  // reset cuts off leave its count open.
   function automatic void core_reset_begin();
+    underruns_uncertain = 0;
     foreach (capture_frames[k]) begin
       if (capture_frames[k].last < 0) capture_frames[k].last = last_fed;
       capture_frames[k].closed = 1;
@@ -604,6 +638,7 @@ module dli_scoreboard
     playing = 0;
     replay_queue.delete();
     pending_source = SOURCE_LIVE;
+    pending_refused = 0;
     pending_aborted = 0;
     frame_mode = MODE_LIVE;
     session_active = 0;

@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/alyssum_dli.toml
 TB_BUILD = $(BUILD)/tb
 TB_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-TB_SRAM = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+TB_SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+TB_SRAM = $(TB_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v
 TB_READ = $(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
 TB_RTL = $(shell $(TB_READ) '" ".join(d["files"])')
 TB_FILES = $(shell $(TB_READ) '" ".join(d["bench"]["files"])')
@@ -19,13 +20,21 @@ TB_MISSES ?= tb/misses.txt
 
 ifneq ($(wildcard $(SIGNOFF_CONFIG)),)
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff/bench
 else
 bench: bench-direct
 endif
 
+# Copy the kit's SRAM model with VERBOSE at 0. At 1 it prints every read and write of all eight macros,
+# about half a million lines for the bench runs.
+$(TB_SRAM): $(TB_SRAM_KIT)
+	mkdir -p $(TB_BUILD)
+	sed 's/^\( *parameter VERBOSE = \)1 ;/\10 ;/' $< > $@.tmp
+	grep -q '^ *parameter VERBOSE = 0 ;' $@.tmp
+	mv $@.tmp $@
+
 # Build the bench with the kit's cell and SRAM models, then run each plusargs entry
-bench-direct:
+bench-direct: $(TB_SRAM)
 	mkdir -p $(TB_BUILD)
 	rm -f $(TB_BUILD)/*.log
 	$(TB_VERILATE)
@@ -40,7 +49,7 @@ bench-direct:
 
 # Run each entry of tb/misses.txt on a fresh build of the bench. A known miss fails, so the target passes only
 # once every entry prints BENCH PASS and exits cleanly.
-bench-misses:
+bench-misses: $(TB_SRAM)
 	mkdir -p $(TB_BUILD)/misses
 	rm -f $(TB_BUILD)/misses/*
 	$(TB_VERILATE)
