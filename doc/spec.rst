@@ -313,6 +313,106 @@ After routing, the fix stage repairs what the routed parasitics show, in three s
 
 The last session of the fix stage routes the whole design globally again, since the database still holds the route stage's guides for the changed nets. It then routes in detail every net without wires, together with the reset nets, whose old wires left the router without access to some reset pins (DRT-1231). It repairs the antennas that are left, in up to three rounds of diodes and detailed routes (one round left 6 nets of run c8 over the ratio), and extracts the three corners again. ``make check-skew-fix`` measures the skew on that layout.
 
+Skew pads after routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A delay cell ahead of an early leaf makes every register on that leaf launch later, so it takes its delay from every setup path that those registers start. It gives the same delay to the paths that end on the leaf, and changes no other path. The slow session of the fix stage therefore pads a leaf only by a delay that the paths launched from the leaf can afford. For each leaf that the skew rule would pad, it reads the worst setup slack at the outputs of the leaf's registers and SRAMs on its own parasitics, and it chooses the longest delay cell of the table that fits both the skew budget and that slack less 0.15 ns. A leaf gets a shorter cell than the skew rule asks for, or none when even the ``clkbuf_2`` (0.255 ns) does not fit. Every cell is chosen before any goes in, so every slack is read on the same timing. Because a pad only moves slack from the paths that its leaf launches to the paths that end there, a slack read before the other pads is never better than the slack after them.
+
+The margin of 0.15 ns covers the 0.12 ns by which the routed slack of the repaired paths of run ``b1`` fell short of their estimates, and the 0.03 ns that the stage's setup repair keeps. In ``b1`` the pads took the worst setup slack at the slow corner from +0.105 to -0.157 ns, repair won back +0.013 ns on estimates, and the routed layout missed by 0.109 ns from ``rep_read_address[1]`` into a grant clock gate. The grant clock gates take the clock about 2 ns before the registers, so the paths into their enables have the least slack to give.
+
+The session counts the leaves that it leaves without a pad or pads with a shorter cell in its log, and lists them in ``fix/slow/skew_pads.rpt`` with the skew gap, the launched slack, the planned cell and the cell used. It also logs the spread of each domain and the worst setup slack after the pads. On the routed layout of run ``c9`` one leaf is left without a pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf driver
+     - Gap to the target
+     - Launched setup slack
+     - Planned cell
+     - Cell used
+   * - ``clkbuf_leaf_87_clk_core_regs``
+     - 0.340 ns
+     - 0.397 ns
+     - ``clkbuf_1`` (0.33 ns)
+     - none
+
+The 367 other leaves of that run keep their pads, and the skew after the fix stage stays within the 0.6 ns limit at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain and corner
+     - Skew, padding as in run ``c9``
+     - Skew, padding limited by setup
+   * - core, ss_100C_1v60
+     - 0.382 ns
+     - 0.492 ns
+   * - pixel, ss_100C_1v60
+     - 0.368 ns
+     - 0.369 ns
+   * - core, tt_025C_1v80
+     - 0.250 ns
+     - 0.310 ns
+   * - pixel, tt_025C_1v80
+     - 0.227 ns
+     - 0.227 ns
+   * - core, ff_n40C_1v95
+     - 0.165 ns
+     - 0.212 ns
+   * - pixel, ff_n40C_1v95
+     - 0.149 ns
+     - 0.149 ns
+
+The unpadded leaf holds the earliest registers of the core domain at the slow corner (5.227 ns against 5.719 ns for the latest), which takes the core skew from 0.38 to 0.49 ns. The routed worst setup slack at the slow corner is 0.111 ns, against 0.119 ns in ``c9``.
+
+The stage's own setup repair keeps 0.03 ns of margin and its slow hold repair none, as before. In a trial with 0.15 ns of setup margin, repair also upsized ``_55266_`` (``nor3_2`` to ``nor3_4``), a load of the net that ``_54209_`` drives on the path into the clock gate of ``gen_grant[12]``. That net came out at 38 fF routed where it had 31 fF, and the routed worst slack at the slow corner was 0.063 ns, against 0.111 ns with 0.03 ns and the same pads. The wider margin is kept for the repairs on the routed extraction, which the next section describes.
+
+Routed check and repair rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix stage ends by checking its routed layout at every corner on its own extraction, one corner a session, since with several corners loaded a generated clock's latency mixes them. The slow, typical and fast sessions run in that order. The first reads the routed layout with every net on the extraction. Each later session reads the database that the one before it wrote, and times the nets that a repair changed on placement estimates, in the same SPEF as the extracted nets. The check uses the constraints of the repair sessions (``constraints/func.sdc`` with ``scan_en`` and ``scan_mode`` left free and setup from the test inputs left out), so its hold figure also covers the shift paths into the SCD pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at each corner
+     - Limit
+     - Repair when the figure misses
+   * - Worst setup slack
+     - 0 ns
+     - ``repair_timing -setup`` aiming at 0.15 ns
+   * - Worst hold slack, with the 40 ps hold uncertainty of the constraints
+     - 0 ns
+     - ``repair_timing -hold`` with 30 ps of margin at the slow corner and 60 ps at the others, keeping 0.15 ns of setup slack at the slow corner and 2 and 3 ns at the typical and fast corners
+   * - Pins over the transition limit (1.5 ns from the constraints, or Liberty's where lower)
+     - none
+     - ``repair_design`` with 10% of the limit in hand
+   * - Pins over Liberty's capacitance limit
+     - none
+     - ``repair_design`` with 10% of the limit in hand
+
+Setup repair on the extraction aims at 0.15 ns, because the nets that it changes are timed on estimates until they are routed. In a trial with the setup limit raised to 0.2 ns and the transition limit lowered to 1.3 ns, one round took the worst setup slack at the slow corner from 0.063 to 0.251 ns on estimates, and it came out at 0.139 ns once routed and extracted.
+
+A session repairs only the figures that miss. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. When any session of a round changed the layout, the routing session of the stage routes what changed, repairs antennas and extracts the three corners again, and the next round checks that layout. You can set the number of repair rounds with ``FIX_VERIFY_ROUNDS`` (2 by default). The rounds stop early once a round changes nothing, because every figure met its limit or the repairs found no move. After the last repair round one more round checks without repairing, so the stage always ends with a check of the layout that it hands on. A miss that is left does not stop ``make``. The stage prints it and writes it to ``fix/verify.txt``, whose last line reads ``result met`` or ``result MISS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``fix/verify.txt``
+     - the routed folder that was checked last, one line for each corner with its four figures and the misses, and the result
+   * - ``fix/clock_gates.rpt``
+     - every clock gate (``*dlclkp*``, 51 cells) with the setup slack at its GATE pin and the late clock arrival at its CLK pin, at the slow corner on the last extraction, worst slack first
+   * - ``fix/route_0``, ``fix/route_1``, and so on
+     - the first route and each round's route, with their extraction and reports
+   * - ``fix/verify_1``, ``fix/verify_2``, and so on
+     - each round's check sessions, with ``check.txt`` and ``repair.txt`` for each corner
+
+The layout, the SPEF files, ``timing.rpt``, ``electrical.rpt`` and ``route.txt`` at the top of ``fix/`` are copies of the last routed folder, so the skew check and the finishing stage read the checked layout.
+
+``FIX_SETUP_LIMIT_NS`` and ``FIX_HOLD_LIMIT_NS`` (0 by default), ``FIX_SLEW_LIMIT_NS`` and ``FIX_CAP_LIMIT_PF`` (unset) tighten the limits for a trial of the rounds. A slack limit above zero raises the repair's aim by as much. ``make fix-verify-bad`` runs the check on the fixed layout with setup and hold held to 1 ns of slack, transition to 0.5 ns and capacitance to 0.05 pF, and fails unless all four figures are reported as misses and the layout is left unchanged.
+
 ECO revision
 ------------
 
@@ -354,6 +454,56 @@ The sign-off configuration cannot state the two new values. ``[limits]`` takes o
 ``make eco`` takes the base layout from ``ECO_BASE`` (``$(BUILD)/final`` unless you set it) and writes into ``$(BUILD)/eco``. It extracts the base at the three corners, and repairs it in one session a corner, like the fix stage. Every session repairs slew and capacitance at its corner and hold with a margin of 20 ps, and the slow session also repairs setup. Each session times the nets that keep their wires on the base extraction and the changed nets on estimates. The typical and fast sessions keep 2 and 3 ns of setup margin, as in the fix stage. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. A last session routes globally afresh and routes the changed nets in detail, places fill and writes ``$(BUILD)/eco/route``. The router cannot clear a marker between an untouched net, which keeps its wires, and a changed one, and a second detailed route in the same session keeps the first one's markers. The route therefore runs in passes of one session each, up to seven. The first routes the changed nets in 10 iterations, and each later pass takes the wires off the nets at the last pass's markers or, with none left, adds antenna diodes, and routes again. A frozen net (clock tree or port) keeps its wires where another net at the marker can move, since antenna repair adds no diode to it. The routed ECO is then extracted, and a second slow-corner session repairs it from that extraction with 10% of the transition limit in hand, since nets that the passes reroute can come out longer than their estimates. What it changes is routed in passes the same way into ``$(BUILD)/eco/final``.
 
 The clock nets, the clock tree's buffers, inverters and delay cells, and the nets at the ports are set dont_touch. Registers, clock gates and macros are kept in their sizes by ``set_dont_use`` and stay in place because they are locked during legalization. They are not set dont_touch, because in this OpenROAD a dont_touch instance also keeps its pin connections, and ``repair_design`` stops with RSZ-3006 at the first net that needs a buffer in front of such a pin.
+
+The routed ECO is then verified on its own extraction. Both modes are timed at the three corners, one session each, against the patched constraints, and a figure misses its limit when setup or hold slack is negative or a pin is over its transition or capacitance limit. The transition limit and the hold uncertainty are read from the patched constraints (``set_max_transition`` and ``set_clock_uncertainty -hold``) into ``$(BUILD)/eco/constraints/limits.txt``. ``make eco`` stops if either value is missing from a mode, is set more than once, keeps the base value or differs between the two modes.
+
+While a figure misses its limit, a verify round repairs the layout from that extraction with the recipes of the second slow-corner session. A session runs at each corner that misses, in the order slow, typical, fast. A setup miss at any corner is repaired in the slow session, since only that session repairs setup. What the sessions change is routed in passes as in the route stage, and the routed round is extracted and verified again. The rounds aim at the margins below, which cover the difference between estimated and extracted parasitics on the nets that a round changes. Note that the margins are aims for the repair, and only the limits decide whether another round runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Meaning
+   * - ``ECO_VERIFY_ROUNDS``
+     - 2
+     - verify rounds at most
+   * - ``ECO_VERIFY_SLEW_MARGIN``
+     - 15
+     - slew repaired to 85% of the transition limit (0.85 ns)
+   * - ``ECO_VERIFY_SETUP_MARGIN``
+     - 0.12 ns
+     - setup repaired to this slack at the slow corner
+
+The slew margin follows from the second slow-corner session, which repairs to 90% of the limit. In run b1, a clean rebuild on another machine of the same kind, that session's route left 4 pins at up to 1.012 ns, 12% over its aim of 0.9 ns. The same error on an aim of 0.85 ns gives 0.96 ns, under the limit. The setup margin covers the loss between estimate and extraction that run e7 showed, where the first slow-corner session estimated 0.054 ns of setup slack and the routed and extracted layout had 0.010 ns. It is also close to the base layout's own slow-corner slack of 0.119 ns, so a round repairs only the few paths that the ECO made slower (one endpoint lies below 0.12 ns in run e7's ECO). The slow session repairs setup to 0.03 ns, so a round gives it a copy of the functional constraints in which every setup uncertainty is raised by 0.09 ns.
+
+A round must stay within the ECO's budget of 4% of the base instances moved and 8% of the standard cell area in hold buffers. After the repair sessions, and before routing, the round runs the checks of ``make eco-check`` and ``make eco-hold-area`` on the repaired database. A round that breaks either budget is not routed, no further round is started, and the layout before it stands.
+
+The last layout that was routed, with its extraction, replaces the one in ``$(BUILD)/eco/final``, where sign-off and the hand-off views read it. The GDS, the views and the ``after`` timing reports follow a content stamp of that layout (``$(BUILD)/eco/verify/layout.sha``), so they are made again only when a round has changed it. The project's ECO checks read the layout after the verify step.
+
+The outcome is written to ``$(BUILD)/eco/verify.txt``, and ``make eco-report`` copies its lines into ``$(BUILD)/eco/summary.txt``. The file has the following lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Content
+   * - table, one row a round, mode and corner
+     - setup and hold WNS and failing endpoints, pins over the transition limit, worst slew over it, least slew slack, pins over the capacitance limit, least capacitance slack
+   * - ``eco verify: round N: ...``
+     - the corners that round N repaired, the nets it routed and the markers and antenna nets left, or why it stopped
+   * - ``eco verify: margins ...``
+     - setup at the slow corner and least slew slack in the last check, beside their aims
+   * - ``eco verify: rounds N of M``
+     - verify rounds run
+   * - ``eco verify: layout DIR``
+     - the folder whose layout is left in ``$(BUILD)/eco/final``
+   * - ``eco verify: PASS ...`` or ``eco verify: MISS ...``
+     - the outcome, with one ``MISS`` line for each figure still over its limit
+
+A miss that is left after the last round does not stop make, so the GDS, the views and the sign-off run still follow and show it. You must therefore read the last lines of the summary after every ECO build. A check that cannot run (a session that fails, or a report without its figures) stops make. On run e7's layout the verify step finds every figure within its limits and runs no round.
+
+The verify step starts from the layout in ``$(BUILD)/eco/final``, so after a round has replaced that layout a later run verifies the round's layout again. To exercise the rounds on the same layout, you can set ``ECO_VERIFY_SDC_DIR`` to a folder with tighter copies of both modes' constraints and their own ``limits.txt`` (written by ``flow/eco_limits.tcl``). Only the verify step reads that folder.
 
 RTL freeze
 ----------

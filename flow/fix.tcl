@@ -290,7 +290,7 @@ if {$corner eq "slow"} {
     # 6.89 ns at this corner, one leaf net at a time within 10 ps, so a delay cell ahead of each early leaf driver
     # closes the spread. Each leaf is brought up to 0.15 ns below the latest register at most; delays are the
     # cells' Liberty values at this corner for a 0.22 ns input edge and a 5 to 10 fF load.
-    # A delay also comes off every setup path that the leaf's registers launch. In run r1 the pads took the worst
+    # A delay also comes off every setup path that the leaf's registers launch. In run b1 the pads took the worst
     # setup slack from +0.105 to -0.157 ns, repair won back only +0.013 ns on estimates, and the routed layout
     # missed by 0.109 ns from rep_read_address[1] into a grant clock gate, whose clock comes about 2 ns before the
     # registers'. A leaf therefore gets only a delay that leaves its launched paths the slow setup margin: a

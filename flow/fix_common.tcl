@@ -1,7 +1,7 @@
 # Post-route repair procedures and margins
 
 # Keep 0.15 ns of setup slack at the slow corner in the skew pads and in the repairs on the routed extraction.
-# Routed and extracted, the repaired paths of run r1 lost 0.12 ns against their estimates; the other 0.03 ns is the
+# Routed and extracted, the repaired paths of run b1 lost 0.12 ns against their estimates; the other 0.03 ns is the
 # margin that the first repair keeps.
 set slow_setup_margin 0.15
 

@@ -1,7 +1,7 @@
 Clean rebuild of release 1.0
 ============================
 
-Run ``r1`` is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6`` on a clean checkout of 8642ee6, beside the sign-off lock, from an empty build folder, on another machine of the same kind as the one that built runs ``c9`` and ``e7``. It took 2 h 54 min and ended with make errors in both sign-off commands. Its figures below are as that run reported them. Its logs and databases are not kept here.
+Run ``b1`` is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6`` on a clean checkout of 8642ee6, beside the sign-off lock, from an empty build folder, on another machine of the same kind as the one that built runs ``c9`` and ``e7``. It took 2 h 54 min and ended with make errors in both sign-off commands. Its figures below are as that run reported them. Its logs and databases are not kept here.
 
 ::
 
@@ -18,7 +18,7 @@ Every project check passed, and each failing twin failed:
    :header-rows: 1
 
    * - Check
-     - Run ``r1``
+     - Run ``b1``
      - Run ``c9`` (base) and ``e7`` (ECO)
    * - ``check-skew-fix``, slow corner
      - core 0.387 ns, pixel 0.383 ns

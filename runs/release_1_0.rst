@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 416074f. This record keeps the status that the README gave for it, with the figures of the runs that built it. A clean rebuild of 8642ee6 on another machine of the same kind (run ``r1``, in the record of that rebuild) did not repeat its sign-off: the base missed setup by 0.110 ns at ss_100C_1v60 and the ECO left 4 pins at 1.012 ns for the 1.0 ns transition limit. Runs repeat exactly only on one machine at one thread count, so the SIGNOFF PASS of release 1.0 holds for the layouts of ``c9`` and ``e6``, which were built on this machine at 8 threads, and not for every rebuild of its commit.
+Release 1.0 is commit 416074f. This record keeps the status that the README gave for it, with the figures of the runs that built it. A clean rebuild of 8642ee6 on another machine of the same kind (run ``b1``, in the record of that rebuild) did not repeat its sign-off: the base missed setup by 0.110 ns at ss_100C_1v60 and the ECO left 4 pins at 1.012 ns for the 1.0 ns transition limit. Runs repeat exactly only on one machine at one thread count, so the SIGNOFF PASS of release 1.0 holds for the layouts of ``c9`` and ``e6``, which were built on this machine at 8 threads, and not for every rebuild of its commit.
 
 
 As released, both revisions were signed off: the base ``alyssum_dli`` with SIGNOFF PASS in run ``c9`` and in a ``--release`` run of the same layout, the ECO ``alyssum_dli_eco`` with SIGNOFF PASS in run ``e6``, in a ``--release`` run of the same layout, and in run ``e7``, which rebuilt that layout by make alone.

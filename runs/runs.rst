@@ -386,7 +386,7 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.637 base, 0.650 ECO
      - eco
-   * - r1: clean rebuild of release 1.0 on another machine of the same kind
+   * - b1: clean rebuild of release 1.0 on another machine of the same kind
      - 8642ee6
      - ``make -j2 signoff`` from an empty build folder: SIGNOFF FAIL for ``alyssum_dli`` (setup) and ``alyssum_dli_eco`` (4 pins at 1.012 ns for 1.0)
      - -0.110 / -0.212 (sign-off)
