@@ -396,3 +396,23 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing, antenna passed); 9 antenna nets at the route stage
      - not read here
      - rebuild
+   * - g1: grant clock gate enables from flops
+     - RTL of 4c8def0, flow of 8642ee6
+     - ``make fix THREADS=4`` from an empty build folder
+     - +0.187 / 0 (fix stage, extracted)
+     - not read apart
+     - +0.316 ns slow (fix stage)
+     - 0
+     - 0 router markers, 0 antenna nets (fix stage)
+     - not read
+     - release_1_1
+   * - g2: release count, padding limit and routed check
+     - RTL, bench and flow of 5c5d175
+     - ``make fix views`` from an empty build folder, then the sign-off command and every project check: SIGNOFF FAIL on ``record`` alone (excepted endpoints 1,088 for 1,080 recorded from c9), 29 checks passed
+     - +0.106 / 0 (sign-off)
+     - not read apart
+     - +0.052 ns fast, +0.112 typical, +0.357 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.635
+     - release_1_1
