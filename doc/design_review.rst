@@ -128,3 +128,85 @@ The channel split, the write-stage and read-capture placement, the pass-through 
      - low
      - The hops are released for antenna repair, which may add diodes or jumpers, and kept from buffering otherwise.
      - antenna check at sign-off
+
+Review of the release count, the refusal toggle and the grant gate enables
+--------------------------------------------------------------------------
+
+The count of owed releases and the refusal toggle (commit 5c5d175) and the registered enables of the grant clock gates (commit 4c8def0) were reviewed against the interface document and the specification, one case at a time through the RTL. A case is marked as holding only where it was worked in full. Slot numbers come from a testbench of ``injection_select`` alone, with live frames of 400 pixel clocks, replayed frames of 300 entries unless the row says otherwise and a replay FIFO model that holds whole frames. Panel and register figures come from a scratch copy of the bench with the review cases added. Neither of these is part of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Return to live with ``REPLAY_OFFSET`` equal to one live frame (400). The last release falls due in the slot of the first live VSYNC, where ``timer_due`` is 1 and ``timer_busy`` is 0, so ``suppress_slot`` is 0 and ``live_suppressed`` is cleared. The frame plays from slots 2400 to 2699 of that live frame, and live pairs follow from slot 2700, where blanking is due until the VSYNC at 2800. An offset of two live frames (800) does the same a frame later, with live pairs from 3100 instead of 3200. The scratch bench reports "expected blanking" with a live pair seen for both offsets. The live frame is cut into, against the interface document (Injection select). The suppression logic is older than the change.
+     - medium
+     - open
+     - not covered by a bench test
+   * - Two releases in one slot. Lowering ``REPLAY_OFFSET`` by exactly one live frame during replay (400 to 0, or 600 to 200) makes a timer fall due in the slot of the next VSYNC release or of the other timer. ``release_due`` is one bit, so the two count as one and ``release_count`` does not step. Every later frame plays one release late and the last taken frame stays at the head of the replay FIFO. On the scratch bench ``STATUS`` reads 0x87 four frames after the return to live, and the next session starts with recorded frame 4 instead of frame 0, for both pairs of offsets.
+     - medium
+     - open
+     - not covered by a bench test
+   * - A release still waiting at its third live VSYNC is made there only when a new timed release needs its timer, because ``forced_release`` requires ``timed_release``, and ``timed_release`` now also requires ``~sample_dropped``. With an offset of 850 and the return to live sampled at the VSYNC of slot 2000, the last two frames start at 2450 and 2850 instead of at the VSYNCs of 2400 and 2800. A refused sample at the VSYNC of 2000 moves the releases due at 2050 and 2450 off the VSYNCs of 2000 and 2400 in the same way. The interface document (Injection select) makes every such release at the third VSYNC. The refused-sample part is new with the change.
+     - low
+     - open
+     - not covered by a bench test
+   * - The refusal toggle can arrive later than the specification (Crossings) allows. At 75 MHz, with 60-entry frames in live frames of 36 pixel clocks and writes of ``REPLAY_OFFSET`` that start a settings round at each core cycle up to 63 after a VSYNC, ``refusal_notice`` came up to 26 pixel clocks after the VSYNC for three of seven pixel clock phases, against about 25 in the specification. Counting every synchronizer and handshake wait at its worst gives 12 pixel periods and 18 core periods, about 28 pixel clocks at 75 MHz. With live frames of 26 pixel clocks, 3 of 403 notices came in the slot of the next live VSYNC. That VSYNC then releases a frame for the refused sample and the flag drops the release of the next sample instead. When that sample is refused too, one release is left without a frame. On the ``injection_select`` bench such a release started on an empty FIFO at the VSYNC of slot 2800 and played on through the underrun to the end of the run, so live pairs never came back. The interface document gives no minimum live frame length.
+     - low
+     - open
+     - not covered by a bench test
+   * - Core reset with four frames waiting (610-entry frames). ``REPLAY_SLIPS`` reads 0 just after the reset and 1 after the first VSYNC event that follows it, at 25 and at 75 MHz. The slip of the last VSYNC before the reset is held in ``slip_total``, which a core reset does not clear, and the next event adds it to the cleared counter. The interface document (Clocks and resets) returns the registers to their reset values and makes no exception for counts from before the reset. The path is older than the change.
+     - low
+     - open
+     - not covered by a bench test
+   * - Return to live with frames waiting behind a slipped frame (610-entry frames, offset 0). With six samples the releases at the VSYNCs of 1600 to 3200 are slips, ``release_count`` reaches 2 at the first live VSYNC (3600), the frames start back to back at 3030, 3640 and 4250, the last ends at 4860 and live pairs come back at the VSYNC of 5200. With 14 samples the count drains the same way. With sixteen waiting the refused samples release nothing and count no slip. ``REPLAY_PLAYED`` counts the frames taken, ``REPLAY_ACTIVE`` falls and the next session starts at recorded frame 0. Holds.
+     - none
+     - none needed
+     - ``replay`` (``+waiting=1,2,4,8,16`` at 25 and 75 MHz) and the ``replay_backlog`` entries of the misses list
+   * - Slip caused by an underrun. With the read link stalled from 60 pixel clocks after the first release for 500 pixel clocks at 75 MHz, the frame plays on across the next VSYNC with 119 underruns, the release there counts as the one slip, its frame starts after the last entry of the first, live pixels return and the next session starts at frame 0. Holds.
+     - none
+     - none needed
+     - not covered by a bench test (the underrun of ``overflow`` counts no slip)
+   * - Return to live landing around a release, with offsets 0 and 5. Settings that arrive in the slot before the VSYNC are sampled there, while settings in the VSYNC slot, one slot after it, at the release slot and one slot on either side of it, or while the timer counts, are sampled at the next VSYNC. The event carries the same sample to the core, every replay sample gave exactly one release and one frame, and live pairs came back at the VSYNC after the last frame ended. Holds. The release on the VSYNC itself and the release at a third VSYNC are the faults above.
+     - none
+     - none needed
+     - ``select`` (``REPLAY_SELECT`` written at every AXI cycle around a VSYNC, offset 10)
+   * - Pixel reset with four frames waiting. The reset clears ``release_count``, both timers and ``playing``, and the replay engine drops its grants. After training, ``STATUS`` reads 0x07 with the count at 0, and the next session starts at recorded frame 0, at 25 and at 75 MHz. Holds.
+     - none
+     - none needed
+     - not covered by a bench test (``reset_alone`` and ``reset_sweep`` reset with one frame in flight)
+   * - Core reset with four frames waiting, for the release. ``core_reset_at_pix`` clears ``release_count`` (4 at the reset), disarms both timers and sets ``sample_dropped`` and ``frame_flushed``. The playing frame underruns until the next live VSYNC and ends there, no release is made at that VSYNC, ``STATUS`` reads 0x07 and the next session starts at recorded frame 0. Holds, apart from ``REPLAY_SLIPS`` above.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Replay sample that finds sixteen waiting, in live frames of 36 pixel clocks. The toggle arrived 11 to 26 pixel clocks after the VSYNC at 75 MHz and 7 to 15 at 25 MHz, before the next VSYNC, and that VSYNC made no release. No timer is loaded and no slip is counted for the refused sample before then, so the wait for the toggle is safe whenever it arrives in time. Holds.
+     - none
+     - none needed
+     - ``replay`` (``+waiting=16`` and the backlog of 60-entry frames)
+   * - Two refusals within one settings round. Refusals come from VSYNC events a live frame apart, and a pending toggle is taken at the end of the round under way, at most 6 pixel and 6 AXI periods (about 17 pixel clocks at 75 MHz). The second flip therefore comes after the first was taken whenever the frame is long enough for the toggle itself. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - First value of the toggle after each reset. A core reset clears ``refusal_toggle`` and ``refusal_seen``, and while ``core_reset_at_pix`` lasts ``refusal_received`` is forced to 0 and ``refusal_notice`` is blocked. During a pixel reset ``refusal_toggle`` is held at 0, ``refusal_seen`` follows at the next ``clk_axi`` edge, ``refusal_received`` is reset, and the settings sent when the reset ends carry 0. Neither reset makes a notice. Holds.
+     - none
+     - none needed
+     - not covered by a bench test with the toggle at 1 when one reset comes alone
+   * - Grant added in the first cycle after a core reset. No event can arrive then, because the request of the event handshake stays low until ``core_reset_at_pix`` falls in the pixel domain, and it then passes two core flops. The first ``grant_add`` sees ``session`` at 0 and sets ``grant_restart``, ``last_load`` is 0 from the reset, and the first request starts at ``REPLAY_BASE``. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Earliest ring read of a frame's last entry. At edge n the last request is issued and ``last_load`` is set. At n+1 the port can accept it and ``grant_last_known`` and ``grant_last_pointer`` are loaded, the response can be registered at n+2, the ring write and the step of ``write_pointer`` come at n+3, and the read guard can pass the entry in the cycle after. With the read link at its shortest latency the read came 3 core edges after ``last_load``, and 2 with a partner that answers in the cycle of the acceptance. ``read_last`` was 1 at all 18 such reads. Holds.
+     - none
+     - none needed
+     - not covered by a bench test at the shortest latency (``links`` runs at 3 cycles or more)
+   * - Pixel reset in the cycle after a last request. ``last_load`` still loads ``grant_last_known`` and ``last_pointer`` of that grant at the next edge, but on the same edge ``grant_head`` and ``grant_write`` move to ``grant_request``, past the grant, so nothing reads it, and the next ``grant_add`` to that slot clears ``grant_last_known``. Holds.
+     - none
+     - none needed
+     - not covered by a bench test that singles out that cycle
+   * - Scan shift through the grant gates. ``scan_en`` drives the test enable of every ``u_last_gate``, so ``last_pointer`` shifts on every edge. ``last_load`` and ``last_request_pointer`` are ordinary scan flops, and in capture each gate takes its enable from a scan flop. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
