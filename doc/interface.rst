@@ -220,7 +220,7 @@ The live path stays on ``clk_pix``. A live pixel leaves ``phy_tx`` at most seven
 Injection select
 ----------------
 
-The choice between live and replayed pixels is made per frame. At each live VSYNC the pixel domain samples ``CONTROL.REPLAY_SELECT`` as it has received it, and that sample chooses the source of the next frame, the one that starts at the following live VSYNC. The same sample is sent to the core with the VSYNC event, and the replay engine fetches one frame for each replay sample. The core therefore always has one frame period to fill the replay ring before the frame is released. While the core domain is in reset, and until the registers have sent their values again, the pixel domain takes the choice as live.
+The choice between live and replayed pixels is made per frame. At each live VSYNC the pixel domain samples ``CONTROL.REPLAY_SELECT`` as it has received it, and that sample chooses the source of the next frame, the one that starts at the following live VSYNC. The same sample is sent to the core with the VSYNC event, and the replay engine fetches one frame for each replay sample. The core therefore always has one frame period to fill the replay ring before the frame is released. While the core domain is in reset, and until the registers have sent their values again, the pixel domain takes the choice as live. A live frame must be at least 36 pixel clocks long, from one live VSYNC to the next, so that the pixel domain learns of a replay sample that the replay engine refused before the next VSYNC.
 
 In a replay frame the first replayed pair is sent in the slot of the live pair that follows the live VSYNC pair by ``REPLAY_OFFSET`` pixel clocks. The offset may be up to two live frames long. A release that is still waiting when a third live VSYNC arrives is made at that VSYNC. The pairs of the frame then follow one per pixel clock until the frame's last entry is sent, and blanking (all bits zero) fills the slots until the next release. A replayed frame longer than the live frame plays on to its end, the next frame is released right after it, and ``REPLAY_SLIPS`` counts one. A slip is judged in time, so an underrun that delays a frame past the next release slot also counts as one. When the replay FIFO is empty in a slot where a replayed pair is due, blanking is sent in that slot, ``REPLAY_UNDERRUNS`` counts one, and the pair is sent in the next slot in which it is available.
 

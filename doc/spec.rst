@@ -106,13 +106,17 @@ The live path stays on ``clk_pix``. A word passes the PHY input register and the
 
 Each live pair is pushed into the capture FIFO on every pixel clock, and the core pops one entry in every cycle in which the FIFO is not empty. Because the core clock is faster than the fastest pixel clock, the capture FIFO never fills in operation, and a full ring is handled in the core by discarding the rest of the frame.
 
-Replayed pairs reach the panel through ``injection_select``. At each live VSYNC it samples the replay choice, and each replay sample that the replay engine takes gives one release of the next frame, in the VSYNC slot itself for an offset of 0 and otherwise from one of two countdown timers. A release that finds no frame playing and none owed starts the frame at the head of the replay FIFO in its own slot. A release that comes while a frame plays, or while earlier releases are still owed, is a slip. It adds one to ``release_count``, the count of owed releases, and the frame it stands for starts from the count in the slot after the previous frame pops its last entry. A release in the same slot as such a start takes the place of the one that was used, so the count stays. Frames that wait behind a slipped frame therefore play back to back, in the order in which they were taken.
+Replayed pairs reach the panel through ``injection_select``. At each live VSYNC it samples the replay choice, and each replay sample that the replay engine takes gives one release of the next frame, in the VSYNC slot itself for an offset of 0 and otherwise from one of two countdown timers. A timer that has passed one live VSYNC (``release_late``) and is still counting at the next one is released at that VSYNC and freed, whether or not a new timed release needs it. At most one timer is therefore busy after a VSYNC, and a timed release always finds a free one.
 
-When you return to live, new releases stop, but the owed ones still play. The live pairs come back at the first live VSYNC at which no frame plays and no release is owed, so blanking lasts from the end of the last taken frame to the next VSYNC. The replay engine ends its session once every taken frame has been read into the replay FIFO, and ``STATUS.REPLAY_ACTIVE`` falls when the last of them has been read from the ring. The FIFO is empty when that frame ends, so the next session starts at recorded frame 0.
+A slot can carry up to three releases: the VSYNC release and one from each timer. This happens when you lower the offset during replay by exactly one live frame, or when a timer released at its third VSYNC meets another one that is due. ``release_number`` counts them. A release that finds no frame playing and none owed starts the frame at the head of the replay FIFO in its own slot. Every other release is a slip, that is, one that comes while a frame plays, while earlier releases are still owed, or behind another release of the same slot. Each slip adds one to ``release_count``, the count of owed releases, and the frame it stands for starts from the count in the slot after the previous frame pops its last entry. That start takes one off the count. Frames that wait behind a slipped frame therefore play back to back, in the order in which they were taken, and ``REPLAY_SLIPS`` counts every slip of a slot.
 
-A sample that finds sixteen taken frames waiting is refused by the replay engine, and the pixel domain must not release a frame for it. The engine flips ``refusal_toggle`` for each refused sample, and the register file sends the settings again whenever the toggle has changed, with the toggle as bit 35 of the settings word. ``injection_select`` compares the received toggle with the last one (``refusal_received``) and marks the sample as dropped (``sample_dropped``), so that the next live VSYNC releases nothing. The frame is still a replay frame, so it shows blanking or the rest of a frame that is still playing. The toggle must arrive before that VSYNC, so a live frame must be longer than the delay given in Crossings.
+A live frame is blanked if a frame plays, a release is owed or a timer is armed at its VSYNC. A timer that falls due in the VSYNC slot itself counts as armed, because the frame that it starts plays in that live frame.
 
-A core reset drops every taken frame, so while it lasts ``injection_select`` clears the count, disarms both timers and marks the sample of the last VSYNC as dropped. A frame that is playing underruns, since the core side of the replay FIFO is flushed, and ends at the next live VSYNC (``frame_flushed``). Every release is therefore backed by a taken frame, and any other frame plays on through an underrun, also across a live VSYNC. A release in that slot is a slip like any other.
+When you return to live, new releases stop, but the owed ones still play. The live pairs come back at the first live VSYNC at which no frame plays, no release is owed and no timer is armed, so blanking lasts from the end of the last taken frame to the next VSYNC. The replay engine ends its session once every taken frame has been read into the replay FIFO, and ``STATUS.REPLAY_ACTIVE`` falls when the last of them has been read from the ring. The FIFO is empty when that frame ends, so the next session starts at recorded frame 0.
+
+A sample that finds sixteen taken frames waiting is refused by the replay engine, and the pixel domain must not release a frame for it. The engine flips ``refusal_toggle`` for each refused sample, and the register file sends the settings again whenever the toggle has changed, with the toggle as bit 35 of the settings word. ``injection_select`` compares the received toggle with the last one (``refusal_received``) and marks the sample as dropped (``sample_dropped``), so that the next live VSYNC releases nothing. The frame is still a replay frame, so it shows blanking or the rest of a frame that is still playing. The toggle must arrive in a slot before that VSYNC, so the interface document (Injection select) sets a minimum live frame length, which is derived in Crossings.
+
+A core reset drops every taken frame, so while it lasts ``injection_select`` clears the count, disarms both timers and marks the sample of the last VSYNC as dropped. It also clears the underruns and slips that it has counted for the next VSYNC event (``underrun_total``, ``slip_total``), because the replay engine restarts its counters from 0 and those counts belong to the dropped frames. A frame that is playing underruns, since the core side of the replay FIFO is flushed, and ends at the next live VSYNC (``frame_flushed``). Every release is therefore backed by a taken frame, and any other frame plays on through an underrun, also across a live VSYNC. A release in that slot is a slip like any other.
 
 The count stops at 16, the most taken frames that the replay engine can hold. A flop beside the count (``release_pending``) holds whether the count is above zero, so the slot decision and the FIFO pop start from one flop, as they did before the count was added.
 
@@ -180,7 +184,27 @@ Crossings
 
 A VSYNC event carries the replay choice sampled at that VSYNC and the underruns and slips counted since the last event. A round of the handshake takes at most about ten pixel clocks, far less than any frame.
 
-The settings word also carries the replay engine's refusal toggle back to the pixel domain. From the VSYNC of a refused sample, the VSYNC event crosses to the core, the engine flips the toggle, the register file sees it at its next ``clk_axi`` edge, and the settings handshake carries it across, after the end of any round already under way. In the bench runs the toggle arrived 11 to 13 pixel clocks after the VSYNC at 75 MHz and 7 to 8 at 25 MHz, with the handshake idle. A round already under way adds at most about ten, so the toggle arrives within about 25 pixel clocks of the VSYNC, and every live frame must be longer than that.
+The settings word also carries the replay engine's refusal toggle back to the pixel domain. From the VSYNC of a refused sample, the VSYNC event crosses to the core, the engine flips the toggle, the register file sees it at its next ``clk_axi`` edge, and the settings handshake carries it across, after the end of any round already under way. ``refusal_notice`` must come in a slot before the next live VSYNC. If it comes in that VSYNC's slot, the VSYNC releases a frame for the refused sample and the flag drops the release of the next sample instead. When the next sample is refused too, a release is left without a frame, starts on an empty replay FIFO and plays on through the underrun, so live pixels never come back.
+
+With the handshake idle the toggle arrived 11 to 13 pixel clocks after the VSYNC at 75 MHz and 7 to 8 at 25 MHz in the bench runs. Counting every synchronizer and handshake wait at its worst, with a settings round already under way when the toggle flips, the design review of the release count found 12 pixel periods and 18 core periods. It measured up to 26 pixel clocks at 75 MHz with rounds started at each core cycle up to 63 after the VSYNC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixel clock
+     - 12 pixel periods
+     - 18 core periods
+     - Worst case
+   * - 75 MHz
+     - 160.0 ns
+     - 219.5 ns
+     - 28.5 pixel clocks
+   * - 25 MHz
+     - 480.0 ns
+     - 219.5 ns
+     - 17.5 pixel clocks
+
+The notice therefore comes at most 29 pixel clocks after the VSYNC. The interface document sets the minimum live frame length at 36 pixel clocks, VSYNC to VSYNC, which leaves 7 pixel clocks (about 25%) beyond the worst case at 75 MHz. The bench's shortest live frames are 36 pixel clocks long.
 
 Sizes and margins
 -----------------
@@ -510,7 +534,7 @@ RTL freeze
 
 The RTL was frozen at commit 328961a. The first pass to GDS asked for no RTL change: the paths from ``mem_rd_req_ready`` into the replay engine's grant gates, which missed by 0.96 ns at the slow corner while repair was drawn to the scan enable, met timing once that was mended. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Three changes have been made since. In the first, made after the sign-off of run c5, the same paths missed setup by 0.178 ns at the slow corner on 10 endpoints, because the grant gates take the clock about 2 ns ahead of the registers' mean arrival, from which the 5.5 ns port budget is counted. Each link now leaves the block through a two-entry port stage, made of the output register and one held entry. A request or write beat that arrives while the port is stalled waits in the held entry, and nothing new enters the stage while it is full. ``mem_rd_req_ready`` and ``mem_wr_ready`` therefore reach only the stage's valid and held flags and the load enable of its output register, which is a D-input mux, never a clock gate enable, a counter or a pointer. The stage adds no cycle when the link is ready and keeps one beat per core cycle. Behind the write link's stage, the eight-entry beat queue of the capture writer takes the ring reads that are still in flight when the stage fills, since a read reaches the stage two cycles after it is issued. Ring reads are issued against seven credits, which return as beats enter the stage, so the queue never overflows and never looks empty when full. On a pixel reset the held read request is dropped and taken off the request pointer, so only a request already offered at the port is still owed a response. If the port takes the offered request on that same edge, the held one is still dropped and is not offered, since the valid flag takes the held entry only outside a pixel reset.
+Four changes have been made since. In the first, made after the sign-off of run c5, the same paths missed setup by 0.178 ns at the slow corner on 10 endpoints, because the grant gates take the clock about 2 ns ahead of the registers' mean arrival, from which the 5.5 ns port budget is counted. Each link now leaves the block through a two-entry port stage, made of the output register and one held entry. A request or write beat that arrives while the port is stalled waits in the held entry, and nothing new enters the stage while it is full. ``mem_rd_req_ready`` and ``mem_wr_ready`` therefore reach only the stage's valid and held flags and the load enable of its output register, which is a D-input mux, never a clock gate enable, a counter or a pointer. The stage adds no cycle when the link is ready and keeps one beat per core cycle. Behind the write link's stage, the eight-entry beat queue of the capture writer takes the ring reads that are still in flight when the stage fills, since a read reaches the stage two cycles after it is issued. Ring reads are issued against seven credits, which return as beats enter the stage, so the queue never overflows and never looks empty when full. On a pixel reset the held read request is dropped and taken off the request pointer, so only a request already offered at the port is still owed a response. If the port takes the offered request on that same edge, the held one is still dropped and is not offered, since the valid flag takes the held entry only outside a pixel reset.
 
 The second change mends the return to live with frames waiting behind a slipped frame, for the failing bench test ``replay_backlog``. ``injection_select`` kept one owed release in a single flag, so a release that came while a frame played and one release was already owed was lost. With two frames waiting (``+waiting=2``, 610-entry frames in live frames of 400 pixel clocks) the fourth release of the session was lost in this way, in the slot of the sixth live VSYNC, and the last taken frame was never released. Its first entries stayed at the head of the replay FIFO, so the ring could not drain, its grant never retired and ``STATUS.REPLAY_ACTIVE`` stayed at 1. Live pixels came back two frames early, and the next session played that frame instead of recorded frame 0. With more frames waiting, one release in every three live frames was lost, and the ring filled behind the frames that never played, so the frame taken by the next session was counted in ``REPLAY_PLAYED`` but never requested. The flag is now the count of owed releases described in Units and data flow. The same test with sixteen frames due to wait expects the samples that the replay engine refuses to release nothing and to count no slip, which the refusal toggle provides. While the change was checked with a read link ready in only 80% of its cycles at 75 MHz, a frame that underran across a live VSYNC was ended there, since every frame that played with the FIFO empty at a live VSYNC was ended, and the rest of it played under the next release, which lost a release in the same way. Only a frame that a core reset flushed is now ended at a VSYNC, and a core reset also voids the releases that it leaves without a frame.
 
@@ -536,3 +560,26 @@ The third change takes the enable of each grant clock gate (``u_last_gate``) str
      -
 
 The last slot is therefore in place two cycles before the read of its entry can be decided. Before the change it was loaded at edge n, three cycles ahead.
+
+The fourth change mends four faults that the design review of the release count found in ``injection_select``, and states the minimum live frame length for the refusal toggle (see Crossings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing case
+     - Change
+   * - two releases in one slot counted as one
+     - An offset lowered by exactly one live frame during replay (400 to 0, or 600 to 200, in live frames of 400 pixel clocks) made a timer fall due with the VSYNC release or with the other timer. ``release_due`` was one bit, so ``release_count`` did not step, every later frame played one release late, ``STATUS`` read 0x87 four frames after the return to live and the next session started with recorded frame 4.
+     - ``release_number`` counts up to three releases in a slot, the count and ``REPLAY_SLIPS`` take each of them, and ``release_pending`` is still a flop, loaded from the next value of the count.
+   * - live frame cut into by the last release
+     - With an offset of exactly one or two live frames, the last release fell due in the slot of a live VSYNC after the return to live. ``timer_due`` was 1 and ``timer_busy`` 0 there, so the live frame was not blanked and live pairs followed the replayed frame from slot 2700 of a live frame that ends at 2800.
+     - A timer that is armed at the VSYNC, due in that slot or not, blanks the live frame.
+   * - release not made at its third VSYNC
+     - A release still waiting at its third live VSYNC was made there only when a new timed release needed its timer. With an offset of 850, a live sample at the VSYNC of slot 2000 made the last two frames start at 2450 and 2850 instead of at the VSYNCs of 2400 and 2800. A refused sample there moved the releases of the VSYNCs of 2000 and 2400 to 2050 and 2450.
+     - ``release_late`` marks a timer that has passed one VSYNC, and such a timer is released and freed at the next one, which also replaces the record of the oldest timer.
+   * - ``REPLAY_SLIPS`` at 1 after a core reset
+     - With four frames waiting, ``REPLAY_SLIPS`` read 0 after the reset and 1 after the next VSYNC event, because the slip of the last VSYNC before the reset stayed in ``slip_total``.
+     - A core reset clears ``slip_total`` and ``underrun_total``.
+
+The change adds three flops (the two ``release_late`` flags and a second bit of ``slip_seen``) and removes ``timer_oldest``.

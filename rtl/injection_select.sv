@@ -43,15 +43,20 @@ module injection_select (
 
     logic [1:0]  release_armed;
     logic [23:0] release_countdown [2];
+    logic [1:0]  release_late;
     logic [1:0]  timer_due;
     logic [1:0]  timer_busy;
-    logic        timer_oldest;
+    logic [1:0]  timer_forced;
+    logic [1:0]  timer_release;
     logic        timed_release;
-    logic        forced_release;
+    logic        vsync_release;
     logic        load_index;
     logic        release_due;
+    logic [1:0]  release_number;
     logic        release_pending;
     logic [4:0]  release_count;
+    logic [5:0]  count_sum;
+    logic [4:0]  count_next;
     logic        release_taken;
 
     logic        head_last;
@@ -63,14 +68,15 @@ module injection_select (
     logic        active;
     logic        discard;
     logic        underrun;
-    logic        slip;
+    logic [1:0]  slip;
 
     logic        underrun_seen;
-    logic        slip_seen;
+    logic [1:0]  slip_seen;
     logic        vsync_seen;
     logic [15:0] underrun_total;
     logic [7:0]  slip_total;
     logic [16:0] underrun_sum;
+    logic [8:0]  slip_step;
     logic [8:0]  slip_sum;
     logic        event_taken;
 
@@ -138,42 +144,44 @@ module injection_select (
         end
     end
 
-    // Time each release from its VSYNC. Two timers cover an offset of up to two frames, and a release
-    // still waiting for a timer at a third VSYNC is made at once.
+    // Time each release from its VSYNC. Two timers cover an offset of up to two frames. A timer that has
+    // passed one VSYNC (release_late) and is still counting at the next is released there and freed, so at
+    // most one timer is busy after a VSYNC and a timed release always finds a free one.
     for (genvar i = 0; i < 2; i++) begin : g_release_timer
         assign timer_due[i] = release_armed[i] & (release_countdown[i] == 24'd0);
         assign timer_busy[i] = release_armed[i] & ~timer_due[i];
+        assign timer_forced[i] = timer_busy[i] & release_late[i] & live_vsync;
+        assign timer_release[i] = timer_due[i] | timer_forced[i];
     end
 
     assign sample_released = live_vsync & mode_next & ~sample_dropped;
     assign timed_release = sample_released & ~offset_received_zero;
-    assign forced_release = timed_release & (&timer_busy);
-    assign load_index = forced_release ? timer_oldest : timer_busy[0];
-    assign release_due = (|timer_due) | (sample_released & offset_received_zero) | forced_release;
+    assign vsync_release = sample_released & offset_received_zero;
+    assign load_index = timer_busy[0] & ~timer_forced[0];
+
+    // Count the releases of this slot, up to three
+    assign release_due = (|timer_release) | vsync_release;
+    assign release_number = {1'b0, timer_release[0]} + {1'b0, timer_release[1]} + {1'b0, vsync_release};
 
     for (genvar i = 0; i < 2; i++) begin : g_release_count
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 release_armed[i] <= 1'b0;
+                release_late[i] <= 1'b0;
                 release_countdown[i] <= '0;
             end else if (core_reset) begin
                 release_armed[i] <= 1'b0;
             end else if (timed_release && load_index == 1'(i)) begin
                 release_armed[i] <= 1'b1;
+                release_late[i] <= 1'b0;
                 release_countdown[i] <= offset_received - 24'd1;
+            end else if (timer_forced[i]) begin
+                release_armed[i] <= 1'b0;
             end else if (release_armed[i]) begin
                 release_armed[i] <= (release_countdown[i] != 24'd0);
+                release_late[i] <= release_late[i] | live_vsync;
                 release_countdown[i] <= release_countdown[i] - 24'd1;
             end
-        end
-    end
-
-    // Track the timer loaded first
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            timer_oldest <= 1'b0;
-        end else if (timed_release) begin
-            timer_oldest <= timer_busy[~load_index] ? ~load_index : load_index;
         end
     end
 
@@ -186,7 +194,7 @@ module injection_select (
     assign starting = ~continuing & (release_pending | release_due);
     assign active = continuing | starting;
     assign underrun = active & replay_empty;
-    assign slip = release_due & (continuing | release_pending);
+    assign slip = release_number - {1'b0, starting & ~release_pending};
     assign release_taken = starting & release_pending;
 
     // Drop leftover entries of an ended frame while nothing plays
@@ -206,6 +214,9 @@ module injection_select (
     // Count the releases owed behind the playing frame, up to 16, the most taken frames that the replay engine
     // holds. release_pending repeats a nonzero count from a flop of its own, so that the slot decision does not
     // wait for a compare.
+    assign count_sum = {1'b0, release_count} + {4'd0, slip} - {5'd0, release_taken};
+    assign count_next = (count_sum > 6'd16) ? 5'd16 : count_sum[4:0];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_count <= '0;
@@ -213,12 +224,9 @@ module injection_select (
         end else if (core_reset) begin
             release_count <= '0;
             release_pending <= 1'b0;
-        end else if (slip && !release_taken) begin
-            release_count <= release_count + {4'd0, ~release_count[4]};
-            release_pending <= 1'b1;
-        end else if (release_taken && !slip) begin
-            release_count <= release_count - 5'd1;
-            release_pending <= (release_count != 5'd1);
+        end else begin
+            release_count <= count_next;
+            release_pending <= (count_next != 5'd0);
         end
     end
 
@@ -227,11 +235,12 @@ module injection_select (
         if (!rst_n) begin
             live_suppressed <= 1'b0;
         end else if (live_vsync) begin
-            live_suppressed <= continuing | release_pending | (|timer_busy);
+            live_suppressed <= continuing | release_pending | (|release_armed);
         end
     end
 
-    assign suppress_slot = live_vsync ? (continuing | release_pending | (|timer_busy)) : live_suppressed;
+    // A timer due in the VSYNC slot itself holds the frame too, because its frame ends inside it
+    assign suppress_slot = live_vsync ? (continuing | release_pending | (|release_armed)) : live_suppressed;
 
     // Select the pair for this slot
     always_ff @(posedge clk or negedge rst_n) begin
@@ -250,7 +259,7 @@ module injection_select (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             underrun_seen <= 1'b0;
-            slip_seen <= 1'b0;
+            slip_seen <= '0;
             vsync_seen <= 1'b0;
         end else begin
             underrun_seen <= underrun;
@@ -259,17 +268,23 @@ module injection_select (
         end
     end
 
-    // Restart the totals with the VSYNC slot itself, which opens the next frame
+    // Restart the totals with the VSYNC slot itself, which opens the next frame. A core reset clears them,
+    // because the replay engine restarts its counters from 0 and the frames counted here are dropped.
+    assign slip_step = {1'b0, slip_total} + {7'd0, slip_seen};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             underrun_total <= '0;
             slip_total <= '0;
+        end else if (core_reset) begin
+            underrun_total <= '0;
+            slip_total <= '0;
         end else if (vsync_seen) begin
             underrun_total <= {15'd0, underrun_seen};
-            slip_total <= {7'd0, slip_seen};
+            slip_total <= {6'd0, slip_seen};
         end else begin
             underrun_total <= underrun_total + {15'd0, underrun_seen & ~(&underrun_total)};
-            slip_total <= slip_total + {7'd0, slip_seen & ~(&slip_total)};
+            slip_total <= slip_step[7:0] | {8{slip_step[8]}};
         end
     end
 

@@ -157,3 +157,88 @@ The Murphi models of the replay refill do not read the release state, so they we
 that arrived after the next live VSYNC, which needs live frames shorter than about 25 pixel clocks, would leave a
 release without a frame, and no run covered it. Nor did any run cover two timers that fall due in one slot, which
 an offset lowered by exactly one frame length can cause and which still counts as one release.
+
+Release count faults from the design review
+===========================================
+
+The design review of the release count found five faults in ``injection_select``, listed in the design review
+(Review of the release count, the refusal toggle and the grant gate enables). Four were mended in the RTL, and the
+fifth, a late refusal toggle, is met by a minimum live frame length of 36 pixel clocks in the interface document
+(Injection select), derived in the specification (Crossings).
+
+Cause
+-----
+
+``release_due`` was one bit, so a timer that fell due with the VSYNC release or with the other timer gave one
+release for two samples. The blanking of a live frame looked at ``timer_busy``, which is 0 for a timer due in the
+VSYNC slot itself, so the last release of a session could cut into the first live frame. A release waiting at its
+third VSYNC was forced only when a new timed release needed its timer. The totals of slips and underruns for the
+next VSYNC event were not cleared by a core reset, so a slip from before the reset reached ``REPLAY_SLIPS``.
+
+Fix
+---
+
+``release_number`` counts up to three releases in a slot, and ``release_count`` and the slip total take all of
+them. ``release_pending`` stays a flop and is loaded with whether the next count is above zero. A timer armed at
+the VSYNC, due or not, now blanks the live frame. ``release_late`` marks a timer that has passed one VSYNC, and
+that timer is released and freed at the next VSYNC, which replaces ``timer_oldest``. A core reset clears
+``slip_total`` and ``underrun_total``.
+
+Results
+-------
+
+A scratch testbench of ``injection_select`` alone (live frames of 400 pixel clocks, 300-entry frames, a FIFO model
+that holds whole frames) was run on the committed and on the changed RTL. It is not part of the bench. Slot
+numbers are those of that testbench and differ from the review's by one frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - offset 400, return to live
+     - live pairs from 2300
+     - blanking to the VSYNC, live pairs from 2400
+   * - offset 800, return to live
+     - live pairs from 2700
+     - live pairs from 2800
+   * - offset 400 lowered to 0
+     - 4 of 5 frames played, 1 left in the FIFO, 0 slips
+     - 5 of 5 played, 3 slips, live pairs from 2800
+   * - offset 600 lowered to 200
+     - 4 of 5 frames played, 1 left in the FIFO, 0 slips
+     - 5 of 5 played, 3 slips, live pairs from 3200
+   * - offset 850, live sample at 2000
+     - frames start at 1600, 2000, 2450, 2850
+     - frames start at 1600, 2000, 2400, 2800
+   * - offset 850, refused sample at 2000
+     - frames start at 1600, 2000, 2450, 2850
+     - frames start at 1600, 2000, 2400, 2800
+   * - 450-entry frames at offset 0, core reset at 2100
+     - the event after the reset carries 1 slip
+     - the event after the reset carries 0 slips
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make bench-direct``, 12 runs
+     - 12 pass (8 min 38 s with the build)
+   * - ``make bench-misses``, 6 entries
+     - 6 pass
+   * - ``make xcheck xcheck-bad``
+     - XCHECK PASS (704 checks, 0 unknown bits), and the check without resets fails as it must
+   * - ``verilator --lint-only -Wall``
+     - the same 17 warnings as the committed RTL, none in ``injection_select``
+   * - bench test ``release_review`` (cases ``offset_frame``, ``two_due``, ``third_vsync``, ``slips_reset``)
+     - pass at ``+pix_ns=40`` and ``+pix_ns=13.333``, on a build of the bench as it stood in the working tree
+
+What was not checked
+--------------------
+
+The change has not been synthesized, placed, routed or signed off, and the mutants and coverage of the sign-off
+bench were not run. No bench run has live frames shorter than 36 pixel clocks with a refusal, so the margin of the
+minimum length rests on the count in the specification and on the review's measurement. ``release_review`` was
+not run on the committed RTL, so this record does not show it failing there.
