@@ -1601,6 +1601,7 @@ module alyssum_dli_tb;
 
   task automatic run_select();
     logic [31:0] played;
+    string       cases;
     watchdog_us = 600.0;
     bring_up();
     program_capture(32'h0040_0000, 32'h0000_1000, 2);
@@ -1631,6 +1632,207 @@ module alyssum_dli_tb;
     check_replay_done("select");
     if (u_board.played_reads_vsync.size() != 0)
       fail($sformatf("%0d REPLAY_PLAYED reads were never matched to a sample", u_board.played_reads_vsync.size()));
+
+    // Go on to the release cases that +case lists
+    if ($value$plusargs("case=%s", cases)) run_review_cases(cases, 0);
+  endtask
+
+  //------------------------------------------------------------------
+  // Release timing at the edges of the offset range and across a core reset
+  //------------------------------------------------------------------
+
+  localparam int REVIEW_LINE = 40;
+  localparam int REVIEW_LINES = 10;
+  localparam int REVIEW_FRAME = REVIEW_LINE * REVIEW_LINES;
+
+  // Split a comma-separated plusarg list into its items
+  function automatic void split_list(input string text, output string items [$]);
+    int start;
+    items.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > start) items.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Reset both domains, train and start frames of 400 pixel clocks
+  task automatic review_start(input string label, input bit fresh, input int offset, input int entries);
+    watchdog_us = $realtime / 1000.0 + 100.0 + real'(40 * REVIEW_FRAME) * pixel_period_ns / 1000.0;
+    if (!fresh) both_reset(320.0);
+    program_replay(32'h0700_0000, 32'h0000_1000, 8, entries);
+    set_offset(offset);
+    train(16, $sformatf("%s: training", label));
+    start_video(REVIEW_LINE, REVIEW_LINES);
+  endtask
+
+  // Find the first VSYNC from the given one on that carries the live pair
+  task automatic first_live_vsync(input longint from, input longint limit, output longint resumed);
+    logic [55:0] words;
+    longint      index;
+    bit          found;
+    resumed = -1;
+    for (longint number = from; number <= limit && resumed < 0; number++) begin
+      panel_at_vsync(number, words, index, found);
+      if (!found) begin
+        fail($sformatf("VSYNC %0d never reached the panel", number));
+        break;
+      end
+      if ((words & ~SPARE_MASK) == u_board.live_expected(index)) resumed = number;
+    end
+  endtask
+
+  // Take the given number of replay samples, lowering the offset after the first replayed frame has
+  // started if asked, then select live and see live pixels resume at the expected VSYNC
+  task automatic review_session(input string label, input int samples, input int lowered, input int live_after);
+    longint first_sample;
+    longint live_sample;
+    longint resumed;
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    first_sample = u_board.input_vsyncs + 1;
+    step($sformatf("%s: %0d replay samples from VSYNC %0d", label, samples, first_sample));
+    for (int k = 0; k < samples; k++) begin
+      wait_mid_frame();
+      if (k == 1 && lowered >= 0) begin
+        set_offset(lowered);
+        step($sformatf("%s: offset %0d from VSYNC %0d", label, lowered, u_board.input_vsyncs + 1));
+      end
+    end
+    set_control(0, 0, 0);
+    live_sample = first_sample + samples;
+    step($sformatf("%s: live sampled at VSYNC %0d, live pixels due at VSYNC %0d", label, live_sample,
+                   live_sample + live_after));
+    first_live_vsync(live_sample + 1, live_sample + live_after + 1, resumed);
+    if (resumed < 0)
+      fail($sformatf("%s: live pixels had not resumed by VSYNC %0d", label, live_sample + live_after + 1));
+    else if (resumed != live_sample + live_after)
+      fail($sformatf("%s: live pixels resumed at VSYNC %0d, expected VSYNC %0d", label, resumed,
+                     live_sample + live_after));
+    else
+      step($sformatf("%s: live pixels resumed at VSYNC %0d", label, resumed));
+  endtask
+
+  // Check the counters and STATUS in live frames, then see a one-frame session start at recorded frame 0
+  task automatic review_finish(input string label);
+    logic [31:0] status;
+    logic [55:0] words;
+    longint      index;
+    longint      session_sample;
+    int          frame;
+    bit          found;
+    wait_frames(2);
+    set_offset(0);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_REPLAY])
+      fail($sformatf("%s: STATUS %h: REPLAY_ACTIVE is still 1 two frames after live resumed", label, status));
+    check_replay_done(label);
+
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    session_sample = u_board.input_vsyncs + 1;
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    panel_at_vsync(session_sample + 1, words, index, found);
+    frame = first_entry_frame(words);
+    if (!found)
+      fail($sformatf("%s: VSYNC %0d never reached the panel", label, session_sample + 1));
+    else if (frame != 0)
+      fail($sformatf("%s: the next session starts with %h, the first entry of recorded frame %0d, expected frame 0",
+                     label, words, frame));
+    else
+      step($sformatf("%s: the next session starts with recorded frame 0", label));
+    wait_frames(3);
+    check_replay_done($sformatf("%s: next session", label));
+  endtask
+
+  // Offsets of exactly one and two live frames put the last release on a live VSYNC. The blanking that
+  // follows the last frame must last to the next VSYNC.
+  task automatic review_offset_frame(input bit fresh);
+    int offsets [2] = '{REVIEW_FRAME, 2 * REVIEW_FRAME};
+    foreach (offsets[i]) begin
+      string label;
+      label = $sformatf("offset_frame %0d", offsets[i]);
+      review_start(label, fresh && i == 0, offsets[i], 300);
+      review_session(label, 4, -1, (offsets[i] + 300 + REVIEW_FRAME - 1) / REVIEW_FRAME);
+      review_finish(label);
+    end
+  endtask
+
+  // Lowering the offset by exactly one live frame makes two releases fall due in one slot. The second
+  // frame must follow the first as a slip, and every later frame must keep its place.
+  task automatic review_two_due(input bit fresh);
+    int offsets [2] = '{REVIEW_FRAME, REVIEW_FRAME + 200};
+    foreach (offsets[i]) begin
+      string label;
+      label = $sformatf("two_due %0d to %0d", offsets[i], offsets[i] - REVIEW_FRAME);
+      review_start(label, fresh && i == 0, offsets[i], 310);
+      review_session(label, 4, offsets[i] - REVIEW_FRAME, 2);
+      review_finish(label);
+    end
+  endtask
+
+  // An offset of 850 exceeds two live frames, so each release must be made at the third live VSYNC of
+  // its frame, up to the last one after the live sample
+  task automatic review_third_vsync(input bit fresh);
+    review_start("third_vsync", fresh, 850, 300);
+    review_session("third_vsync", 4, -1, 3);
+    review_finish("third_vsync");
+  endtask
+
+  // A core reset while a frame waits behind a slipped frame must leave REPLAY_SLIPS at 0, right after
+  // the reset and after the next VSYNCs
+  task automatic review_slips_reset(input bit fresh);
+    logic [31:0] slips;
+    review_start("slips_reset", fresh, 0, 610);
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    wait_frames(4);
+    reg_read(REG_REPLAY_SLIPS, slips);
+    step($sformatf("slips_reset: REPLAY_SLIPS %0d with a frame waiting, core reset", slips));
+    if (slips == 0) fail("slips_reset: no slip before the core reset");
+
+    // Stop judging the panel at the reset, since this case checks the counter alone
+    u_board.checking = 0;
+    core_reset(320.0);
+    reg_read(REG_REPLAY_SLIPS, slips);
+    if (slips != 0) fail($sformatf("slips_reset: REPLAY_SLIPS %0d right after the core reset, expected 0", slips));
+    for (int k = 1; k <= 3; k++) begin
+      wait_mid_frame();
+      reg_read(REG_REPLAY_SLIPS, slips);
+      if (slips != 0)
+        fail($sformatf("slips_reset: REPLAY_SLIPS %0d in live frame %0d after the core reset, expected 0", slips, k));
+    end
+    step($sformatf("slips_reset: REPLAY_SLIPS %0d three frames after the core reset", slips));
+  endtask
+
+  // Run each case that +case lists, from reset unless the run has just started
+  task automatic run_review_cases(input string text, input bit fresh);
+    string names [$];
+    split_list(text, names);
+    if (names.size() == 0) fail("+case lists no case");
+    foreach (names[i]) begin
+      bit first;
+      first = fresh && i == 0;
+      step($sformatf("case %s", names[i]));
+      case (names[i])
+        "offset_frame": review_offset_frame(first);
+        "two_due":      review_two_due(first);
+        "third_vsync":  review_third_vsync(first);
+        "slips_reset":  review_slips_reset(first);
+        default:        fail($sformatf("unknown case %s", names[i]));
+      endcase
+    end
+  endtask
+
+  task automatic run_release_review();
+    string text;
+    text = "offset_frame,two_due,third_vsync,slips_reset";
+    void'($value$plusargs("case=%s", text));
+    bring_up();
+    run_review_cases(text, 1);
   endtask
 
   //------------------------------------------------------------------
@@ -2229,6 +2431,7 @@ module alyssum_dli_tb;
       "reset_alone":    run_reset_alone();
       "reset_sweep":    run_reset_sweep();
       "replay_backlog": run_replay_backlog();
+      "release_review": run_release_review();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

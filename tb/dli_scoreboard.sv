@@ -274,6 +274,7 @@ module dli_scoreboard
     bit          aborted;
     logic [31:0] base;
     logic [31:0] stride;
+    int          vsyncs_waited;
   } replay_frame_t;
 
   bit          sync_quiet = 1;
@@ -386,6 +387,7 @@ module dli_scoreboard
     f.aborted = 0;
     f.base = replay_base;
     f.stride = replay_stride;
+    f.vsyncs_waited = 0;
     return f;
   endfunction
 
@@ -415,6 +417,13 @@ module dli_scoreboard
     // Drop frames that a core reset cut off
     if (playing && replay_now.aborted) playing = 0;
     while (replay_queue.size() > 0 && replay_queue[0].aborted) void'(replay_queue.pop_front());
+
+    // Make a release that still waits at the third live VSYNC of its frame
+    foreach (replay_queue[i]) begin
+      replay_queue[i].vsyncs_waited++;
+      if (replay_queue[i].vsyncs_waited >= 2 && replay_queue[i].release_slot > slot)
+        replay_queue[i].release_slot = slot;
+    end
 
     // Resolve a sample that a write near the VSYNC left open
     source = pending_source;
