@@ -144,24 +144,24 @@ The count of owed releases and the refusal toggle (commit 5c5d175) and the regis
      - Covered by
    * - Return to live with ``REPLAY_OFFSET`` equal to one live frame (400). The last release falls due in the slot of the first live VSYNC, where ``timer_due`` is 1 and ``timer_busy`` is 0, so ``suppress_slot`` is 0 and ``live_suppressed`` is cleared. The frame plays from slots 2400 to 2699 of that live frame, and live pairs follow from slot 2700, where blanking is due until the VSYNC at 2800. An offset of two live frames (800) does the same a frame later, with live pairs from 3100 instead of 3200. The scratch bench reports "expected blanking" with a live pair seen for both offsets. The live frame is cut into, against the interface document (Injection select). The suppression logic is older than the change.
      - medium
-     - open
-     - not covered by a bench test
+     - A timer that falls due in the slot of a live VSYNC keeps that live frame blanked (``release_armed`` in place of ``timer_busy``, a887bc7).
+     - ``select`` with ``+case=offset_frame`` (``release_review``)
    * - Two releases in one slot. Lowering ``REPLAY_OFFSET`` by exactly one live frame during replay (400 to 0, or 600 to 200) makes a timer fall due in the slot of the next VSYNC release or of the other timer. ``release_due`` is one bit, so the two count as one and ``release_count`` does not step. Every later frame plays one release late and the last taken frame stays at the head of the replay FIFO. On the scratch bench ``STATUS`` reads 0x87 four frames after the return to live, and the next session starts with recorded frame 4 instead of frame 0, for both pairs of offsets.
      - medium
-     - open
-     - not covered by a bench test
+     - ``release_number`` counts up to three releases in a slot, and each one counts (a887bc7).
+     - ``select`` with ``+case=two_due``
    * - A release still waiting at its third live VSYNC is made there only when a new timed release needs its timer, because ``forced_release`` requires ``timed_release``, and ``timed_release`` now also requires ``~sample_dropped``. With an offset of 850 and the return to live sampled at the VSYNC of slot 2000, the last two frames start at 2450 and 2850 instead of at the VSYNCs of 2400 and 2800. A refused sample at the VSYNC of 2000 moves the releases due at 2050 and 2450 off the VSYNCs of 2000 and 2400 in the same way. The interface document (Injection select) makes every such release at the third VSYNC. The refused-sample part is new with the change.
      - low
-     - open
-     - not covered by a bench test
+     - ``release_late`` marks a timer that has passed one VSYNC, and it is released at the next VSYNC in any case (a887bc7).
+     - ``select`` with ``+case=third_vsync``
    * - The refusal toggle can arrive later than the specification (Crossings) allows. At 75 MHz, with 60-entry frames in live frames of 36 pixel clocks and writes of ``REPLAY_OFFSET`` that start a settings round at each core cycle up to 63 after a VSYNC, ``refusal_notice`` came up to 26 pixel clocks after the VSYNC for three of seven pixel clock phases, against about 25 in the specification. Counting every synchronizer and handshake wait at its worst gives 12 pixel periods and 18 core periods, about 28 pixel clocks at 75 MHz. With live frames of 26 pixel clocks, 3 of 403 notices came in the slot of the next live VSYNC. That VSYNC then releases a frame for the refused sample and the flag drops the release of the next sample instead. When that sample is refused too, one release is left without a frame. On the ``injection_select`` bench such a release started on an empty FIFO at the VSYNC of slot 2800 and played on through the underrun to the end of the run, so live pairs never came back. The interface document gives no minimum live frame length.
      - low
-     - open
-     - not covered by a bench test
+     - The interface document (Injection select) states a minimum live frame of 36 pixel clocks, derived in the specification (Crossings) from the worst-case count of 28.5 pixel clocks at 75 MHz (a887bc7).
+     - not covered by a bench test at the minimum frame
    * - Core reset with four frames waiting (610-entry frames). ``REPLAY_SLIPS`` reads 0 just after the reset and 1 after the first VSYNC event that follows it, at 25 and at 75 MHz. The slip of the last VSYNC before the reset is held in ``slip_total``, which a core reset does not clear, and the next event adds it to the cleared counter. The interface document (Clocks and resets) returns the registers to their reset values and makes no exception for counts from before the reset. The path is older than the change.
      - low
-     - open
-     - not covered by a bench test
+     - A core reset clears the slips and underruns counted in the pixel domain (a887bc7).
+     - ``select`` with ``+case=slips_reset``
    * - Return to live with frames waiting behind a slipped frame (610-entry frames, offset 0). With six samples the releases at the VSYNCs of 1600 to 3200 are slips, ``release_count`` reaches 2 at the first live VSYNC (3600), the frames start back to back at 3030, 3640 and 4250, the last ends at 4860 and live pairs come back at the VSYNC of 5200. With 14 samples the count drains the same way. With sixteen waiting the refused samples release nothing and count no slip. ``REPLAY_PLAYED`` counts the frames taken, ``REPLAY_ACTIVE`` falls and the next session starts at recorded frame 0. Holds.
      - none
      - none needed
