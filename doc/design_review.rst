@@ -210,3 +210,69 @@ The count of owed releases and the refusal toggle (commit 5c5d175) and the regis
      - none
      - none needed
      - not covered by a bench test
+
+Review of the mended release logic
+----------------------------------
+
+The mends of commit a887bc7 to ``injection_select`` (``release_number``, ``release_late``, the blanking of a live frame while a timer is armed, and the clearing of ``underrun_total`` and ``slip_total`` by a core reset) and the minimum live frame of 36 pixel clocks were reviewed against the interface document and the specification, one case at a time through the RTL. A case is marked as holding only where it was worked in full. Slot numbers come from a testbench of ``injection_select`` alone under Icarus, with live frames of 400 pixel clocks, a live VSYNC in every slot that is a multiple of 400, and a replay FIFO model that holds whole frames and takes one frame for each replay sample that is not refused. Register figures come from a scratch copy of the bench with two cases added. Neither of these is part of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Core reset while a frame plays (610-entry frames, offset 10). ``core_reset_at_pix`` is high from slot 1610, the slot of a release, to slot 1639. The flushed frame underruns in every slot from 1610 until the VSYNC at 2000, where it ends. ``underrun_total`` is held at 0 through the reset, but ``underrun_seen`` is not, so in slot 1640 it still holds the underrun of slot 1639 and adds it to the total. The event of the VSYNC at 2000 carries 361 underruns, the 360 slots from 1640 to 1999 and one slot of the reset. The specification (Units and data flow) says that the reset clears what was counted for the next event, because those counts belong to the dropped frames, and the 360 slots after the reset belong to the same dropped frame. The interface document (Clocks and resets) says that such a frame underruns, but not whether those slots count in ``REPLAY_UNDERRUNS``. On the scratch bench, with 610-entry frames playing back to back and a core reset of 320 ns in mid-frame, ``REPLAY_UNDERRUNS`` reads 0 right after the reset and then 200 in every live frame at 75 MHz, where the flushed frame showed 224 empty slots and 25 of them in the reset. At 25 MHz it reads 221, for 228 empty slots with 8 in the reset.
+     - low
+     - open
+     - not covered by a bench test (``slips_reset`` reads ``REPLAY_SLIPS`` only, and the bench model leaves ``REPLAY_UNDERRUNS`` open after a reset that cuts off a frame)
+   * - The specification (Units and data flow) and the comment above ``g_release_timer`` say that at most one timer is busy after a VSYNC. With ``REPLAY_OFFSET`` at 600, both timers are busy in the slot after each VSYNC from 1200 to 2400 (``release_armed`` 11, countdowns 199 and 599), because the timer loaded at the VSYNC before still has 200 slots to count. What holds is that at a VSYNC at most one timer is busy and not late, so the timed release finds a free one. The same paragraph says that a slot carries two or three releases when the offset is lowered by exactly one live frame. Lowering it by two frames (800 to 0) also puts two releases in one slot (the VSYNC at 1600 below), and three need the offset lowered twice (800, 400, 0).
+     - low
+     - the specification (Units and data flow) is corrected; the comment above ``g_release_timer`` still gives the old statement, because the RTL of release 1.1 was frozen for its layout
+     - not covered by a bench test
+   * - Offset lowered by one frame while frames wait (610-entry frames, 400 to 0 from the VSYNC at 1200). At 1200 the timer loaded at 800 falls due with the VSYNC release, ``release_number`` is 2, one starts frame 0 and the other is a slip, so ``release_count`` goes from 0 to 1. The VSYNC releases at 1600, 2000 and 2400 are slips too, and the frames start back to back at 1200, 1810, 2420, 3030 and 3640. The last ends at 4249, live pairs come back at the VSYNC of 4400, and the events carry four slips in all. Holds.
+     - none
+     - none needed
+     - ``select`` with ``+case=two_due`` (310-entry frames, none waiting), not covered with frames waiting
+   * - Offset lowered by two frames while frames wait (610-entry frames, 800 to 0 from the VSYNC at 1200). The VSYNC release at 1200 starts frame 0, and at 1600 the timer loaded at 800 falls due with the VSYNC release. Both are slips, so ``release_count`` goes from 0 to 2. Frames start at 1200, 1810, 2420, 3030 and 3640, live pairs come back at 4400 and four slips are counted. Frame 0 starts 400 slots before its own release, because a release is not tied to a frame and the offset of a later sample is lower. The order of the recorded frames is kept. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Three releases in one slot (310-entry frames, offset 800, 400 from the VSYNC at 1200 and 0 from 1600). At 1600 both timers fall due (loaded at 800 with 800 and at 1200 with 400) with the VSYNC release. ``release_number`` is 3, one starts frame 0, ``slip`` is 2 and ``release_count`` goes from 0 to 2. The frames play at 1600, 1910 and 2220, the VSYNC releases at 2000 and 2400 are slips whose frames follow at 2530 and 2840, and live pairs come back at 3200. The events carry 2, 1 and 1 slips, and five frames are taken and played, so the count neither loses nor adds a release. On the scratch bench, with the offset lowered to 400 and then to 0 at two VSYNCs in a row, every panel slot matched the bench model, ``REPLAY_SLIPS`` read 4, ``STATUS.REPLAY_ACTIVE`` fell and the next session started at recorded frame 0, at 25 and at 75 MHz. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Owed count at 16. A frame of 6800 entries starts at the VSYNC of 800 and ends at 7599, while a sample is taken at every VSYNC, so ``release_count`` reaches 16 at 7200. At 7600 the frame has ended, so ``release_taken`` and a VSYNC release come in the same slot, ``count_sum`` is 16 and the count stays at 16. The 17 waiting frames then play back to back from 7600 to 7939 and live pairs come back at 8000. The FIFO model took every sample, more than the replay engine would. ``count_sum`` can pass 16 only with 17 taken frames not yet started, which was not constructed. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Return to live around the slot in which ``release_armed`` is set (300-entry frames, offset 400). With the settings carrying ``REPLAY_SELECT`` at 0 in the VSYNC slot of 1600, in slot 1601, where the timer loaded at 1600 first reads as armed, or in slot 1602, the sample of 1600 is a replay sample and that of 2000 is live in every case. The timer loaded at 2000 falls due in the VSYNC slot of 2400, where ``release_armed`` blanks the live frame. Frame 3 plays from 2400 to 2699, blanking follows to 2799 and live pairs come back at 2800. Holds.
+     - none
+     - none needed
+     - ``select`` (``REPLAY_SELECT`` written at every AXI cycle around a VSYNC, offset 10) and ``select`` with ``+case=offset_frame``
+   * - Release at its third VSYNC in the slot of a timer that falls due and of a refused sample (300-entry frames, offset 850, lowered to 400 before the VSYNC of 1600, sample of 1600 refused). ``refusal_notice`` comes in slot 1615. At 2000 the timer loaded at 1200 is late and still counting, so it is released there (``timer_forced``), and the timer loaded at 1600 with 400 falls due in the same slot. ``sample_dropped`` holds off the load of a timer. ``release_number`` is 2, one starts frame 1 and the other is a slip whose frame starts at 2300. Frames play at 1600, 2000, 2300 and 2800, live pairs come back at 3200, and one slip is counted. Holds.
+     - none
+     - none needed
+     - not covered by a bench test (``third_vsync`` has no refused sample and no timer due at a third VSYNC)
+   * - Sample that finds sixteen waiting while a release is late (offset 850, sample of 1600 refused). At 2000 no timed release comes, and the timer loaded at 1200 is still released there by ``timer_forced``. At 2400 the timer loaded at 1600 is released in the same way and loaded again for the sample of 2000, and that release is made at the VSYNC of 3200. Frames play at 1600, 2000, 2400 and 3200, live pairs come back at 3600 and no slip is counted. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Core reset in the slot of a release (610-entry frames, offset 10, ``core_reset_at_pix`` from slot 1610). In slot 1610 the timer is still armed, its release is a slip behind the playing frame and ``slip_seen`` takes it, but ``slip_total`` is cleared on the next edge. ``release_count``, ``release_pending`` and both timers are cleared, and ``sample_dropped`` and ``frame_flushed`` are set. The frame underruns to the VSYNC at 2000 and ends there, no release is made at that VSYNC, and live pairs come back at 2400 after the registers send live again. The event of 2000 carries no slip. Holds, apart from ``REPLAY_UNDERRUNS`` above.
+     - none
+     - none needed
+     - not covered by a bench test that singles out the slot
+   * - Pixel reset in the slot of a release (offset 10, reset from slot 1610 for 10 slots). Every flop of ``injection_select`` is reset, including ``release_late``, both bits of ``slip_seen`` and the totals, so the slip of that slot is never sent and ``REPLAY_SLIPS`` keeps the value of the events before the reset. ``injection_select`` passes live pairs from the end of the reset, the sample of the next VSYNC is live and no release is made. Holds.
+     - none
+     - none needed
+     - not covered by a bench test that singles out the slot (``reset_sweep`` resets while a frame streams)
+   * - ``REPLAY_SLIPS`` just before and after a core reset. With a frame waiting behind a slipped frame (610-entry frames), the ``slips_reset`` case read ``REPLAY_SLIPS`` as 1 before the core reset, 0 right after it and 0 in each of the three live frames that follow, at 25 and at 75 MHz. ``slip_total`` is cleared from the second slot of the reset on, and no release can come after the first slot of the reset until the VSYNC that ends the flushed frame, where ``sample_dropped`` holds it off. Holds.
+     - none
+     - none needed
+     - ``select`` with ``+case=slips_reset``
+   * - Minimum live frame against the refusal toggle. From the start of the VSYNC slot, ``vsync_seen``, ``event_valid`` and the take of the event handshake raise its request 3 pixel clocks later. The core sees it within 2 core periods, ``event_arrived`` follows one edge later and ``refusal_toggle`` flips at the next, and ``refusal_seen`` takes it at the next ``clk_axi`` edge, within 2 more core periods. If a settings round was taken at that same edge with the old toggle, it must finish first. Its acknowledge rises within 3 pixel clocks, the request falls within 3 AXI periods, the acknowledge falls within 3 pixel clocks, and the new round is taken within 3 AXI periods. Its request reaches ``settings_arrived`` within 3 pixel clocks. That is 12 pixel and 18 core periods, as in the specification (Crossings). A synchronizer stage that goes metastable delays only an input that changed just before an edge, so it adds no whole period. At 75 MHz the sum is 379.5 ns (28.5 pixel clocks), so ``refusal_notice`` comes by slot V+28 against the next VSYNC at V+36, and at 25 MHz it is 17.5 pixel clocks. The VSYNC event round takes at most 6 pixel and 6 core periods (11.5 pixel clocks at 75 MHz), so the next event never waits for it. Holds.
+     - none
+     - none needed
+     - ``replay`` (the backlog of 60-entry frames in live frames of 36 pixel clocks, with the settings handshake idle), not covered at the worst-case delay

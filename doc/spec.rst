@@ -106,9 +106,9 @@ The live path stays on ``clk_pix``. A word passes the PHY input register and the
 
 Each live pair is pushed into the capture FIFO on every pixel clock, and the core pops one entry in every cycle in which the FIFO is not empty. Because the core clock is faster than the fastest pixel clock, the capture FIFO never fills in operation, and a full ring is handled in the core by discarding the rest of the frame.
 
-Replayed pairs reach the panel through ``injection_select``. At each live VSYNC it samples the replay choice, and each replay sample that the replay engine takes gives one release of the next frame, in the VSYNC slot itself for an offset of 0 and otherwise from one of two countdown timers. A timer that has passed one live VSYNC (``release_late``) and is still counting at the next one is released at that VSYNC and freed, whether or not a new timed release needs it. At most one timer is therefore busy after a VSYNC, and a timed release always finds a free one.
+Replayed pairs reach the panel through ``injection_select``. At each live VSYNC it samples the replay choice, and each replay sample that the replay engine takes gives one release of the next frame, in the VSYNC slot itself for an offset of 0 and otherwise from one of two countdown timers. A timer that has passed one live VSYNC (``release_late``) and is still counting at the next one is released at that VSYNC and freed, whether or not a new timed release needs it. Both timers can be busy after a VSYNC (with an offset of 600 in live frames of 400 pixel clocks, the timer loaded at the VSYNC before still counts), but at a VSYNC at most one of them is busy and not late, so a timed release always finds a free one.
 
-A slot can carry up to three releases: the VSYNC release and one from each timer. This happens when you lower the offset during replay by exactly one live frame, or when a timer released at its third VSYNC meets another one that is due. ``release_number`` counts them. A release that finds no frame playing and none owed starts the frame at the head of the replay FIFO in its own slot. Every other release is a slip, that is, one that comes while a frame plays, while earlier releases are still owed, or behind another release of the same slot. Each slip adds one to ``release_count``, the count of owed releases, and the frame it stands for starts from the count in the slot after the previous frame pops its last entry. That start takes one off the count. Frames that wait behind a slipped frame therefore play back to back, in the order in which they were taken, and ``REPLAY_SLIPS`` counts every slip of a slot.
+A slot can carry up to three releases: the VSYNC release and one from each timer. Two releases fall in one slot when you lower the offset during replay by one or two live frames (400 to 0, or 800 to 0, in live frames of 400 pixel clocks), or when a timer released at its third VSYNC meets another one that is due. Three need the offset lowered twice (800, then 400, then 0). ``release_number`` counts them. A release that finds no frame playing and none owed starts the frame at the head of the replay FIFO in its own slot. Every other release is a slip, that is, one that comes while a frame plays, while earlier releases are still owed, or behind another release of the same slot. Each slip adds one to ``release_count``, the count of owed releases, and the frame it stands for starts from the count in the slot after the previous frame pops its last entry. That start takes one off the count. Frames that wait behind a slipped frame therefore play back to back, in the order in which they were taken, and ``REPLAY_SLIPS`` counts every slip of a slot.
 
 A live frame is blanked if a frame plays, a release is owed or a timer is armed at its VSYNC. A timer that falls due in the VSYNC slot itself counts as armed, because the frame that it starts plays in that live frame.
 
