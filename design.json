@@ -65,7 +65,7 @@
       "+test=capture",
       "+test=replay +pix_ns=40 +waiting=1,2,4,8,16",
       "+test=replay +pix_ns=13.333 +waiting=1,2,4,8,16",
-      "+test=select +case=offset_frame,two_due,third_vsync,slips_reset",
+      "+test=select +case=offset_frame,two_due,third_vsync,slips_reset,three_due",
       "+test=registers",
       "+test=links",
       "+test=overflow",

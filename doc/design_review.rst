@@ -214,7 +214,7 @@ The count of owed releases and the refusal toggle (commit 5c5d175) and the regis
 Review of the mended release logic
 ----------------------------------
 
-The mends of commit a887bc7 to ``injection_select`` (``release_number``, ``release_late``, the blanking of a live frame while a timer is armed, and the clearing of ``underrun_total`` and ``slip_total`` by a core reset) and the minimum live frame of 36 pixel clocks were reviewed against the interface document and the specification, one case at a time through the RTL. A case is marked as holding only where it was worked in full. Slot numbers come from a testbench of ``injection_select`` alone under Icarus, with live frames of 400 pixel clocks, a live VSYNC in every slot that is a multiple of 400, and a replay FIFO model that holds whole frames and takes one frame for each replay sample that is not refused. Register figures come from a scratch copy of the bench with two cases added. Neither of these is part of the bench.
+The mends of commit a887bc7 to ``injection_select`` (``release_number``, ``release_late``, the blanking of a live frame while a timer is armed, and the clearing of ``underrun_total`` and ``slip_total`` by a core reset) and the minimum live frame of 36 pixel clocks were reviewed against the interface document and the specification, one case at a time through the RTL. A case is marked as holding only where it was worked in full. Slot numbers come from a testbench of ``injection_select`` alone under Icarus, with live frames of 400 pixel clocks, a live VSYNC in every slot that is a multiple of 400, and a replay FIFO model that holds whole frames and takes one frame for each replay sample that is not refused. Register figures come from two cases of the bench's ``release_review`` test (``underruns_reset`` and ``three_due``), which were added to the bench after the review. The testbench of ``injection_select`` alone is not part of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +227,7 @@ The mends of commit a887bc7 to ``injection_select`` (``release_number``, ``relea
    * - Core reset while a frame plays (610-entry frames, offset 10). ``core_reset_at_pix`` is high from slot 1610, the slot of a release, to slot 1639. The flushed frame underruns in every slot from 1610 until the VSYNC at 2000, where it ends. ``underrun_total`` is held at 0 through the reset, but ``underrun_seen`` is not, so in slot 1640 it still holds the underrun of slot 1639 and adds it to the total. The event of the VSYNC at 2000 carries 361 underruns, the 360 slots from 1640 to 1999 and one slot of the reset. The specification (Units and data flow) says that the reset clears what was counted for the next event, because those counts belong to the dropped frames, and the 360 slots after the reset belong to the same dropped frame. The interface document (Clocks and resets) says that such a frame underruns, but not whether those slots count in ``REPLAY_UNDERRUNS``. On the scratch bench, with 610-entry frames playing back to back and a core reset of 320 ns in mid-frame, ``REPLAY_UNDERRUNS`` reads 0 right after the reset and then 200 in every live frame at 75 MHz, where the flushed frame showed 224 empty slots and 25 of them in the reset. At 25 MHz it reads 221, for 228 empty slots with 8 in the reset.
      - low
      - open
-     - not covered by a bench test (``slips_reset`` reads ``REPLAY_SLIPS`` only, and the bench model leaves ``REPLAY_UNDERRUNS`` open after a reset that cuts off a frame)
+     - ``release_review`` with ``+case=underruns_reset`` at 25 and 75 MHz, a listed bench miss that fails on this RTL (3 errors each)
    * - The specification (Units and data flow) and the comment above ``g_release_timer`` say that at most one timer is busy after a VSYNC. With ``REPLAY_OFFSET`` at 600, both timers are busy in the slot after each VSYNC from 1200 to 2400 (``release_armed`` 11, countdowns 199 and 599), because the timer loaded at the VSYNC before still has 200 slots to count. What holds is that at a VSYNC at most one timer is busy and not late, so the timed release finds a free one. The same paragraph says that a slot carries two or three releases when the offset is lowered by exactly one live frame. Lowering it by two frames (800 to 0) also puts two releases in one slot (the VSYNC at 1600 below), and three need the offset lowered twice (800, 400, 0).
      - low
      - the specification (Units and data flow) is corrected; the comment above ``g_release_timer`` still gives the old statement, because the RTL of release 1.1 was frozen for its layout
@@ -243,7 +243,7 @@ The mends of commit a887bc7 to ``injection_select`` (``release_number``, ``relea
    * - Three releases in one slot (310-entry frames, offset 800, 400 from the VSYNC at 1200 and 0 from 1600). At 1600 both timers fall due (loaded at 800 with 800 and at 1200 with 400) with the VSYNC release. ``release_number`` is 3, one starts frame 0, ``slip`` is 2 and ``release_count`` goes from 0 to 2. The frames play at 1600, 1910 and 2220, the VSYNC releases at 2000 and 2400 are slips whose frames follow at 2530 and 2840, and live pairs come back at 3200. The events carry 2, 1 and 1 slips, and five frames are taken and played, so the count neither loses nor adds a release. On the scratch bench, with the offset lowered to 400 and then to 0 at two VSYNCs in a row, every panel slot matched the bench model, ``REPLAY_SLIPS`` read 4, ``STATUS.REPLAY_ACTIVE`` fell and the next session started at recorded frame 0, at 25 and at 75 MHz. Holds.
      - none
      - none needed
-     - not covered by a bench test
+     - ``select`` with ``+case=three_due`` (the offset lowered to 400 and then to 0 at two VSYNCs in a row)
    * - Owed count at 16. A frame of 6800 entries starts at the VSYNC of 800 and ends at 7599, while a sample is taken at every VSYNC, so ``release_count`` reaches 16 at 7200. At 7600 the frame has ended, so ``release_taken`` and a VSYNC release come in the same slot, ``count_sum`` is 16 and the count stays at 16. The 17 waiting frames then play back to back from 7600 to 7939 and live pairs come back at 8000. The FIFO model took every sample, more than the replay engine would. ``count_sum`` can pass 16 only with 17 taken frames not yet started, which was not constructed. Holds.
      - none
      - none needed

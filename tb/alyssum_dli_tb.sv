@@ -1808,6 +1808,50 @@ module alyssum_dli_tb;
     step($sformatf("slips_reset: REPLAY_SLIPS %0d three frames after the core reset", slips));
   endtask
 
+  // Check REPLAY_UNDERRUNS across a core reset while a frame plays
+  task automatic review_underruns_reset(input bit fresh);
+    logic [31:0] value;
+    review_start("underruns_reset", fresh, 0, 610);
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    wait_frames(4);
+    reg_read(REG_REPLAY_UNDERRUNS, value);
+    step($sformatf("underruns_reset: REPLAY_UNDERRUNS %0d before the core reset", value));
+    u_board.checking = 0;
+    core_reset(320.0);
+    reg_read(REG_REPLAY_UNDERRUNS, value);
+    step($sformatf("underruns_reset: REPLAY_UNDERRUNS %0d right after the core reset", value));
+    for (int k = 1; k <= 3; k++) begin
+      wait_mid_frame();
+      reg_read(REG_REPLAY_UNDERRUNS, value);
+      step($sformatf("underruns_reset: REPLAY_UNDERRUNS %0d in live frame %0d after the core reset", value, k));
+      if (value != 0) fail($sformatf("underruns_reset: REPLAY_UNDERRUNS %0d in live frame %0d, expected 0", value, k));
+    end
+  endtask
+
+  // Lower the offset twice so that three releases fall due in one slot
+  task automatic review_three_due(input bit fresh);
+    longint first_sample;
+    review_start("three_due", fresh, 2 * REVIEW_FRAME, 310);
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    first_sample = u_board.input_vsyncs + 1;
+    step($sformatf("three_due: replay samples from VSYNC %0d", first_sample));
+    wait_mid_frame();
+    wait_mid_frame();
+    set_offset(REVIEW_FRAME);
+    step($sformatf("three_due: offset %0d from VSYNC %0d", REVIEW_FRAME, u_board.input_vsyncs + 1));
+    wait_mid_frame();
+    set_offset(0);
+    step($sformatf("three_due: offset 0 from VSYNC %0d", u_board.input_vsyncs + 1));
+    wait_mid_frame();
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    step($sformatf("three_due: live sampled at VSYNC %0d", u_board.input_vsyncs + 1));
+    wait_frames(4);
+    review_finish("three_due");
+  endtask
+
   // Run each case that +case lists, from reset unless the run has just started
   task automatic run_review_cases(input string text, input bit fresh);
     string names [$];
@@ -1822,6 +1866,8 @@ module alyssum_dli_tb;
         "two_due":      review_two_due(first);
         "third_vsync":  review_third_vsync(first);
         "slips_reset":  review_slips_reset(first);
+        "underruns_reset": review_underruns_reset(first);
+        "three_due":    review_three_due(first);
         default:        fail($sformatf("unknown case %s", names[i]));
       endcase
     end
