@@ -416,3 +416,23 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.635
      - release_1_1
+   * - h1: one make signoff of both revisions, base
+     - 5ae2ac5
+     - ``make -j2 signoff SIGNOFF_FLAGS=--record`` from an empty build folder: SIGNOFF FAIL on ``record`` alone (the pending row for the excepted endpoints, with nothing left under it), 29 checks passed; with the row removed, ``--release`` on the same layout: SIGNOFF PASS, 30 checks
+     - +0.285 / 0 (sign-off)
+     - not read apart
+     - +0.047 ns fast, +0.074 typical, +0.300 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.640
+     - release_1_1
+   * - h1: ECO on that base
+     - 5ae2ac5
+     - built by the same make run; routed check MISS (3 pins of one clock net at 1.069 ns for 1.0 ns); sign-off fails ``electrical`` and ``antenna`` (3 frozen nets)
+     - +0.212 / 0 (ECO routed check)
+     - not read apart
+     - +0.007 ns fast, +0.032 typical, +0.291 slow (ECO routed check, 60 ps uncertainty)
+     - 2 (ECO global route)
+     - 0 router markers; 3 antenna nets
+     - 0.654
+     - release_1_1
