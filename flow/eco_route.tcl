@@ -71,8 +71,11 @@ proc clear_marker_nets {report_path} {
     puts "eco: [dict size $free_nets] nets and [dict size $frozen_nets] frozen nets at the markers lose their wires"
 }
 
-# Take the wires off the nets over the antenna ratio, frozen nets aside, so that they are routed again and get
-# diodes in the same session
+# Take the wires off the nets over the antenna ratio, so that they are routed again, with jumpers and diodes, in
+# the same session. A frozen net's wires go too: it gets no diode, but its wires are not frozen, and the ECO's route
+# passes have already moved them. In run h1 three frozen nets (two pass-through hops and clknet_2_0_0_clk_pix_regs)
+# came over the ratio where the detailed router had torn up and rerouted their wires beside changed nets, and kept
+# them through the last passes.
 proc clear_antenna_nets {report_path} {
     set report [open $report_path]
     set cleared 0
@@ -83,18 +86,18 @@ proc clear_antenna_nets {report_path} {
         if {$net eq "NULL"} {
             error "eco: no net $name in the database"
         }
-        if {[$net isDoNotTouch]} {
-            incr frozen
-            continue
-        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr cleared
+            if {[$net isDoNotTouch]} {
+                incr frozen
+            }
         }
     }
     close $report
-    puts "eco: $cleared antenna nets lose their wires, $frozen frozen antenna nets keep them"
+    puts "eco: $cleared antenna nets lose their wires, $frozen of them frozen"
+    return $cleared
 }
 
 # Fill the empty sites again and write the revision
@@ -127,6 +130,7 @@ if {$pass eq "finish"} {
 # marker left, the nets over the antenna ratio do. Each pass is a session of its own, since a second detailed route
 # in one session kept the first one's 4,292 markers of run c9's ECO after their nets had lost their wires, while a
 # new session routed them clean.
+set antenna_pass 0
 if {$pass > 1} {
     set previous [pass_figures [expr {$pass - 1}]]
     if {[dict get $previous markers] > 0} {
@@ -134,7 +138,7 @@ if {$pass > 1} {
         clear_marker_nets $out_dir/drc_[expr {$pass - 1}].rpt
     } else {
         step "clear antenna nets"
-        clear_antenna_nets $out_dir/antenna_[expr {$pass - 1}].rpt
+        set antenna_pass [expr {[clear_antenna_nets $out_dir/antenna_[expr {$pass - 1}].rpt] > 0}]
     }
 }
 
@@ -160,6 +164,29 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$
     error "eco: no overflow total in the global route report"
 }
 puts "eco: global route overflow $overflow"
+
+# In a pass that routes the nets over the antenna ratio again, lift their long lower-layer runs into a higher layer
+# near the gates (jumpers) in the global route, before the detailed route follows it. A jumper changes wires only,
+# so the frozen nets take part: their dont_touch, which stops repair_antennas, is lifted for this step alone, and the
+# cell count is held.
+if {$antenna_pass} {
+    step "antenna jumpers"
+    set frozen_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net isDoNotTouch]} {
+            lappend frozen_nets $net
+            $net setDoNotTouch 0
+        }
+    }
+    set cells_before_jumpers [llength [$block getInsts]]
+    repair_antennas -iterations 1 -ratio_margin 30 -jumper_only -allow_congestion
+    foreach net $frozen_nets {
+        $net setDoNotTouch 1
+    }
+    if {[llength [$block getInsts]] != $cells_before_jumpers} {
+        error "eco: the jumper step changed the cell count"
+    }
+}
 
 # Route in detail, 10 iterations at a time. The untouched nets' markers with the changed nets stay through any
 # number of iterations (4,292 from the tenth to the 64th in run c9's ECO), and the next pass clears them. The router
@@ -202,20 +229,67 @@ step "antenna check"
 set antenna_nets [check_antennas -report_file $out_dir/antenna_$pass.rpt]
 
 # With no marker left, add diodes and route in the same session, after the global route that repair_antennas needs
-# (without one it crashed in mergeSegments). The frozen nets are made special while diodes go in, because
-# repair_antennas also takes nets within its margin and stops on a dont_touch net (ODB-0373).
-if {$markers == 0 && $antenna_nets > 0 && $unrouted > 0} {
-    step "antenna diodes for $antenna_nets nets"
-    set frozen_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net isDoNotTouch]} {
-            lappend frozen_nets $net
-            $net setSpecial
+# (without one it crashed in mergeSegments). The clock tree's nets and the port nets are made special while diodes
+# go in, since the ECO may not change their pins, and repair_antennas also takes nets within its margin and stops on
+# a dont_touch net (ODB-0373). The other frozen nets, the pass-through hops between their repeaters, are kept from
+# repair and not from diodes, as in the route stage: their dont_touch is lifted for this step alone. In a trial on
+# pass 3 of run h1's ECO the jumpers brought clknet_2_0_0_clk_pix_regs under the ratio, but left the two hops at
+# 429 on met2 for 400.
+proc tree_and_port_nets {} {
+    set nets [dict create]
+    set queue {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
         }
     }
+    foreach port {clk_core clk_pix} {
+        lappend queue [[$::block findBTerm $port] getNet]
+    }
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        dict set nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|dlygate|dlymetal)} $master]
+                && !([regexp {__s?dlclkp} $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+if {$markers == 0 && $antenna_nets > 0 && $unrouted > 0} {
+    step "antenna diodes for $antenna_nets nets"
+    set kept [tree_and_port_nets]
+    set frozen_nets {}
+    set released_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || ![$net isDoNotTouch]} continue
+        if {[dict exists $kept [$net getName]]} {
+            lappend frozen_nets $net
+            $net setSpecial
+        } else {
+            lappend released_nets $net
+            $net setDoNotTouch 0
+        }
+    }
+    puts "eco: [llength $frozen_nets] tree and port nets kept from diodes, [llength $released_nets] frozen nets released"
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
     foreach net $frozen_nets {
         $net clearSpecial
+    }
+    foreach net $released_nets {
+        $net setDoNotTouch 1
     }
     global_connect
     step "detailed route after diodes"

@@ -275,6 +275,132 @@ if {$corner eq "slow"} {
     }
     puts "fix: $count clock buffers for [dict size $groups] nets over $limit ns, $::clones of them copies of the driver"
 
+    # Split the tree's own nets whose far loads see a slow edge. The ECO holds every net to 1.0 ns and may not
+    # change the tree, so the tree's nets are held here to 0.85 ns at this corner. In run h1 the builder's net
+    # clknet_4_12_0_clk_core_regs ran from one clkbuf_16 to pads 1.2 mm above and below it (0.58 pF of wire): 1.052 ns
+    # in the base and 1.069 ns in the ECO, whose routed check could not mend it. The far loads of such a net go to a
+    # copy of its driver at the same depth, fed from the driver's input, and the copy stands beside the
+    # driver, so that the driver's net and the copy's net each carry part of the long wire and the input net is
+    # unchanged but for one pin. Loads within 600 um of the group's first load share one copy; diodes go with the
+    # pads beside them.
+    set tree_limit 0.85
+    set tree_nets [dict create]
+    set queue {}
+    foreach port {clk_core clk_pix} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $tree_nets [$net getName]]} continue
+        dict set tree_nets [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|dlygate|dlymetal)} $master]
+                && !([regexp {__s?dlclkp} $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    set sinks [dict create]
+    foreach pin [clock_pins] {
+        dict set sinks [get_full_name $pin] 1
+    }
+    set tree_report [open $out_dir/clock_tree_slew_before.rpt w]
+    set tree_groups [dict create]
+    dict for {name net} $tree_nets {
+        if {[$net getFirstOutput] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [dict exists $sinks [get_full_name $pin]]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $tree_limit} {
+                puts $tree_report [format "%-60s %-50s %.4f" $name [get_full_name $pin] $slew]
+                dict lappend tree_groups $name $pin
+            }
+        }
+    }
+    puts $tree_report "tree pins over $tree_limit ns: [llength [concat {*}[dict values $tree_groups]]]"
+    close $tree_report
+    set tree_count 0
+    dict for {net pins} $tree_groups {
+        set driver_inst [[[$block findNet $net] getFirstOutput] getInst]
+        lassign [$driver_inst getLocation] driver_x driver_y
+        set driver_x [expr {$driver_x / double($dbu)}]
+        set driver_y [expr {$driver_y / double($dbu)}]
+        # The far loads' diodes follow them
+        foreach iterm [[$block findNet $net] getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+            set pin [get_pins "[[$iterm getInst] getName]/DIODE"]
+            if {[lsearch -exact $pins $pin] >= 0} continue
+            lassign [pin_centre $pin] diode_x diode_y
+            foreach other $pins {
+                lassign [pin_centre $other] other_x other_y
+                if {abs($diode_x - $other_x) + abs($diode_y - $other_y) <= 20 * $dbu} {
+                    lappend pins $pin
+                    break
+                }
+            }
+        }
+        set split {}
+        while {[llength $pins] > 0} {
+            lassign [pin_centre [lindex $pins 0]] seed_x seed_y
+            set group {}
+            set rest {}
+            set x_sum 0.0
+            set y_sum 0.0
+            foreach pin $pins {
+                lassign [pin_centre $pin] pin_x pin_y
+                if {abs($pin_x - $seed_x) + abs($pin_y - $seed_y) <= 600 * $dbu} {
+                    lappend group $pin
+                    set x_sum [expr {$x_sum + $pin_x}]
+                    set y_sum [expr {$y_sum + $pin_y}]
+                } else {
+                    lappend rest $pin
+                }
+            }
+            set pins $rest
+            set centre_x [expr {$x_sum / [llength $group] / $dbu}]
+            set centre_y [expr {$y_sum / [llength $group] / $dbu}]
+            lappend split [list $group $centre_x $centre_y \
+                [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]]
+        }
+
+        # A slow driver makes every load slow, the near ones too (all 11 loads of that net of run h1 read 0.92 to
+        # 1.05 ns). When the groups hold every load, the group nearest the driver stays on it, since a driver
+        # left with no load keeps a one-pin net (DRT-0222, above).
+        set loads [llength [get_pins -of_objects [get_nets $net] -filter "direction==input"]]
+        set grouped 0
+        foreach entry $split {
+            incr grouped [llength [lindex $entry 0]]
+        }
+        set split [lsort -real -index 3 $split]
+        if {$grouped >= $loads} {
+            set split [lrange $split 1 end]
+        }
+        foreach entry $split {
+            lassign $entry group centre_x centre_y
+            # The copy stands beside the driver. Halfway to the loads, as first tried, it hung the long wire on the
+            # driver's input net: in a trial on the layout of run h1 two copies there put 0.15 ns on that net's
+            # other branch, whose leaves then came latest of the core domain by 0.13 ns.
+            set x [expr {$driver_x + 2.0}]
+            set y $driver_y
+            if {![clone_driver $net $group $x $y clock_tree_buffer_$tree_count clock_tree_net_$tree_count]} {
+                insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $group -location [list $x $y] \
+                    -buffer_name clock_tree_buffer_$tree_count -net_name clock_tree_net_$tree_count
+            }
+            puts [format "fix: %s: %d far loads to clock_tree_buffer_%d at (%.0f, %.0f)" $net [llength $group] \
+                $tree_count $x $y]
+            incr tree_count
+        }
+    }
+    puts "fix: $tree_count clock buffers for [dict size $tree_groups] tree nets over $tree_limit ns"
+
     # Time the split nets on estimates before the skew is measured: their routed wires still reach the pins that
     # moved to the copies
     dict for {net pins} [net_signatures] {
@@ -285,6 +411,31 @@ if {$corner eq "slow"} {
         }
     }
     read_parasitics
+
+    # Report the tree's pins over its limit once more, on estimates where the split changed a net
+    set tree_report [open $out_dir/clock_tree_slew_after.rpt w]
+    set tree_over 0
+    set names [dict keys $tree_nets]
+    for {set index 0} {$index < $tree_count} {incr index} {
+        lappend names clock_tree_net_$index
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [dict exists $sinks [get_full_name $pin]]} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $tree_limit} {
+                puts $tree_report [format "%-60s %-50s %.4f" $name [get_full_name $pin] $slew]
+                incr tree_over
+            }
+        }
+    }
+    puts $tree_report "tree pins over $tree_limit ns after the split: $tree_over"
+    close $tree_report
+    puts "fix: $tree_over tree pins over $tree_limit ns after the split, on estimates where it changed a net"
 
     # Delay the early leaves of each domain. After routing, the core domain's registers saw the clock from 5.83 to
     # 6.89 ns at this corner, one leaf net at a time within 10 ps, so a delay cell ahead of each early leaf driver
@@ -302,6 +453,11 @@ if {$corner eq "slow"} {
     set limited [open $out_dir/skew_pads.rpt w]
     puts $limited "leaves whose pad the setup slack of their launched paths limits, margin $slow_setup_margin ns"
     puts $limited [format "%-60s %7s %9s %-32s %-32s" leaf_driver gap_ns slack_ns planned padded]
+    # Two rounds: the second pads again, behind the first pad, each leaf that the first left early. A pad's
+    # delay falls short of its table value on some leaves: in a trial on the layout of run h1, where the split
+    # above had sped up the clock of clkbuf_leaf_88_clk_core_regs, its clkdlybuf4s25_2 (0.55 ns in the table)
+    # gave 0.45 ns and left its registers 0.58 ns before the latest of the domain.
+    foreach round {1 2} {
     foreach clocks {{clk_core clk_axi} clk_pix} {
         set leaves [dict create]
         set latest 0.0
@@ -384,10 +540,11 @@ if {$corner eq "slow"} {
             [sta::sta_to_db_net [get_nets -of_objects $input]] setSigType SIGNAL
             incr count
         }
-        puts [format "fix: %s latest register at %.3f ns, leaves before %.3f ns delayed" [join $clocks ,] $latest \
-            [expr {$target - 0.22}]]
-        puts [format "fix: %s %d leaves left without a pad and %d given a shorter one for setup" [join $clocks ,] \
-            $skipped $reduced]
+        puts [format "fix: round %d: %s latest register at %.3f ns, leaves before %.3f ns delayed" $round \
+            [join $clocks ,] $latest [expr {$target - 0.22}]]
+        puts [format "fix: round %d: %s %d leaves left without a pad and %d given a shorter one for setup" $round \
+            [join $clocks ,] $skipped $reduced]
+    }
     }
     close $limited
     puts "fix: $count delay cells ahead of early leaves"

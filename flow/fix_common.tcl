@@ -46,6 +46,11 @@ proc read_parasitics {} {
             $out_dir/routed.spef $out_dir/estimated.spef $out_dir/estimated_nets.txt >@ stdout
     }
     read_spef -corner $::corner $out_dir/routed.spef
+    # A second read_spef in a session leaves the delays of the first one in place: in a trial on the layout of run
+    # h1, a pin that the clock split had moved to a copy of its driver still read its old 1.052 ns after the split
+    # nets were read again, and 0.315 ns once the delays were invalidated. Every read is followed by it.
+    report_worst_slack -max -digits 3
+    sta::delays_invalid
     puts "fix: $estimated_count nets without wires timed on placement estimates"
 }
 
