@@ -333,14 +333,14 @@ On the placed design of run x2 the leaf and gate-tree limits gave 0.48 ns of cor
 
 Each repair session loads one corner. With two corners loaded, ``clk_axi`` takes its latency up to ``u_axi_clock_gate`` from the other corner, and repair then works on hold misses that neither corner has. The clock tree stage repairs setup and hold at the slow corner, a hold stage repairs the fast corner, and the route stage repairs slew, capacitance, setup and hold at the slow corner again from global-route parasitics. Both the placement and the global-route repairs cut nets longer than 500 um and keep 20% of the slew and capacitance limits in hand, for the detailed route's detours and the antenna diodes that come after them. Before the detailed route the route stage protects long nets with one round of antenna diodes and jumpers, and after it one more round of diodes and a detailed route take what is left. A second round before the detailed route is not made, since in run c7 the global reroute after a second round of 3,081 diodes maze-routed on one thread for over an hour. The pass-through hops are released from their hold on repair while the diodes go in. Repair leaves ``scan_en`` and ``scan_mode`` free, so that the shift paths into SCD get hold repair, and leaves setup from the test inputs out, since they are constant in ``func`` and have 50 ns in ``shift``. Sign-off judges both modes with their own constraints.
 
-After routing, the fix stage repairs what the routed parasitics show, in three sessions without routing and one routing session at the end. The slow session first takes the last tree-stage pad off each leaf that arrives 0.1 ns or more after its domain's 95th percentile, since those pads took up to 0.8 ns where their table gives 0.57 ns. It then splits any clock net whose far registers or SRAM clock pins still see a slow edge: each group of such pins, at most 75 um from its first pin, gets a copy of the net's driver (a ``clkbuf_16`` at least), fed from the driver's own input, together with any tree pad that feeds only that driver, so that the group stays at the depth of its leaf. A buffer behind the leaf, as the stage first did, put 13 pixel registers 0.57 ns after the rest of their leaf in run c7b, and the pixel skew came out at 0.84 ns at the slow corner. A net whose driver is not a clock buffer or inverter still gets a ``clkbuf_16`` behind it. The split nets are then timed on estimates, and the session delays the early leaves of each domain. On the routed layout each leaf net's registers saw the clock within 10 ps of each other, but the leaves of the core domain spread over 1.06 ns at the slow corner, so one delay cell ahead of each early leaf driver (``clkbuf_2`` to ``clkdlybuf4s50_2``, by its Liberty delay) brings it to 0.15 ns below the latest register. Only leaves whose nets end at registers, SRAMs, dummy loads and diodes are delayed. Each delay cell is placed at its leaf driver, and the short net between them is routed as a signal net, since a clock net held to met3 and met4 can detour around a crowded spot. The session then repairs slew, capacitance, setup and hold at the slow corner, and swaps every ``and2_0`` that abuts an ``o21ai_0`` for an ``and2_1``, since the upper npc shapes of those two cells stop 0.08 um short of their common edge. The typical and fast sessions repair hold with 60 ps of margin, where the slow session keeps 30 ps, and with 2 and 3 ns of setup margin so that their buffers stay off paths that are tight at the slow corner. Each session times the nets that still have their wires on the route stage's extraction and the changed nets on placement estimates, both from one SPEF file, since OpenSTA drops every parasitic of a corner when it reads a SPEF for it: read after the estimates, the extraction left the changed nets with their pin capacitance alone, and in run c7b the typical session saw a split clock net at 20 fF that routed at 159 fF, so hold missed by 0.108 ns at the typical corner. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires.
+After routing, the fix stage repairs what the routed parasitics show, in three sessions without routing and one routing session at the end. The slow session first takes the last tree-stage pad off each leaf that arrives 0.1 ns or more after its domain's 95th percentile, since those pads took up to 0.8 ns where their table gives 0.57 ns. It then splits any clock net whose far registers or SRAM clock pins still see a slow edge: each group of such pins, at most 75 um from its first pin, gets a copy of the net's driver (a ``clkbuf_16`` at least), fed from the driver's own input, together with any tree pad that feeds only that driver, so that the group stays at the depth of its leaf. A buffer behind the leaf, as the stage first did, put 13 pixel registers 0.57 ns after the rest of their leaf in run c7b, and the pixel skew came out at 0.84 ns at the slow corner. A net whose driver is not a clock buffer or inverter still gets a ``clkbuf_16`` behind it. The tree's own nets are then held to 0.85 ns at the slow corner, the ECO revision's 1.0 ns transition limit less a margin, since the ECO may not change the tree. In run h1 the tree builder's net ``clknet_4_12_0_clk_core_regs`` ran from one ``clkbuf_16`` to pads 1.2 mm above and below it, with 0.58 pF of wire: 1.052 ns in the base, within its 1.5 ns limit, and 1.069 ns in the ECO, which could not mend it. Every load of a tree net over 0.85 ns, and the diode beside it, goes into groups of at most 600 um from their first pin. Each group but the one nearest the driver, when the groups hold every load, moves to a copy of the net's driver at the same depth, fed from the driver's input and placed beside the driver. A copy halfway to the loads, as first tried on the layout of h1, hung the long wire on the input net and put 0.15 ns on that net's other branch, whose leaves then came 0.13 ns after the rest of the core domain. The split nets are then timed on estimates, and the session delays the early leaves of each domain. A second read of the parasitics in one session leaves the first read's delays in place until they are invalidated: in a trial on the layout of h1 a load that the split had moved to a copy still read its old 1.052 ns, and 0.315 ns once the delays were invalidated, so every read of the fix stage invalidates them. The runs up to h1 padded the leaves on the timing from before the split. On the routed layout each leaf net's registers saw the clock within 10 ps of each other, but the leaves of the core domain spread over 1.06 ns at the slow corner, so one delay cell ahead of each early leaf driver (``clkbuf_2`` to ``clkdlybuf4s50_2``, by its Liberty delay) brings it to 0.15 ns below the latest register. Only leaves whose nets end at registers, SRAMs, dummy loads and diodes are delayed. Each delay cell is placed at its leaf driver, and the short net between them is routed as a signal net, since a clock net held to met3 and met4 can detour around a crowded spot. The session then repairs slew, capacitance, setup and hold at the slow corner, and swaps every ``and2_0`` that abuts an ``o21ai_0`` for an ``and2_1``, since the upper npc shapes of those two cells stop 0.08 um short of their common edge. The typical and fast sessions repair hold with 60 ps of margin, where the slow session keeps 30 ps, and with 2 and 3 ns of setup margin so that their buffers stay off paths that are tight at the slow corner. Each session times the nets that still have their wires on the route stage's extraction and the changed nets on placement estimates, both from one SPEF file, since OpenSTA drops every parasitic of a corner when it reads a SPEF for it: read after the estimates, the extraction left the changed nets with their pin capacitance alone, and in run c7b the typical session saw a split clock net at 20 fF that routed at 159 fF, so hold missed by 0.108 ns at the typical corner. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires.
 
 The last session of the fix stage routes the whole design globally again, since the database still holds the route stage's guides for the changed nets. It then routes in detail every net without wires, together with the reset nets, whose old wires left the router without access to some reset pins (DRT-1231). It repairs the antennas that are left, in up to three rounds of diodes and detailed routes (one round left 6 nets of run c8 over the ratio), and extracts the three corners again. ``make check-skew-fix`` measures the skew on that layout.
 
 Skew pads after routing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A delay cell ahead of an early leaf makes every register on that leaf launch later, so it takes its delay from every setup path that those registers start. It gives the same delay to the paths that end on the leaf, and changes no other path. The slow session of the fix stage therefore pads a leaf only by a delay that the paths launched from the leaf can afford. For each leaf that the skew rule would pad, it reads the worst setup slack at the outputs of the leaf's registers and SRAMs on its own parasitics, and it chooses the longest delay cell of the table that fits both the skew budget and that slack less 0.15 ns. A leaf gets a shorter cell than the skew rule asks for, or none when even the ``clkbuf_2`` (0.255 ns) does not fit. Every cell is chosen before any goes in, so every slack is read on the same timing. Because a pad only moves slack from the paths that its leaf launches to the paths that end there, a slack read before the other pads is never better than the slack after them.
+A delay cell ahead of an early leaf makes every register on that leaf launch later, so it takes its delay from every setup path that those registers start. It gives the same delay to the paths that end on the leaf, and changes no other path. The slow session of the fix stage therefore pads a leaf only by a delay that the paths launched from the leaf can afford. For each leaf that the skew rule would pad, it reads the worst setup slack at the outputs of the leaf's registers and SRAMs on its own parasitics, and it chooses the longest delay cell of the table that fits both the skew budget and that slack less 0.15 ns. A leaf gets a shorter cell than the skew rule asks for, or none when even the ``clkbuf_2`` (0.255 ns) does not fit. Every cell is chosen before any goes in, so every slack is read on the same timing. The padding runs twice: the second round pads again, behind the first pad, each leaf that the first left early, with the same rules. A delay cell falls short of its table delay on some leaves: in a trial on the layout of h1, a ``clkdlybuf4s25_2`` (0.55 ns in the table) gave 0.45 ns ahead of ``clkbuf_leaf_88_clk_core_regs``, whose clock the tree split had sped up, and left its registers 0.58 ns before the latest of the core domain on estimates. The second round padded 6 more leaves and brought the spread on estimates to 0.375 ns. Because a pad only moves slack from the paths that its leaf launches to the paths that end there, a slack read before the other pads is never better than the slack after them.
 
 The margin of 0.15 ns covers the 0.12 ns by which the routed slack of the repaired paths of run ``b1`` fell short of their estimates, and the 0.03 ns that the stage's setup repair keeps. In ``b1`` the pads took the worst setup slack at the slow corner from +0.105 to -0.157 ns, repair won back +0.013 ns on estimates, and the routed layout missed by 0.109 ns from ``rep_read_address[1]`` into a grant clock gate. The grant clock gates take the clock about 2 ns before the registers, so the paths into their enables have the least slack to give.
 
@@ -475,7 +475,7 @@ The automotive-grade revision of the block is an ECO on the routed base layout. 
 
 The sign-off configuration cannot state the two new values. ``[limits]`` takes only the bars that ``signoff help limits`` lists, and the transition limit and the clock uncertainties come from the locked limits file, which no other file may set again. The sign-off command therefore judges the ECO against the patched constraints, and ``make eco`` fails if the patch did not set both values in both modes.
 
-``make eco`` takes the base layout from ``ECO_BASE`` (``$(BUILD)/final`` unless you set it) and writes into ``$(BUILD)/eco``. It extracts the base at the three corners, and repairs it in one session a corner, like the fix stage. Every session repairs slew and capacitance at its corner and hold with a margin of 20 ps, and the slow session also repairs setup. Each session times the nets that keep their wires on the base extraction and the changed nets on estimates. The typical and fast sessions keep 2 and 3 ns of setup margin, as in the fix stage. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. A last session routes globally afresh and routes the changed nets in detail, places fill and writes ``$(BUILD)/eco/route``. The router cannot clear a marker between an untouched net, which keeps its wires, and a changed one, and a second detailed route in the same session keeps the first one's markers. The route therefore runs in passes of one session each, up to seven. The first routes the changed nets in 10 iterations, and each later pass takes the wires off the nets at the last pass's markers or, with none left, adds antenna diodes, and routes again. A frozen net (clock tree or port) keeps its wires where another net at the marker can move, since antenna repair adds no diode to it. The routed ECO is then extracted, and a second slow-corner session repairs it from that extraction with 10% of the transition limit in hand, since nets that the passes reroute can come out longer than their estimates. What it changes is routed in passes the same way into ``$(BUILD)/eco/final``.
+``make eco`` takes the base layout from ``ECO_BASE`` (``$(BUILD)/final`` unless you set it) and writes into ``$(BUILD)/eco``. It extracts the base at the three corners, and repairs it in one session a corner, like the fix stage. Every session repairs slew and capacitance at its corner and hold with a margin of 20 ps, and the slow session also repairs setup. Each session times the nets that keep their wires on the base extraction and the changed nets on estimates. The typical and fast sessions keep 2 and 3 ns of setup margin, as in the fix stage. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. A last session routes globally afresh and routes the changed nets in detail, places fill and writes ``$(BUILD)/eco/route``. The router cannot clear a marker between an untouched net, which keeps its wires, and a changed one, and a second detailed route in the same session keeps the first one's markers. The route therefore runs in passes of one session each, up to seven. The first routes the changed nets in 10 iterations, and each later pass takes the wires off the nets at the last pass's markers or, with none left, adds antenna diodes, and routes again. A frozen net keeps its wires where another net at the marker can move. The detailed router still tears up and reroutes frozen wires beside the changed nets: in run h1 two pass-through hops and ``clknet_2_0_0_clk_pix_regs`` came over the antenna ratio that way and kept it through the last passes, since the passes then gave no frozen net a diode or a new route. A pass after one with antenna nets and no markers therefore takes the wires off every net over the ratio, frozen ones too, since a frozen net's wires are not frozen, and lifts long lower-layer runs into a higher layer near the gates in the global route (``repair_antennas -jumper_only``), for every net, frozen nets included, before the detailed route. Its diode step keeps the clock tree's nets and the port nets from diodes, since the ECO may not change their pins, and lets the pass-through hops between their repeaters take diodes, as in the route stage. In a trial on pass 3 of h1's ECO (10 antenna nets, 3 of them frozen), the jumpers alone left the two hops at 429 on met2 for 400, and with their diodes the pass left no marker and no antenna net. The routed ECO is then extracted, and a second slow-corner session repairs it from that extraction with 10% of the transition limit in hand, since nets that the passes reroute can come out longer than their estimates. What it changes is routed in passes the same way into ``$(BUILD)/eco/final``.
 
 The clock nets, the clock tree's buffers, inverters and delay cells, and the nets at the ports are set dont_touch. Registers, clock gates and macros are kept in their sizes by ``set_dont_use`` and stay in place because they are locked during legalization. They are not set dont_touch, because in this OpenROAD a dont_touch instance also keeps its pin connections, and ``repair_design`` stops with RSZ-3006 at the first net that needs a buffer in front of such a pin.
 
