@@ -137,6 +137,44 @@ foreach inst [$block getInsts] {
 # met with 30% in hand on estimates: with 10%, the ECO of run c8 left 48 pins at 1.0 to 1.207 ns at the slow corner
 # once its changed nets were routed (u_deskew_control.matched_stage[134] and the nets that it drives). The round
 # after the first route sets ECO_SLEW_MARGIN, since it times every net on its extraction.
+# On the ECO's own extraction, list the nets with a pin over the transition limit before repair. repair_design
+# times a net that it takes up on placement estimates, so a net whose route came out long is left as it is: in run
+# i1, u_deskew_control.matched_stage[97] was routed at 94 fF (43 fF in the base) by the ECO's route passes, read
+# 1.372 ns for 1.0 ns, and two verify rounds left it, since their repair found it within the limit on estimates and
+# changed nothing. Such a net that the repair leaves unchanged loses its wires below, so that it is routed afresh.
+set over_nets [dict create]
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    step "slew violators"
+    tee -file $out_dir/slew_before.rpt -quiet [list report_check_types -max_slew -violators -digits 3]
+    set text [exec cat $out_dir/slew_before.rpt]
+    set listed [regexp -all -line {\(VIOLATED\)\s*$} $text]
+    set found 0
+    foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)\s*$} $text] {
+        incr found
+        set slash [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name of the slew report"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: no net at $pin_name of the slew report"
+        }
+        set net [$iterm getNet]
+        if {![$net isDoNotTouch] && ![$net isSpecial]} {
+            dict set over_nets [$net getName] 1
+        }
+    }
+    if {$found != $listed} {
+        error "eco: $listed pins over the transition limit in $out_dir/slew_before.rpt, $found read"
+    }
+    puts "eco: $found pins over the transition limit on [dict size $over_nets] nets before repair"
+}
+
 step "repair design"
 set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 30}]
 repair_design -slew_margin $slew_margin -cap_margin 20
@@ -213,7 +251,16 @@ dict for {net pins} $after {
     }
     incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+set detoured 0
+dict for {name value} $over_nets {
+    if {![dict exists $after $name] || ![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} continue
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$db_net getWire]
+    incr detoured
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again, $detoured of them over the transition limit and unchanged by the repair"
 global_connect
 write_db $out_dir/$design.odb
 
@@ -222,6 +269,7 @@ set summary [open $out_dir/eco.txt w]
 puts $summary "cells_added $added"
 puts $summary "cells_legalized $legalized"
 puts $summary "rerouted_nets $rerouted"
+puts $summary "detoured_nets $detoured"
 close $summary
 puts [exec cat $out_dir/eco.txt]
 puts [format "eco %s: finished in %.1f s" $corner [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
