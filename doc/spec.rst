@@ -481,7 +481,7 @@ The clock nets, the clock tree's buffers, inverters and delay cells, and the net
 
 The routed ECO is then verified on its own extraction. Both modes are timed at the three corners, one session each, against the patched constraints, and a figure misses its limit when setup or hold slack is negative or a pin is over its transition or capacitance limit. The transition limit and the hold uncertainty are read from the patched constraints (``set_max_transition`` and ``set_clock_uncertainty -hold``) into ``$(BUILD)/eco/constraints/limits.txt``. ``make eco`` stops if either value is missing from a mode, is set more than once, keeps the base value or differs between the two modes.
 
-While a figure misses its limit, a verify round repairs the layout from that extraction with the recipes of the second slow-corner session. A session runs at each corner that misses, in the order slow, typical, fast. A setup miss at any corner is repaired in the slow session, since only that session repairs setup. What the sessions change is routed in passes as in the route stage, and the routed round is extracted and verified again. The rounds aim at the margins below, which cover the difference between estimated and extracted parasitics on the nets that a round changes. Note that the margins are aims for the repair, and only the limits decide whether another round runs.
+While a figure misses its limit, a verify round repairs the layout from that extraction with the recipes of the second slow-corner session. A session runs at each corner that misses, in the order slow, typical, fast. A setup miss at any corner is repaired in the slow session, since only that session repairs setup. Every session that reads the ECO's own extraction first lists the nets with a pin over the transition limit, and each of them that the repair leaves unchanged loses its wires, so that the route passes route it afresh: ``repair_design`` times a net that it takes up on placement estimates, so it leaves a net whose route came out long. In run i1, ``u_deskew_control.matched_stage[97]`` came out of the ECO's route passes at 94 fF, against 43 fF in the base, and read 1.372 ns for 1.0 ns; both verify rounds left it, since their repair changed nothing. Routed afresh on that layout (trial ``d1``), it left no pin over the limit at the slow corner. What the sessions change is routed in passes as in the route stage, and the routed round is extracted and verified again. The rounds aim at the margins below, which cover the difference between estimated and extracted parasitics on the nets that a round changes. Note that the margins are aims for the repair, and only the limits decide whether another round runs.
 
 .. list-table::
    :header-rows: 1

@@ -6,6 +6,9 @@ Release 1.1 changes the RTL in two places and the fix stage and the ECO in their
 * ``g1``: the RTL of 4c8def0 (grant clock gate enables from flops) with the flow of 8642ee6, ``make fix THREADS=4``.
 * ``g2``: the RTL, bench and flow of 5c5d175 (the release count of ``injection_select`` as well, and the fix stage's padding limit and routed check), ``make fix views THREADS=8``, then ``make -k -j2 signoff-command signoff-scripts signoff-scan THREADS=8 SIGNOFF_JOBS=6``. Its fix scripts differ from those of later commits only in comments.
 * ``h1``: ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` of 5ae2ac5 (the RTL of a887bc7, with the review fixes of ``injection_select``), then ``signoff run --release`` on both configurations of its layouts.
+* ``k1`` to ``k4`` and ``j1``, ``j2``: trials of the fixes of ``h1``'s two ECO misses on copies of ``h1``'s own databases (below).
+* ``i1``: ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` of 388828f in a clone beside the lock, in a copy of ``h1``'s build folder. The RTL and every input of synthesis to the route stage are those of ``h1``, so make, which redoes a stage when the content of its inputs changes, began at the fix stage. It is not a run from an empty build folder.
+* ``d1``: the ECO's last repair of b79e391 on ``i1``'s routed ECO, routed and extracted by the ECO's own scripts outside make, then ``signoff run --release`` on that layout.
 
 Grant clock gates
 -----------------
@@ -169,3 +172,86 @@ Besides the slew miss, 3 nets break an antenna rule in the ECO that did not in t
 ``signoff run signoff/alyssum_dli_eco.toml --release --out build/signoff/eco_release -j 4 -D build=build -D base=build/final`` was started on the same layout beside the make run's ECO sign-off. It had not ended when this record was written, after 2 hours, and it was stopped unfinished at the end of the working session. By then it had passed 15 checks and failed ``antenna`` and ``electrical`` with the same items as above, so it cannot read SIGNOFF PASS. A separate ``--only antenna`` run with the pending rows below in place read ``open: antenna``, which shows that the sign-off command reads those rows.
 
 The ECO revision of release 1.1 is not signed off. Both misses are listed in ``signoff/pending`` with these figures and causes. Only one attempt was made at them, the ECO's own routed check with its two repair rounds, and both fixes named above need the ECO built again, the first also the base.
+
+Trials on the layout of h1
+--------------------------
+
+The two misses of ``h1``'s ECO were judged on copies of ``h1``'s own databases before the next make run, at the slow corner, each trial a script of its own outside the make flow. None of them wrote into a build folder that a record reads.
+
+* ``k1``: the fix stage's slow session on ``h1``'s routed layout, stopped before the skew pads, with the tree's own nets held to 0.85 ns and each group of far loads moved to a copy of its driver halfway between the driver and the group. All 11 loads of ``clknet_4_12_0_clk_core_regs`` read 0.92 to 1.05 ns, since the driver's slow edge reaches its near loads too, so the groups held every load; the first version of the split then left the driver with a diode alone. After the split the same loads still read 0.93 to 1.05 ns: a second ``read_spef`` in one session had left the first read's delays in place. With ``sta::delays_invalid`` after the read, the far pad read 0.315 ns.
+* ``k2``: as ``k1``, with the delays invalidated and the group nearest the driver left on it. No tree pin was over 0.85 ns, but the copies halfway to the loads hung the long wire on ``clknet_3_6_0_clk_core_regs``, the driver's input net, whose other branch (``clkbuf_4_13_0_clk_core_regs``) came 0.15 ns later (3.499 ns against 3.351 routed in ``h1``). Its leaves became the latest of the core domain at 5.920 ns, 0.13 ns after the rest, and the pads rose from 398 to 521. A make run started with this version was stopped in its fix stage.
+* ``k3``: the copies beside the driver. The input net's other branch read 3.378 ns, no tree pin was over 0.85 ns (the far pad 0.476 ns), and the latest core register was 5.766 ns, in the clock gate tree's ``clkbuf_4_2__f_clk_axi_regs`` as in ``h1`` (5.772 ns routed). With the split, the near loads of the net sped up, and the pads then left ``clkbuf_leaf_88_clk_core_regs`` at 5.183 ns, 0.58 ns before the latest: its ``clkdlybuf4s25_2`` gave 0.45 ns for the table's 0.55 ns. A make run started with this version was stopped in its fix stage.
+* ``k4``: ``k3`` with a second round of pads. The second round padded 6 more leaves, and the core registers spread from 5.391 to 5.766 ns on estimates, against 5.413 to 5.787 ns in ``h1``'s log. This is the version of the make run ``i1``.
+* ``j1``: pass 4 of the ECO's route on ``h1``'s pass 3 (10 antenna nets, 3 of them frozen), with every antenna net's wires taken off, frozen ones too, and ``repair_antennas -jumper_only`` after the global route. ``clknet_2_0_0_clk_pix_regs`` came under the ratio; the two pass-through hops stayed over it on met2 (429.2 for 400), and 3 free nets took diodes.
+* ``j2``: ``j1`` with the pass-through hops, which are frozen against repair and not against diodes, allowed diodes while the clock tree's and the ports' nets stay special. The pass left 0 router markers and 0 antenna nets, in 19 minutes at 4 threads.
+
+Run i1: the base
+----------------
+
+``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` ran in a clone beside the lock whose build folder was a copy of ``h1``'s. The clone was moved three minutes in from a commit with the same flow files to 388828f, which adds only ``doc/spec.rst`` and ``signoff/pending``. Since make redoes a stage when the content of its inputs changes, and every input of synthesis to the route stage, the thread count among them, is that of ``h1``, the run began at the fix stage and took ``h1``'s route stage as its input. Runs repeat exactly on one machine at one thread count, so these stages are the ones that a run from an empty build folder would have made here, but ``i1`` is not such a run.
+
+The fix stage took 31 minutes. Its slow session split ``clknet_4_12_0_clk_core_regs`` onto two copies of its driver (2 and 4 far loads), padded 377 leaves in its first round and 6 in its second (383 delay cells, against 398 in ``h1``), and read the core registers from 5.391 to 5.766 ns and the pixel registers from 4.045 to 4.413 ns on estimates. Its routed check met every corner in its first round, with no repair:
+
+::
+
+    fix verify: route_0, checked in round 1 with 2 repair rounds allowed
+    slow     setup 0.131 ns, hold 0.119 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    typical  setup 3.283 ns, hold 0.077 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    fast     setup 3.925 ns, hold 0.051 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    result met
+
+On the final base layout's SPEF at ss_100C_1v60, read with a plain ``openroad`` session outside the flow, the slowest clock net is ``clknet_4_6__leaf_clk_pix_regs`` at 0.681 ns, and the former ``clknet_4_12_0_clk_core_regs`` is no longer over 0.6 ns (1.052 ns in ``h1``). The sign-off command, run beside the ECO, read::
+
+    SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+            note: 16 figures were written to runs/signoff.csv, not compared
+
+    slack       setup +0.13394 ns at ss_100C_1v60 (cap_read_address[0] to u_capture_writer.write_pointer[10]);
+                hold +0.29934 ss, +0.073861 tt, +0.049073 ff
+    clocks      port skew 0.23882 ns for 0.5 (clk_core, ss); clock-pin slew 141.38 ps for 150 at tt, 0 of 10,035 over
+    electrical  0 pins over 1.5 ns (worst u_cap_b0_hi.u_macro/addr0[2], 1.065 ns at ss); 0 over capacitance
+    antenna     0 nets;  ir 0.122% VDD, 0.139% VSS;  drc, lvs, routing, gatesim, equiv, rtl, crossings: pass
+    bench       16 runs pass, 10.3 s of simulation beside the ECO
+    mutants     28 of 30 (93%), control 18 of 20 (90%);  coverage 98.3% of lines, 98.2% of branches
+    figures     37,968 logic cells, cell area 640,345 um2, wire 3.884 m, power 138.0 mW (workload at tt)
+
+``record`` compared nothing, as the run wrote its own figures. The setup slack is 0.151 ns less than ``h1``'s, on the same path; the fix stage's own reading fell by about as much (0.131 against 0.282 ns), after the two tree copies and the padding on fresh timing. The project's checks passed on the same layout, and each failing twin failed: ``floorplan-final`` (44.4%, outline 3,576.0 x 1,800.6 um), ``check-skew-fix`` (core and pixel 0.413 and 0.407 ns at ss, 0.253 and 0.237 at tt, 0.161 and 0.164 at ff, for 0.6), ``hold-area`` (833 cells, 1.30%), ``scan-check`` (4 x 1,308 to 1,309 pixel flops, 4 x 1,200 core flops), ``scan-sim``, ``views-sdc-bad`` and ``fix-verify-bad``. The worst paths of every mode and corner are in ``runs/i1_paths.txt``, and the routed layout in ``runs/routed_i1.png``.
+
+Run i1: the ECO
+---------------
+
+The same make run built the ECO on ``i1``'s base with its existing patch and limits, in 2 h 33 min to its GDS: the repair sessions 7 minutes, the first route passes 93 minutes, the second slow-corner repair and its route 16 minutes, and the routed check 36 minutes, of which 8 were a second check of the same layout, which make ran again once the first check's layout had replaced the one in ``eco/final``. The route passes ran as follows (markers, then nets over the antenna ratio):
+
+::
+
+    pass 1: 5,039 nets routed, 4,583 markers, 122 antenna nets
+    pass 2: 2,666 nets routed (at the markers), 0 markers, 6 antenna nets (pt_req_hop_106_segment_2 among them)
+    pass 3: the 6 antenna nets routed again, with jumpers; 698 markers, 1 antenna net (u_axil_regs.read_value[6])
+    pass 4: 152 nets routed (at the markers), 0 markers, 1 antenna net after its diode step
+    pass 5: that net routed again, 0 markers, 0 antenna nets
+
+So the frozen nets that ``h1`` left over the antenna ratio did not recur, and the pass-through hop that came over it in pass 2 was mended. Pass 3 stopped on a pin without an access point once (DRT-1231 at ``place5963/X``) and routed that net again, as the script allows. The second slow-corner repair added 6 cells and routed 68 nets. The routed check then found 17 pins over the 1.0 ns transition limit at ss_100C_1v60; its first round repaired 12 of them (6 buffers, 6 resized cells, 33 nets routed), and its second changed nothing, so it ended with the miss printed:
+
+::
+
+    eco verify: margins setup 0.195 ns at the slow corner (aim 0.120), slew slack -0.372 ns (aim 0.150)
+    eco verify: MISS func ss_100C_1v60 slew 5 pins over, worst 1.372 ns (limit 1.0 ns)
+    eco verify: MISS shift ss_100C_1v60 slew 5 pins over, worst 1.372 ns (limit 1.0 ns)
+
+The 5 pins are one net, ``u_deskew_control.matched_stage[97]``: the Q pin of its ``sdfrtp_1`` and four loads within 150 um of it. The ECO's route passes routed it at 94 fF of extracted capacitance, against 43 fF in the base. The repair times a net that it takes up on placement estimates, on which the net is within the limit, so it changed nothing, and no round could mend it. No clock net is among the pins over the limit. The fix, in b79e391, is for every session that reads the ECO's own extraction to route such a net afresh when its repair leaves it unchanged; trial ``d1`` below judged it on this layout. The project's checks of the ECO passed: ``eco-check`` (880 of 109,080 base instances moved, 0.81%, with the macros, pass-through registers and clock tree unchanged) and ``eco-hold-area`` (834 hold cells, 1.28%), and each failing twin failed.
+
+Trial d1: the ECO's last repair on i1's routed ECO
+--------------------------------------------------
+
+``d1`` ran the ECO's repair session of b79e391 on the layout that ``i1``'s routed check left in ``eco/final``, at the slow corner with its extraction and the check's repair constraints, as a verify round does, outside make at 4 threads. It listed 5 pins over the limit on one net, added and resized nothing, and took the wires off that net alone. One route pass of the ECO's own script routed it with 0 markers and 0 antenna nets, and the extraction and timing report of the ECO read, at ss_100C_1v60 in the functional mode::
+
+    mode  corner  setup_wns  hold_wns  slew_pins  slew_worst  cap_pins  slew_slack
+    func  slow    0.195      0.323     0          0.000       0         0.065
+
+The layout, with a GDS streamed by the flow's own command, was put in a folder of its own with ``i1``'s ECO constraints. On it, ``eco-check`` passed (880 of 109,080 base instances moved, 0.81%; macros, pass-through registers and clock tree unchanged) and ``eco-hold-area`` passed (834 hold cells, 1.28%).
+
+``signoff run signoff/alyssum_dli_eco.toml --release -j 5`` with ``eco`` set to that folder and ``base`` to ``i1``'s base, beside ``i1``'s ECO sign-off, took 2 h 24 min and read::
+
+    SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with setup +0.198 ns at ss_100C_1v60, ``electrical`` and ``antenna`` passed, and ``record`` (18 items) compared with the ECO figures that ``i1`` wrote. The make run's own ECO sign-off read ``SIGNOFF FAIL alyssum_dli_eco (not signed off): 29 passed; failed: electrical`` on the 5 pins above, with setup +0.198 ns and hold +0.325 ss, +0.042 tt, +0.036 ff. The fix is committed (b79e391) but no make run of it has been made, so release 1.1 is not named by a commit yet, and ``signoff run --release`` was not run on ``i1``'s base.
+

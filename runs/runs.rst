@@ -436,3 +436,94 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - 0 router markers; 3 antenna nets
      - 0.654
      - release_1_1
+   * - k1: tree split, copies halfway, on h1's layout
+     - trial script on h1's route stage
+     - fix stage's slow session up to the pads: split timed on the first read's delays (loads still 0.93 to 1.05 ns); with the delays invalidated, the far pad 0.315 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_1_1
+   * - k2: as k1, delays invalidated
+     - trial script; a make run of it stopped in the fix stage
+     - copies hang the long wire on the input net: its other branch 0.15 ns later, latest core register 5.920 ns, 521 pads
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_1_1
+   * - k3: copies beside the driver
+     - trial script; a make run of it stopped in the fix stage
+     - no tree pin over 0.85 ns (far pad 0.476 ns), latest core register 5.766 ns; one leaf left at 5.183 ns by a short pad
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_1_1
+   * - k4: k3 and a second round of pads
+     - flow of 69a22bd
+     - core registers 5.391 to 5.766 ns on estimates, 383 pads; the version of run i1
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_1_1
+   * - j1: ECO antenna pass with jumpers, on h1's ECO pass 3
+     - trial script
+     - clknet_2_0_0_clk_pix_regs under the ratio; two pass-through hops still over (429.2 on met2 for 400)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_1_1
+   * - j2: j1 with diodes on the pass-through hops
+     - flow of 69a22bd
+     - 0 router markers, 0 antenna nets in one pass
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - release_1_1
+   * - i1: make signoff from the fix stage on, base
+     - 388828f
+     - ``make -j2 signoff SIGNOFF_FLAGS=--record`` in a copy of h1's build folder (synthesis to route unchanged in content, so taken from h1): SIGNOFF PASS, 29 checks
+     - +0.134 / 0 (sign-off)
+     - not read apart
+     - +0.049 ns fast, +0.074 typical, +0.299 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.640
+     - release_1_1
+   * - i1: ECO on that base
+     - 388828f
+     - built by the same make run; routed check MISS (5 pins of one detoured signal net at 1.372 ns for 1.0 ns); sign-off fails ``electrical`` alone, 29 checks passed; 0 antenna nets
+     - +0.198 / 0 (sign-off)
+     - not read apart
+     - +0.036 ns fast, +0.042 typical, +0.325 slow (sign-off, 60 ps uncertainty)
+     - 0 (ECO global route)
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.654
+     - release_1_1
+   * - d1: ECO repair of b79e391 on i1's ECO
+     - b79e391 (ECO scripts), outside make
+     - the detoured net routed afresh; ``signoff run --release``: SIGNOFF PASS, 31 checks
+     - +0.198 / 0 (sign-off)
+     - not read apart
+     - slow +0.323 (ECO report); sign-off hold passed
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.654
+     - release_1_1
+
