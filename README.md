@@ -50,7 +50,7 @@ The test command is `bash .ci/run`, which installs what it needs and runs `make 
 - `signoff lock`, the reference model's tests (`pytest tests`), the four-state Icarus check that no control output is unknown after reset (and the same check failing with the resets left unknown), and `signoff run signoff/alyssum_dli.toml --only lock,design,bench,mutants,coverage`;
 - the flow through placement with scan (`make ci-flow`), which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; `make floorplan-check`, which holds the placed design to the floorplan targets (and `floorplan-check-bad`, which must fail on a rotated macro); `make scan-check`, which traces the eight chains (and `scan-check-bad`, which must fail on a broken chain); and `signoff run --early` on the placed database.
 
-The clean-checkout CI run of c6299b7, with an empty HOME, passed (11 checks) in 34 minutes with `THREADS=8` and `SIGNOFF_JOBS=6` on an otherwise idle machine, most of it in the mutants of the sign-off command; the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
+The clean-checkout CI run of c6299b7, with an empty HOME, passed (11 checks) in 34 minutes with `THREADS=8` and `SIGNOFF_JOBS=6` on an otherwise idle machine, most of it in the mutants of the sign-off command. That of 388828f passed (11 checks) in 80 minutes with `THREADS=4` and `SIGNOFF_JOBS=4`, beside run `i1`; the defaults are 8 threads for the flow and 6 for the sign-off command. Other targets:
 
 | Target | What it does |
 |---|---|
