@@ -255,3 +255,4 @@ The layout, with a GDS streamed by the flow's own command, was put in a folder o
 
 with setup +0.198 ns at ss_100C_1v60, ``electrical`` and ``antenna`` passed, and ``record`` (18 items) compared with the ECO figures that ``i1`` wrote. The make run's own ECO sign-off read ``SIGNOFF FAIL alyssum_dli_eco (not signed off): 29 passed; failed: electrical`` on the 5 pins above, with setup +0.198 ns and hold +0.325 ss, +0.042 tt, +0.036 ff. The fix is committed (b79e391) but no make run of it has been made, so release 1.1 is not named by a commit yet, and ``signoff run --release`` was not run on ``i1``'s base.
 
+The worst paths of every mode and corner are in ``runs/i1_eco_paths.txt`` (``i1``'s ECO) and ``runs/d1_eco_paths.txt`` (``d1``).
