@@ -226,11 +226,11 @@ The mends of commit a887bc7 to ``injection_select`` (``release_number``, ``relea
      - Covered by
    * - Core reset while a frame plays (610-entry frames, offset 10). ``core_reset_at_pix`` is high from slot 1610, the slot of a release, to slot 1639. The flushed frame underruns in every slot from 1610 until the VSYNC at 2000, where it ends. ``underrun_total`` is held at 0 through the reset, but ``underrun_seen`` is not, so in slot 1640 it still holds the underrun of slot 1639 and adds it to the total. The event of the VSYNC at 2000 carries 361 underruns, the 360 slots from 1640 to 1999 and one slot of the reset. The specification (Units and data flow) says that the reset clears what was counted for the next event, because those counts belong to the dropped frames, and the 360 slots after the reset belong to the same dropped frame. The interface document (Clocks and resets) says that such a frame underruns, but not whether those slots count in ``REPLAY_UNDERRUNS``. On the scratch bench, with 610-entry frames playing back to back and a core reset of 320 ns in mid-frame, ``REPLAY_UNDERRUNS`` reads 0 right after the reset and then 200 in every live frame at 75 MHz, where the flushed frame showed 224 empty slots and 25 of them in the reset. At 25 MHz it reads 221, for 228 empty slots with 8 in the reset.
      - low
-     - open
-     - ``release_review`` with ``+case=underruns_reset`` at 25 and 75 MHz, a listed bench miss that fails on this RTL (3 errors each)
+     - The slots of a flushed frame are not counted: ``underrun_counted`` masks ``underrun`` while a flushed frame continues (``continuing`` and ``frame_flushed``) and in every slot of the reset, so the specification (Units and data flow) now states that those slots do not count in ``REPLAY_UNDERRUNS``. A frame that starts at the VSYNC that ends the flushed one is counted as before.
+     - ``release_review`` with ``+case=underruns_reset`` at 25 and 75 MHz, kept in the listed bench misses as a regression run. It failed on the RTL before the fix (3 errors each) and passes with it (``REPLAY_UNDERRUNS`` reads 0 in the three live frames after the reset)
    * - The specification (Units and data flow) and the comment above ``g_release_timer`` say that at most one timer is busy after a VSYNC. With ``REPLAY_OFFSET`` at 600, both timers are busy in the slot after each VSYNC from 1200 to 2400 (``release_armed`` 11, countdowns 199 and 599), because the timer loaded at the VSYNC before still has 200 slots to count. What holds is that at a VSYNC at most one timer is busy and not late, so the timed release finds a free one. The same paragraph says that a slot carries two or three releases when the offset is lowered by exactly one live frame. Lowering it by two frames (800 to 0) also puts two releases in one slot (the VSYNC at 1600 below), and three need the offset lowered twice (800, 400, 0).
      - low
-     - the specification (Units and data flow) is corrected; the comment above ``g_release_timer`` still gives the old statement, because the RTL of release 1.1 was frozen for its layout
+     - the specification (Units and data flow) and the comment above ``g_release_timer`` are corrected
      - not covered by a bench test
    * - Offset lowered by one frame while frames wait (610-entry frames, 400 to 0 from the VSYNC at 1200). At 1200 the timer loaded at 800 falls due with the VSYNC release, ``release_number`` is 2, one starts frame 0 and the other is a slip, so ``release_count`` goes from 0 to 1. The VSYNC releases at 1600, 2000 and 2400 are slips too, and the frames start back to back at 1200, 1810, 2420, 3030 and 3640. The last ends at 4249, live pairs come back at the VSYNC of 4400, and the events carry four slips in all. Holds.
      - none

@@ -38,7 +38,7 @@ Clocks and resets
      - Other domain
    * - ``rst_core_n`` alone
      - Registers return to their reset values. Both rings are emptied, a pending write beat and every outstanding read request are dropped, and no link or AXI transfer is accepted until the reset ends.
-     - The live path keeps running. The core side of both FIFOs is flushed, and a replayed frame that is playing underruns and is finished with blanking. When the reset ends the registers send every pixel-domain setting again with their reset values (live, VESA, offset 0), and the pixel domain applies them at the next live VSYNC.
+     - The live path keeps running. The core side of both FIFOs is flushed, and a replayed frame that is playing underruns and is finished with blanking; its empty slots do not count in ``REPLAY_UNDERRUNS``. When the reset ends the registers send every pixel-domain setting again with their reset values (live, VESA, offset 0), and the pixel domain applies them at the next live VSYNC.
    * - ``rst_pix_n`` alone
      - The framers, the deskew result and the pixel sides of both FIFOs are cleared, and ``phy_tx`` carries blanking with the clock lane pattern. After the reset you must train the links again.
      - The core keeps serving AXI and both links. A frame being captured ends incomplete. When the reset ends the registers send every pixel-domain setting again, which the pixel domain applies at once because it is not locked.

@@ -116,7 +116,7 @@ When you return to live, new releases stop, but the owed ones still play. The li
 
 A sample that finds sixteen taken frames waiting is refused by the replay engine, and the pixel domain must not release a frame for it. The engine flips ``refusal_toggle`` for each refused sample, and the register file sends the settings again whenever the toggle has changed, with the toggle as bit 35 of the settings word. ``injection_select`` compares the received toggle with the last one (``refusal_received``) and marks the sample as dropped (``sample_dropped``), so that the next live VSYNC releases nothing. The frame is still a replay frame, so it shows blanking or the rest of a frame that is still playing. The toggle must arrive in a slot before that VSYNC, so the interface document (Injection select) sets a minimum live frame length, which is derived in Crossings.
 
-A core reset drops every taken frame, so while it lasts ``injection_select`` clears the count, disarms both timers and marks the sample of the last VSYNC as dropped. It also clears the underruns and slips that it has counted for the next VSYNC event (``underrun_total``, ``slip_total``), because the replay engine restarts its counters from 0 and those counts belong to the dropped frames. A frame that is playing underruns, since the core side of the replay FIFO is flushed, and ends at the next live VSYNC (``frame_flushed``). Every release is therefore backed by a taken frame, and any other frame plays on through an underrun, also across a live VSYNC. A release in that slot is a slip like any other.
+A core reset drops every taken frame, so while it lasts ``injection_select`` clears the count, disarms both timers and marks the sample of the last VSYNC as dropped. It also clears the underruns and slips that it has counted for the next VSYNC event (``underrun_total``, ``slip_total``), because the replay engine restarts its counters from 0 and those counts belong to the dropped frames. A frame that is playing underruns, since the core side of the replay FIFO is flushed, and ends at the next live VSYNC (``frame_flushed``). Its empty slots after the reset, and every slot of the reset itself, are not counted (``underrun_counted``), since they belong to a dropped frame too; so ``REPLAY_UNDERRUNS`` stays at 0 after a core reset until a frame taken after the reset underruns. Every release is therefore backed by a taken frame, and any other frame plays on through an underrun, also across a live VSYNC. A release in that slot is a slip like any other.
 
 The count stops at 16, the most taken frames that the replay engine can hold. A flop beside the count (``release_pending``) holds whether the count is above zero, so the slot decision and the FIFO pop start from one flop, as they did before the count was added.
 

@@ -210,8 +210,10 @@ eco-signoff:
 	flock $(BUILD)/eco.lock $(MAKE) eco $(ECO_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) -k eco-signoff-command eco-signoff-scripts
 
+# The ECO's sign-off command mostly runs once the base's has ended, so it may be given more cores
+ECO_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 eco-signoff-command:
-	signoff run signoff/alyssum_dli_eco.toml --out $(BUILD)/signoff/eco -j $(SIGNOFF_JOBS) -D build=$(BUILD) \
+	signoff run signoff/alyssum_dli_eco.toml --out $(BUILD)/signoff/eco -j $(ECO_SIGNOFF_JOBS) -D build=$(BUILD) \
 		-D base=$(ECO_BASE) $(SIGNOFF_FLAGS)
 
 eco-signoff-scripts: eco-check eco-check-bad eco-hold-area eco-hold-area-bad

@@ -68,6 +68,7 @@ module injection_select (
     logic        active;
     logic        discard;
     logic        underrun;
+    logic        underrun_counted;
     logic [1:0]  slip;
 
     logic        underrun_seen;
@@ -145,8 +146,9 @@ module injection_select (
     end
 
     // Time each release from its VSYNC. Two timers cover an offset of up to two frames. A timer that has
-    // passed one VSYNC (release_late) and is still counting at the next is released there and freed, so at
-    // most one timer is busy after a VSYNC and a timed release always finds a free one.
+    // passed one VSYNC (release_late) and is still counting at the next is released there and freed, so at a
+    // VSYNC at most one timer is busy and not late, and the timed release of that VSYNC always finds a free one.
+    // Both can be busy after it, with an offset above one live frame.
     for (genvar i = 0; i < 2; i++) begin : g_release_timer
         assign timer_due[i] = release_armed[i] & (release_countdown[i] == 24'd0);
         assign timer_busy[i] = release_armed[i] & ~timer_due[i];
@@ -255,14 +257,19 @@ module injection_select (
         end
     end
 
-    // Count underruns and slips one edge late, which keeps the slot decision off the adders.
+    // Count underruns and slips one edge late, which keeps the slot decision off the adders. The slots of a
+    // frame that a core reset flushed are not counted: its entries were dropped with the replay FIFO, so it plays
+    // on empty until its VSYNC, and the replay engine restarted its counts with the reset. Nor is a slot of the
+    // reset itself, which the clear below would otherwise miss by one edge.
+    assign underrun_counted = underrun & ~(continuing & frame_flushed) & ~core_reset;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             underrun_seen <= 1'b0;
             slip_seen <= '0;
             vsync_seen <= 1'b0;
         end else begin
-            underrun_seen <= underrun;
+            underrun_seen <= underrun_counted;
             slip_seen <= slip;
             vsync_seen <= live_vsync;
         end
