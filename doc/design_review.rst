@@ -276,3 +276,65 @@ The mends of commit a887bc7 to ``injection_select`` (``release_number``, ``relea
      - none
      - none needed
      - ``replay`` (the backlog of 60-entry frames in live frames of 36 pixel clocks, with the settings handshake idle), not covered at the worst-case delay
+
+Review of the underrun count across a core reset
+------------------------------------------------
+
+The change of commit f857529 to ``injection_select`` (``underrun_counted``, which leaves out the slots of a flushed frame and of the reset) was reviewed against the interface document (Clocks and resets, Injection select, Replay, Registers) and the specification (Resets, Units and data flow), one case at a time through the RTL and its connection in ``alyssum_dli`` (``core_reset_at_pix``, the VSYNC event handshake and ``REPLAY_UNDERRUNS``). A case is marked as holding only where it was worked in full. Slot numbers come from a testbench of ``injection_select`` alone under Icarus, with live frames of 400 pixel clocks, a live VSYNC in every slot that is a multiple of 400, 610-entry frames at offset 10 unless stated, and a core model that takes each VSYNC event outside the reset, adds its counts to ``REPLAY_UNDERRUNS`` and puts a whole frame into the replay FIFO for each replay sample. The core model and the FIFO are cleared with the reset. On the RTL before the change the same testbench gives the 361 underruns of the previous section. Register figures come from the bench's ``release_review`` test, with ``underruns_reset`` and with a case run on a scratch copy of the bench, which is not part of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 30 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Core reset while a frame plays (``core_reset_at_pix`` from slot 1610, the slot of a release, to 1639). In slot 1610 ``underrun`` is 1 and ``underrun_counted`` is 0 because of ``core_reset``. From 1611 ``frame_flushed`` is 1 and the frame is ``continuing``, so every empty slot to 1999 is masked, and ``underrun_seen`` is 0 in slot 1640, the first after the reset. At the VSYNC of 2000 ``continuing`` falls, and nothing starts, since ``release_pending`` is 0, both timers are disarmed and ``sample_dropped`` is 1. The 390 empty slots from 1610 to 1999 are not counted and every event from 2000 on carries 0 underruns, where the RTL before the change sent 361. The bench read ``REPLAY_UNDERRUNS`` as 0 right after a core reset of 320 ns and in each of the three live frames that follow, at 25 and at 75 MHz. Holds.
+     - none
+     - none needed
+     - ``release_review`` with ``+case=underruns_reset`` at 25 and 75 MHz, in the listed bench misses
+   * - Core reset longer than a live frame (1610 to 2459, over the VSYNCs of 2000 and 2400). The flushed frame ends at 2000, because ``frame_flushed`` is already 1 there. The events raised at 2001 and 2401 are taken at once by ``event_ready``, which ``core_reset_at_pix`` holds high, and never reach the core. ``frame_flushed`` stays at 1 from the end of the reset to the VSYNC of 2800 with nothing playing, so no slot underruns, and the events from 2800 on carry 0. On the scratch bench a core reset of 6 us at 75 MHz and of 17 us at 25 MHz left ``REPLAY_UNDERRUNS`` at 0, with the 230 empty slots of the flushed frame not counted. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Core reset shorter than one pixel clock. This is below the minimum of 320 ns in the interface document (Clocks and resets), and the pixel domain then sees ``core_reset_at_pix`` for one slot or for none. With one slot at 1610 the underruns are still masked, but the slip of that release slot is not: ``slip_seen`` takes it in slot 1611, where ``core_reset`` is already low, so ``slip_total`` keeps it and the event of 2000 carries one slip. With one slot at the VSYNC of 2000, ``replay_choice`` is still 1 in that slot, so the event raised at 2001 carries a replay sample to the core after its reset. The core takes a frame, the flushed frame plays its entries from slot 2003 with their underruns masked, and ``sample_dropped`` drops the release of that frame at 2400. A reset of 320 ns is seen for at least eight pixel slots (at 25 MHz), so the slip is cleared on the second slot and the event of a VSYNC in the first slot is dropped by ``event_ready``.
+     - none
+     - none needed, because the interface document sets the minimum reset
+     - not covered by a bench test
+   * - Core reset while nothing plays and frames wait (200-entry frames, offset 300, reset from 1720 to 1749). The frame released at 1500 has ended at 1699, and timer 0 is armed for the release at 1900. The reset disarms it in slot 1720 and sets ``frame_flushed`` and ``sample_dropped``. ``playing`` is 0, so ``continuing`` and ``underrun`` stay 0 and nothing starts before the VSYNC of 2000 or at it. Every event carries 0 underruns and no slip. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Frame that starts at the VSYNC that ends the flushed frame. It cannot occur. The reset clears ``release_count`` and ``release_pending`` and disarms both timers, and nothing can arm them before that VSYNC, where ``sample_dropped`` is still 1 and holds off both ``vsync_release`` and ``timed_release``. So ``starting`` is 0 in that slot. Were it 1, ``continuing`` would be 0 and ``core_reset`` low, and ``underrun_counted`` would equal ``underrun``. The earliest frame taken after a reset is sampled at that VSYNC and released at the next one or later, when ``frame_flushed`` is already 0. Holds.
+     - none
+     - none needed
+     - not covered by a bench test, since the case cannot be made
+   * - Real underrun of a frame taken after the reset. ``REPLAY_SELECT`` is set again before the VSYNC of 2000, so the sample of 2000 is a replay sample and its event reaches the core at 2002. With its entries 450 slots late the frame, released at 2410, underruns from 2410 to 2451, ``frame_flushed`` is 0 from 2001, and the event of 2800 carries 42. At offset 0 with the entries 400 slots late, the release slot 2400 and slot 2401 are empty and both count. On the scratch bench, with the read link stalled across the first release after a core reset of 320 ns, ``REPLAY_UNDERRUNS`` read 61 at 75 MHz and 54 at 25 MHz, equal to the empty slots counted on ``underrun`` in ``injection_select``, and the same after core resets of 6 us and 17 us. On the RTL before the change the same case failed at 75 MHz, with 207 after the flushed frame and 268 at the end. Holds.
+     - none
+     - none needed
+     - not covered by a bench test (``underruns_reset`` checks only that the count stays at 0, and ``overflow`` has no core reset)
+   * - Pixel reset during the core reset (1620 to 1629) and after it (1700 to 1709, before the VSYNC of 2000). ``rst_n`` clears ``playing``, ``frame_flushed`` and both totals. ``u_core_reset_to_pix`` resets to 0, so ``core_reset_at_pix`` reads 1 through the pixel reset and for two slots after it, which sets ``frame_flushed`` and ``sample_dropped`` again while nothing plays. The pixel reset also clears the deskew result, so no live VSYNC comes until the links are trained again. No slot is counted and every event carries 0 underruns. Holds.
+     - none
+     - none needed
+     - not covered by a bench test that places a pixel reset inside or just after a core reset
+   * - Core reset in the slot of a VSYNC. Reset from 2000: ``frame_flushed`` is still 0 there, so the frame plays on past 2000 with the slot masked by ``core_reset``, and ends at the VSYNC of 2400 after 400 uncounted slots. The event raised at 2001 is dropped at 2002. Reset from 1999: the frame ends at 2000, in the second slot of the reset. Reset from 2001, the slot after the VSYNC: ``vsync_seen`` and ``core_reset`` meet, the totals are cleared, and the event raised there is dropped at the next edge with its counts. Reset ending at 2000 (1971 to 2000): ``vsync_seen`` comes in 2001 with ``core_reset`` low, and the event carries ``mode_next``, which took ``replay_choice`` at 2000 and is 0 since the reset forced it, and ``underrun_total``, which is 0. That live event reaches the core with 0 underruns. Holds in each case.
+     - none
+     - none needed
+     - not covered by a bench test that singles out the slot
+   * - Event not yet taken when the reset comes (``event_ready`` low from 1995 to 2099, reset from 2010). The event of the VSYNC of 2000 is still pending at 2010, where ``event_ready`` follows ``core_reset_at_pix``, so it is taken and dropped with its counts. When an event waits over a later VSYNC after the reset, ``event_underruns`` adds ``underrun_total``, which holds only counted slots, so no slot of the flushed frame can enter the sum. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - Saturation near the reset (live frames of 70,000 pixel clocks, 69,000-entry frames whose entries arrive 138,000 slots after the take). The frame released at 140,000 underruns for 68,002 slots, ``underrun_total`` stops at 65,535 and ``REPLAY_UNDERRUNS`` reads 65,535 after the event of 210,000. A core reset from 210,010 clears the core's count and the total, the flushed frame's 69,990 empty slots are not counted, and the next event carries 0. Holds.
+     - none
+     - none needed
+     - not covered by a bench test
+   * - ``REPLAY_SLIPS``, ``REPLAY_PLAYED`` and ``STATUS.REPLAY_ACTIVE`` against the new rule. A reset of the minimum length clears ``slip_total`` from its second slot, after the slip of a release in its first slot, and no release comes in a later slot of the reset or at the VSYNC that ends the flushed frame. ``REPLAY_PLAYED`` and ``STATUS.REPLAY_ACTIVE`` are core registers, which the reset clears, and the flushed frame was taken before it. After the reset all three count only frames taken after it, as ``REPLAY_UNDERRUNS`` now does. The bench read ``REPLAY_SLIPS`` as 0 after a core reset with a frame waiting, at 75 MHz. Holds, apart from the reset below the interface minimum above.
+     - none
+     - none needed
+     - ``release_review`` with ``+case=slips_reset``
+   * - The README (Status and Running it) still says that the flushed frame's empty slots count in ``REPLAY_UNDERRUNS``, that the ``underruns_reset`` entries of the listed misses fail so that ``make bench-misses`` fails, and that the RTL of release 1.1 is unchanged by the fault. Both ``underruns_reset`` runs pass on the changed RTL. The specification (RTL freeze) still counts four changes since the freeze, and this fifth change to ``injection_select`` is not among them.
+     - low
+     - the specification (RTL freeze) lists the fifth change, and the README gives the status of the fix
+     - not covered by a bench test
