@@ -34,7 +34,8 @@ signoff:
 	$(MAKE) views
 	$(MAKE) -k signoff-command signoff-scripts signoff-scan eco-signoff views-eco
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run. The command refuses --release beside --record, so the
+# release bars take a run of their own once the record is written.
 signoff-command:
 	signoff run signoff/alyssum_dli.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 

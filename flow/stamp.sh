@@ -7,7 +7,9 @@
 set -eu
 stamp=$1
 shift
-new="$stamp.new"
+# Give each writer its own temporary file. Two makes that share a build folder can stamp the same stage at once, and
+# with one shared file their lines interleaved and the stamp changed.
+new="$stamp.new.$$"
 : > "$new"
 while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     if [ ! -f "$1" ]; then

@@ -9,6 +9,8 @@ Release 1.1 changes the RTL in two places and the fix stage and the ECO in their
 * ``k1`` to ``k4`` and ``j1``, ``j2``: trials of the fixes of ``h1``'s two ECO misses on copies of ``h1``'s own databases (below).
 * ``i1``: ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` of 388828f in a clone beside the lock, in a copy of ``h1``'s build folder. The RTL and every input of synthesis to the route stage are those of ``h1``, so make, which redoes a stage when the content of its inputs changes, began at the fix stage. It is not a run from an empty build folder.
 * ``d1``: the ECO's last repair of b79e391 on ``i1``'s routed ECO, routed and extracted by the ECO's own scripts outside make, then ``signoff run --release`` on that layout.
+* ``m1``: ``make -j2 signoff THREADS=8`` of f857529, the commit of release 1.1, in a clone beside the lock from an empty build folder, then the sign-off command of each revision with ``--record`` and with ``--release`` on the same build.
+* ``t1``: the ECO's antenna pass on ``m1``'s final base, outside make, as a trial of the missing fix-stage jumper pass.
 
 Grant clock gates
 -----------------
@@ -256,3 +258,83 @@ The layout, with a GDS streamed by the flow's own command, was put in a folder o
 with setup +0.198 ns at ss_100C_1v60, ``electrical`` and ``antenna`` passed, and ``record`` (18 items) compared with the ECO figures that ``i1`` wrote. The make run's own ECO sign-off read ``SIGNOFF FAIL alyssum_dli_eco (not signed off): 29 passed; failed: electrical`` on the 5 pins above, with setup +0.198 ns and hold +0.325 ss, +0.042 tt, +0.036 ff. The fix is committed (b79e391) but no make run of it has been made, so release 1.1 is not named by a commit yet, and ``signoff run --release`` was not run on ``i1``'s base.
 
 The worst paths of every mode and corner are in ``runs/i1_eco_paths.txt`` (``i1``'s ECO) and ``runs/d1_eco_paths.txt`` (``d1``).
+
+Run m1: the base
+----------------
+
+``m1`` is ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=6 ECO_SIGNOFF_JOBS=12 SIGNOFF_FLAGS="--record --release"`` of f857529 in a clone beside the lock, from an empty build folder. f857529 adds the fifth RTL change since the freeze (the underrun count across a core reset) to the flow and ECO scripts of b79e391. Synthesis gave 37,840 logic cells. The base took 1 h 21 min to its views: placement 14 min, tree 2 min, route 32 min (0 overflow, 0 markers, 15 antenna nets left to the fix stage), fix stage 24 min.
+
+The fix stage split one tree net onto copies of its driver, padded 415 early leaves in two rounds, and read the core registers from 5.358 to 5.901 ns and the pixel registers from 3.806 to 4.209 ns at the slow corner on estimates. One leaf was left without a pad, because its launched path had too little setup slack::
+
+    leaf_driver              gap_ns  slack_ns  planned                           padded
+    clock_pad_209279/X        0.393     0.097  sky130_fd_sc_hd__clkdlybuf4s15_2  none
+
+Its routed check met every corner in its first reading, with no repair (setup +0.138 ns, hold +0.265 ns at slow, +0.046 ns at fast, no pin over the slew or capacitance limit). The worst clock gate in ``fix/clock_gates.rpt`` is ``u_replay_engine.u_address_gate`` at +0.261 ns (clock at 3.383 ns). The fix stage's three diode rounds ended with one antenna net, and nothing after them looks at antennas.
+
+The sign-off command of the make run stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so it was run again on the same build by ``make signoff-command SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``, which took 88 minutes beside the ECO and read::
+
+    SIGNOFF FAIL alyssum_dli (not signed off): 28 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults, record
+            fail nets: 1 nets break an antenna rule: u_lane_deskew_7.delay_line[7] on met1 at
+                       u_lane_deskew_7.delay_line[132]$_DFF_PN0_/SCD (ratio 432.74, at most 400.00)
+
+    slack       setup +0.136 ns at ss_100C_1v60 (cap_read_address[0] to u_cap_b0_hi.write_enable);
+                hold +0.270 ss, +0.084 tt, +0.046 ff
+    clocks      port skew 0.161 ns for 0.5 (clk_pix, ss); clock-pin slew 137.6 ps for 150 at tt, 0 of 10,035 over
+    electrical  0 pins over 1.5 ns (worst u_cap_b0_hi.u_macro/addr0[3], 1.09 ns at ss); 0 over capacitance
+    ir 0.122% VDD, 0.139% VSS;  drc, lvs, routing, gatesim, equiv, rtl, crossings: pass
+    bench       16 runs pass, 6.1 s of simulation
+    mutants     28 of 30 (93%), control 18 of 20 (90%);  coverage 98.3% of lines, 98.2% of branches
+    figures     37,840 logic cells, cell area 641,659 um2, wire 3.909 m, power 137.8 mW (workload at tt)
+
+``record`` wrote the base's figures to ``runs/signoff.csv``. ``signoff run signoff/alyssum_dli.toml --release -j 4`` on the same layout, started beside it with an output folder of its own, took about 2 h 20 min and read ``SIGNOFF FAIL alyssum_dli (not signed off): 29 passed; failed: antenna``, with ``record`` (18 items) among the passed checks and the same antenna net as the only failure. The project's checks ran on the same layout by hand, ``make floorplan-final check-skew-fix check-skew-bad views-sdc-bad fix-verify-bad THREADS=8``, and by the make run (``hold-area``, ``scan-check``, ``scan-sim`` and their twins). Each failing twin failed, and every check passed but one:
+
+::
+
+    clock skew at ss_100C_1v60, late arrival of the rising edge at the registers and SRAM clock pins
+    domain  clocks           registers earliest_ns  latest_ns   skew_ns
+    core    clk_core,clk_axi     5205      5.360      5.987     0.627
+            earliest cap_read_address[0]$_DFF_PN0_/CLK, latest u_replay_engine.gen_grant[5].last_pointer[10]$_DFF_PN0_/CLK
+    pixel   clk_pix              5235      3.788      4.234     0.446
+    FAIL check_skew ss_100C_1v60 core: skew 0.627 ns over 0.600 ns
+
+The typical and fast corners read 0.288 and 0.247 ns, 0.192 and 0.167 ns. The earliest register is the one behind the unpadded leaf: it kept its estimate (5.360 against 5.358 ns), and the latest register came 86 ps later than the estimate. The routed check would not have seen it, since it reads setup, hold, slew and capacitance but not the spread. ``floorplan-final`` passed (outline 3,576.0 x 1,800.6 um), ``hold-area`` 790 cells (1.23%), ``scan-check`` 4 x 1,308 to 1,309 pixel flops and 4 x 1,200 core flops, ``scan-sim`` 0 mismatches. The worst paths of every mode and corner are in ``runs/m1_paths.txt``, and the routed layout in ``runs/routed_m1.png``.
+
+Trial ``t1`` ran the ECO's own route script (``flow/eco_route.tcl``, one antenna pass) on ``m1``'s final base outside make, at 4 threads, with the sign-off command's antenna report as its list. It took the wires off the one net, found no violation in the jumper step on the new global route, and routed the net again in 14 minutes, most of it in restarts on a reset pin without an access point (DRT-1231), which the script routes again. It left 0 markers and 0 antenna nets, and ``signoff run --only antenna`` on that database passed. The layout of ``t1`` is not used further.
+
+Two fixes follow from this run and are not made yet: the fix stage's antenna rounds end, as the ECO's route passes do, with the nets left over the ratio routed again with jumpers; and the fix stage's routed check measures the spread per domain and, where it is over the limit less a margin, takes the pad off or speeds up the latest leaves before it routes again.
+
+Run m1: the ECO
+---------------
+
+The same make run built the ECO on ``m1``'s base with its existing patch and limits, in 1 h 25 min to its GDS. The repair sessions added 615 cells and took 5,253 nets up. The route passes ran as follows (markers, then nets over the antenna ratio)::
+
+    pass 1: 5,251 nets routed, 4,205 markers, 99 antenna nets
+    pass 2: 2,442 nets routed (at the markers), 0 markers, 5 antenna nets
+    pass 3: the 5 antenna nets routed again, with jumpers; 0 markers, 0 antenna nets
+
+The ECO's sign-off found no antenna net, the base's one included; its passes route again every net that their own check lists. The second slow-corner repair routed 36 nets in three passes (81, 24 and 0 markers), and the routed check met every figure in its first reading::
+
+    eco verify: margins setup 0.203 ns at the slow corner (aim 0.120), slew slack 0.035 ns (aim 0.150)
+    eco verify: PASS, every figure meets its limit after 0 rounds
+
+``eco-check`` passed (888 of 108,694 base instances moved, 0.82%; macros, pass-through registers and clock tree unchanged) and ``eco-hold-area`` passed (792 hold cells, 1.21%), and each failing twin failed.
+
+The ECO's sign-off command of the make run stopped as the base's did. ``make eco-signoff-command SIGNOFF_FLAGS=--record ECO_SIGNOFF_JOBS=5`` on the same build took 1 h 40 min beside the other sign-off runs and read::
+
+    SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+    slack       setup +0.201 ns at ss_100C_1v60 (cap_read_address[0] to u_capture_writer.write_pointer[10]);
+                hold +0.221 ss, +0.063 tt, +0.024 ff (60 ps uncertainty)
+    clocks      port skew 0.162 ns for 0.5 (clk_pix, ss); clock-pin slew 138.1 ps for 150 at tt
+    electrical  0 pins over 1.0 ns (worst u_cap_b1_lo.u_macro/addr0[7], 0.711 ns at ss); 0 over capacitance
+    antenna     0 nets;  ir 0.122% VDD, 0.139% VSS;  drc, lvs, routing, frozen, equiv: pass
+    figures     cell area 654,841 um2, wire 3.952 m, power 138.2 mW (workload at tt)
+
+``record`` wrote the ECO's figures to ``runs/signoff.csv``. ``signoff run signoff/alyssum_dli_eco.toml --release -j 4``, started beside it with an output folder of its own, had passed every check that it had read when this record was written, after 2 h 23 min, and had not ended. The worst paths of every mode and corner are in ``runs/m1_eco_paths.txt``.
+
+What went wrong in the run
+--------------------------
+
+- ``SIGNOFF_FLAGS="--record --release"``: the command refuses the two flags together, so both sign-off commands of the make run stopped at once. They were run again on the same build, as above.
+- A by-hand make of the project checks, started in the run's folder without ``THREADS=8``, took the default of 4 threads as a changed input and redid the floorplan and power grid stages before it was stopped in placement. The placed database and everything after it are the run's own. The two stages' stamps were set back to 8 threads and their dates to before the placed database, so that make takes the layout as built.
+- When the ECO was done, the make run's ECO sign-off and its ECO views entered the ECO's stages at the same moment, and both rewrote the ECO's input stamp through one shared temporary file. The stamp changed, and make started the ECO again. It was stopped in its second repair session, after it had written the first session's database again, which nothing read afterwards, so the ECO's routed layout in ``eco/final`` is the one built at first. ``flow/stamp.sh`` now gives each writer its own temporary file. The ECO's checks and views were then run by hand on the same build, and no stage was redone.

@@ -527,3 +527,33 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - 0.654
      - release_1_1
 
+   * - m1: base, release 1.1
+     - f857529
+     - ``make -j2 signoff THREADS=8`` from an empty build folder; sign-off command again with ``--record`` on that build: SIGNOFF FAIL on ``antenna`` alone (1 net at 432.7 for 400), 28 checks passed; ``check-skew-fix`` fails (core 0.627 ns at ss for 0.6)
+     - +0.136 / 0 (sign-off)
+     - not read apart
+     - +0.046 ns fast, +0.084 typical, +0.270 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 1 antenna net
+     - 0.642
+     - release_1_1
+   * - m1: ECO on that base
+     - f857529
+     - built by the same make run (routed check PASS in its first reading); sign-off command again with ``--record``: SIGNOFF PASS, 30 checks; clock tree and so skew the base's
+     - +0.201 / 0 (sign-off)
+     - not read apart
+     - +0.024 ns fast, +0.063 typical, +0.221 slow (sign-off, 60 ps uncertainty)
+     - 0 (ECO global route)
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.655
+     - release_1_1
+   * - t1: ECO antenna pass on m1's base
+     - f857529 (``flow/eco_route.tcl``), outside make
+     - the one antenna net routed again with jumpers: 0 markers, 0 antenna nets; ``signoff run --only antenna`` passes
+     - not timed
+     - not read apart
+     - not timed
+     - 0
+     - 0 markers; 0 antenna nets
+     - 0.642
+     - release_1_1
