@@ -330,7 +330,7 @@ The ECO's sign-off command of the make run stopped as the base's did. ``make eco
     antenna     0 nets;  ir 0.122% VDD, 0.139% VSS;  drc, lvs, routing, frozen, equiv: pass
     figures     cell area 654,841 um2, wire 3.952 m, power 138.2 mW (workload at tt)
 
-``record`` wrote the ECO's figures to ``runs/signoff.csv``. ``signoff run signoff/alyssum_dli_eco.toml --release -j 4``, started beside it with an output folder of its own, had passed every check that it had read when this record was written, after 2 h 23 min, and had not ended. The worst paths of every mode and corner are in ``runs/m1_eco_paths.txt``.
+``record`` wrote the ECO's figures to ``runs/signoff.csv``. ``signoff run signoff/alyssum_dli_eco.toml --release -j 4``, started beside it with an output folder of its own, took 2 h 28 min and read ``SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults``, with ``record`` (18 items) passed. The worst paths of every mode and corner are in ``runs/m1_eco_paths.txt``.
 
 What went wrong in the run
 --------------------------

@@ -539,7 +539,7 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - release_1_1
    * - m1: ECO on that base
      - f857529
-     - built by the same make run (routed check PASS in its first reading); sign-off command again with ``--record``: SIGNOFF PASS, 30 checks; clock tree and so skew the base's
+     - built by the same make run (routed check PASS in its first reading); sign-off command again with ``--record``: SIGNOFF PASS, 30 checks; ``--release``: SIGNOFF PASS, 31 checks; clock tree and so skew the base's
      - +0.201 / 0 (sign-off)
      - not read apart
      - +0.024 ns fast, +0.063 typical, +0.221 slow (sign-off, 60 ps uncertainty)

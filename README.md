@@ -45,7 +45,7 @@ Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `
 | Testbench | every run passes, under 40 s | 16 of 16 runs, 6.1 s of simulation | the base's RTL | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | the base's RTL | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.3%, 98.2% | the base's RTL | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on `antenna` (28 passed); `--release`: SIGNOFF FAIL on `antenna` (29 passed, `record` among them) | SIGNOFF PASS (30 checks); `--release` had not ended at this commit (every check read by then passed) | sign-off command |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL** on `antenna` (28 passed); `--release`: SIGNOFF FAIL on `antenna` (29 passed, `record` among them) | SIGNOFF PASS (30 checks); `--release`: SIGNOFF PASS (31 checks, `record` among them) | sign-off command |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's.
 
