@@ -480,6 +480,10 @@ if {$corner eq "slow"} {
         set plan {}
         set skipped 0
         set reduced 0
+        set rescued 0
+        set setup_held {}
+        set planned_drivers [dict create]
+        set capture_drivers [dict create]
         dict for {driver arrivals} $leaves {
             set sorted [lsort -real $arrivals]
             set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -523,6 +527,160 @@ if {$corner eq "slow"} {
             }
             if {$chosen ne ""} {
                 lappend plan [list $inst $input $chosen]
+                dict set planned_drivers $driver [dict get $delay_cells $chosen]
+            } elseif {$slack ne "INF"} {
+                lappend setup_held [list $driver $inst $input $planned $slack $sorted]
+            }
+        }
+
+        # A leaf left without a pad for setup can still hold the earliest registers of its domain: in run m1 the one
+        # register of clock_pad_209279/X (cap_read_address[0], 0.097 ns of launched slack) stayed 0.627 ns before the
+        # latest of the core domain once routed, over the 0.6 ns limit. Such a leaf is padded together with the
+        # leaves that capture its limiting paths, the paths whose slack is under the pad plus the margin. Each
+        # capture leaf gets the shortest delay cell that leaves each such path no less than the margin, or than its
+        # slack before the pad where that was under the margin. A capture leaf qualifies when it ends at registers
+        # alone, its own launched paths keep the margin, and its registers come out at most 0.05 ns after the latest
+        # of the domain, since the leaf that is rescued comes up by 0.255 ns at least. The longest pad of the table
+        # up to the planned one for which every capture leaf qualifies is taken; the leaf stays unpadded when none
+        # does, or when more than 50 paths, a clock gate, an SRAM or a port limit it.
+        foreach held $setup_held {
+            lassign $held driver inst input planned slack sorted
+            set registers {}
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver]] \
+                -filter "direction==input"] {
+                if {[lindex [split [get_full_name $load] /] end] in {CLK clk0 clk1}} {
+                    lappend registers [get_cells -of_objects $load]
+                }
+            }
+            if {[llength $registers] == 0} {
+                puts $limited [format "%-60s no register to start a path: left without a pad" $driver]
+                continue
+            }
+            set rescue {}
+            set found 0
+            foreach {cell delay} $delay_cells {
+                if {$delay > [dict get $delay_cells $planned]} continue
+                set need_limit [expr {$delay + $slow_setup_margin}]
+                set paths [find_timing_paths -from $registers -path_delay max -slack_max $need_limit \
+                    -group_path_count 51 -endpoint_path_count 1 -unique_paths_to_endpoint]
+                if {[llength $paths] > 50} {
+                    puts $limited [format "    with %-40s more than 50 paths under %.3f ns" $cell $need_limit]
+                    continue
+                }
+                set captures [dict create]
+                set ok 1
+                foreach path $paths {
+                    set endpoint [get_property $path endpoint]
+                    set end_cell [get_cells -quiet -of_objects $endpoint]
+                    if {[llength $end_cell] != 1} {
+                        set reason "a path ends at [get_full_name $endpoint]"
+                        set ok 0
+                        break
+                    }
+                    set end_clock [get_pins -quiet [get_full_name $end_cell]/CLK]
+                    if {[llength $end_clock] != 1 || [string match *dlclkp* [get_property $end_cell ref_name]]} {
+                        set reason "a path ends at [get_full_name $endpoint]"
+                        set ok 0
+                        break
+                    }
+                    set end_driver [get_pins -quiet -of_objects [get_nets -of_objects $end_clock] \
+                        -filter "direction==output"]
+                    if {[llength $end_driver] != 1} {
+                        set reason "no single clock driver at [get_full_name $end_clock]"
+                        set ok 0
+                        break
+                    }
+                    set key [get_full_name $end_driver]
+                    set need [expr {$delay - max(0.0, [get_property $path slack] - $slow_setup_margin)}]
+                    if {![dict exists $captures $key] || [dict get $captures $key] < $need} {
+                        dict set captures $key $need
+                    }
+                }
+                if {!$ok} {
+                    puts $limited [format "    with %-40s %s" $cell $reason]
+                    continue
+                }
+                set capture_plan {}
+                dict for {end_driver need} $captures {
+                    if {$need <= 0.0} continue
+                    # A capture leaf that has its own pad in the plan gives the paths that pad
+                    if {[dict exists $planned_drivers $end_driver] && [dict get $planned_drivers $end_driver] >= $need
+                        && ![dict exists $capture_drivers $end_driver]} continue
+                    if {$end_driver eq $driver || [dict exists $planned_drivers $end_driver]
+                        || [dict exists $capture_drivers $end_driver]} {
+                        set reason "capture leaf $end_driver is padded already"
+                        set ok 0
+                        break
+                    }
+                    # The shortest cell that covers the need
+                    set cover ""
+                    for {set index [expr {[llength $delay_cells] - 2}]} {$index >= 0} {incr index -2} {
+                        lassign [lrange $delay_cells $index [expr {$index + 1}]] candidate candidate_delay
+                        if {$candidate_delay >= $need} {
+                            set cover $candidate
+                            set cover_delay $candidate_delay
+                            break
+                        }
+                    }
+                    set end_inst [get_cells -of_objects [get_pins $end_driver]]
+                    set end_input [get_pins -quiet [get_full_name $end_inst]/CLK]
+                    if {[llength $end_input] == 0} {
+                        set end_input [get_pins -quiet [get_full_name $end_inst]/A]
+                    }
+                    if {$cover eq "" || [llength $end_input] != 1} {
+                        set reason [format "capture leaf %s needs %.3f ns" $end_driver $need]
+                        set ok 0
+                        break
+                    }
+                    set end_latest 0.0
+                    foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $end_driver]] \
+                        -filter "direction==input"] {
+                        set load_cell [get_cells -of_objects $load]
+                        set load_pin [lindex [split [get_full_name $load] /] end]
+                        if {[string match clkload* [get_full_name $load_cell]] || $load_pin eq "DIODE"} continue
+                        if {$load_pin ni {CLK clk0 clk1} || [string match *dlclkp* [get_property $load_cell ref_name]]} {
+                            set reason "capture leaf $end_driver also drives [get_full_name $load]"
+                            set ok 0
+                            break
+                        }
+                        set end_latest [expr {max($end_latest, [get_property $load arrival_max_rise])}]
+                    }
+                    if {!$ok} break
+                    set end_slack [launch_slack $end_driver]
+                    if {$end_latest + $cover_delay > $latest + 0.05
+                        || ($end_slack ne "INF" && $end_slack - $slow_setup_margin < $cover_delay)} {
+                        set reason [format "capture leaf %s at %.3f ns, launched slack %s, for %s" $end_driver \
+                            $end_latest $end_slack $cover]
+                        set ok 0
+                        break
+                    }
+                    lappend capture_plan [list $end_inst $end_input $cover $end_driver]
+                }
+                if {!$ok} {
+                    puts $limited [format "    with %-40s %s" $cell $reason]
+                }
+                if {$ok} {
+                    set rescue [list $cell $capture_plan]
+                    set found 1
+                    break
+                }
+            }
+            if {!$found} {
+                puts $limited [format "%-60s capture leaves cannot take a pad: left without one" $driver]
+                continue
+            }
+            lassign $rescue cell capture_plan
+            lappend plan [list $inst $input $cell]
+            dict set planned_drivers $driver [dict get $delay_cells $cell]
+            incr rescued
+            puts $limited [format "%-60s %7s %9.3f %-32s %-32s with %d capture leaves" $driver "" $slack $planned \
+                $cell [llength $capture_plan]]
+            foreach capture $capture_plan {
+                lassign $capture end_inst end_input cover end_driver
+                lappend plan [list $end_inst $end_input $cover]
+                dict set planned_drivers $end_driver [dict get $delay_cells $cover]
+                dict set capture_drivers $end_driver 1
+                puts $limited [format "    capture leaf %-47s %-32s" $end_driver $cover]
             }
         }
 
@@ -542,8 +700,8 @@ if {$corner eq "slow"} {
         }
         puts [format "fix: round %d: %s latest register at %.3f ns, leaves before %.3f ns delayed" $round \
             [join $clocks ,] $latest [expr {$target - 0.22}]]
-        puts [format "fix: round %d: %s %d leaves left without a pad and %d given a shorter one for setup" $round \
-            [join $clocks ,] $skipped $reduced]
+        puts [format "fix: round %d: %s %d leaves left without a pad and %d given a shorter one for setup, %d of\
+            the first padded with their capture leaves" $round [join $clocks ,] $skipped $reduced $rescued]
     }
     }
     close $limited

@@ -104,7 +104,59 @@ while {$antenna_nets > 0 && $round < 3} {
     route_changed
     set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
 }
-puts "fix: $antenna_nets antenna nets after $round rounds"
+puts "fix: $antenna_nets antenna nets after $round diode rounds"
+
+# Route the nets still over the ratio again, with jumpers, in up to two rounds. Diodes alone left one net of run
+# m1 over the met1 ratio after three rounds (u_lane_deskew_7.delay_line[7], 432.7 for 400 at a scan input); in
+# trial t1 on that layout, its wires taken off, a global route, repair_antennas -jumper_only and a detailed route
+# brought it under the ratio with no marker. A jumper changes wires only, so the pass-through hops take part too:
+# their dont_touch is lifted for this step alone, and the cell count is held.
+set jumper_round 0
+while {$antenna_nets > 0 && $jumper_round < 2} {
+    incr jumper_round
+    step "antenna jumper round $jumper_round, $antenna_nets nets"
+    set report [open $out_dir/antenna.rpt]
+    set cleared 0
+    while {[gets $report line] >= 0} {
+        if {![regexp {^Net:\s*(\S+)\s*$} $line -> name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "fix: no net $name in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    close $report
+    if {$cleared == 0} {
+        error "fix: $antenna_nets antenna nets reported, but no net of antenna.rpt has wires to take up"
+    }
+    puts "fix: $cleared antenna nets lose their wires"
+    tee -variable global_log -quiet [list global_route -congestion_iterations 60 -allow_congestion -verbose \
+        -congestion_report_file $out_dir/congestion_jumper_$jumper_round.rpt]
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net isDoNotTouch]} {
+            lappend kept_nets $net
+            $net setDoNotTouch 0
+        }
+    }
+    set cells_before_jumpers [llength [$block getInsts]]
+    repair_antennas -iterations 1 -ratio_margin 30 -jumper_only -allow_congestion
+    foreach net $kept_nets {
+        $net setDoNotTouch 1
+    }
+    if {[llength [$block getInsts]] != $cells_before_jumpers} {
+        error "fix: the jumper step changed the cell count"
+    }
+    route_changed
+    set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
+}
+puts "fix: $antenna_nets antenna nets after $round diode rounds and $jumper_round jumper rounds"
 
 # Save before extraction, which drops the router's patches
 write_db $out_dir/$design.odb
