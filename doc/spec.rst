@@ -342,6 +342,8 @@ Skew pads after routing
 
 A delay cell ahead of an early leaf makes every register on that leaf launch later, so it takes its delay from every setup path that those registers start. It gives the same delay to the paths that end on the leaf, and changes no other path. The slow session of the fix stage therefore pads a leaf only by a delay that the paths launched from the leaf can afford. For each leaf that the skew rule would pad, it reads the worst setup slack at the outputs of the leaf's registers and SRAMs on its own parasitics, and it chooses the longest delay cell of the table that fits both the skew budget and that slack less 0.15 ns. A leaf gets a shorter cell than the skew rule asks for, or none when even the ``clkbuf_2`` (0.255 ns) does not fit. Every cell is chosen before any goes in, so every slack is read on the same timing. The padding runs twice: the second round pads again, behind the first pad, each leaf that the first left early, with the same rules. A delay cell falls short of its table delay on some leaves: in a trial on the layout of h1, a ``clkdlybuf4s25_2`` (0.55 ns in the table) gave 0.45 ns ahead of ``clkbuf_leaf_88_clk_core_regs``, whose clock the tree split had sped up, and left its registers 0.58 ns before the latest of the core domain on estimates. The second round padded 6 more leaves and brought the spread on estimates to 0.375 ns. Because a pad only moves slack from the paths that its leaf launches to the paths that end there, a slack read before the other pads is never better than the slack after them.
 
+A leaf that its launched slack leaves without a pad can still hold the earliest registers of its domain. In run ``m1`` the one register of ``clock_pad_209279/X`` (``cap_read_address[0]``) had 0.097 ns of launched slack at the slow corner, through a 10 ns path across the die into ``u_cap_b0_hi.write_enable``; it was left without a pad and came out 0.627 ns before the latest register of the core domain once routed, over the 0.6 ns limit. The session therefore pads such a leaf together with the leaves that capture its limiting paths, the paths whose slack is under the pad plus the 0.15 ns margin. Each capture leaf gets the shortest delay cell that leaves each of those paths no less than the margin, or no less than its slack before the pad where that was already under the margin, so that no path loses slack to the pair. A capture leaf qualifies when its net ends at registers, SRAMs, dummy loads and diodes alone, the paths that it launches keep the margin after its own pad, and its registers come out at most 0.05 ns after the latest register of the domain, since the leaf that is padded comes up by 0.255 ns at least. A capture leaf that the skew rule pads anyway counts with its own pad. The longest cell up to the planned one for which every capture leaf qualifies is taken; the leaf stays without a pad when none does, or when more than 50 paths, a clock gate, an SRAM or a port limit it. ``fix/slow/skew_pads.rpt`` lists each cell tried and why it failed. On ``m1``'s routed layout the first round padded ``clock_pad_209279/X`` with a ``clkbuf_2``, and ``clock_pad_2029461/X`` (the register ``u_cap_b0_hi.write_enable``) and ``clkbuf_leaf_82_clk_core_regs/X`` with one each; the core domain then spread from 5.530 to 5.901 ns on estimates after the pads, against 5.358 to 5.901 ns without, and the worst setup slack after the pads was 0.110 ns, against 0.097 ns (trial ``t2``, and the same figures in run ``p1``, whose layout up to the route stage is ``m1``'s).
+
 The margin of 0.15 ns covers the 0.12 ns by which the routed slack of the repaired paths of run ``b1`` fell short of their estimates, and the 0.03 ns that the stage's setup repair keeps. In ``b1`` the pads took the worst setup slack at the slow corner from +0.105 to -0.157 ns, repair won back +0.013 ns on estimates, and the routed layout missed by 0.109 ns from ``rep_read_address[1]`` into a grant clock gate. The grant clock gates take the clock about 2 ns before the registers, so the paths into their enables have the least slack to give.
 
 The session counts the leaves that it leaves without a pad or pads with a shorter cell in its log, and lists them in ``fix/slow/skew_pads.rpt`` with the skew gap, the launched slack, the planned cell and the cell used. It also logs the spread of each domain and the worst setup slack after the pads. On the routed layout of run ``c9`` one leaf is left without a pad:

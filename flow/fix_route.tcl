@@ -106,57 +106,88 @@ while {$antenna_nets > 0 && $round < 3} {
 }
 puts "fix: $antenna_nets antenna nets after $round diode rounds"
 
-# Route the nets still over the ratio again, with jumpers, in up to two rounds. Diodes alone left one net of run
-# m1 over the met1 ratio after three rounds (u_lane_deskew_7.delay_line[7], 432.7 for 400 at a scan input); in
-# trial t1 on that layout, its wires taken off, a global route, repair_antennas -jumper_only and a detailed route
-# brought it under the ratio with no marker. A jumper changes wires only, so the pass-through hops take part too:
-# their dont_touch is lifted for this step alone, and the cell count is held.
-set jumper_round 0
-while {$antenna_nets > 0 && $jumper_round < 2} {
-    incr jumper_round
-    step "antenna jumper round $jumper_round, $antenna_nets nets"
+# Put a diode beside each pin that is still over the ratio, in up to two rounds. repair_antennas reads the global
+# route, whose estimate saw no violation on the one net that three rounds left over the met1 side-area ratio in run
+# m1 and trial t2 (u_lane_deskew_7.delay_line[7], 432.7 for 400, at the SCD pin of delay_line[132]); jumpers, which
+# also follow the global route, found none there either in trial t2. The diode goes in at the pin's cell, is
+# legalized with every other cell locked, and the net loses its wires and is routed again.
+set pin_round 0
+while {$antenna_nets > 0 && $pin_round < 2} {
+    incr pin_round
+    step "antenna pin diodes, round $pin_round, $antenna_nets nets"
     set report [open $out_dir/antenna.rpt]
-    set cleared 0
+    set net_name ""
+    set pin_name ""
+    set violations {}
     while {[gets $report line] >= 0} {
-        if {![regexp {^Net:\s*(\S+)\s*$} $line -> name]} continue
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "fix: no net $name in the database"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+        if {[regexp {^Net:\s*(\S+)\s*$} $line -> net_name]} continue
+        if {[regexp {^\s*Pin:\s*(\S+)} $line -> pin_name]} continue
+        if {[string match *VIOLATED* $line]} {
+            if {$net_name eq "" || $pin_name eq ""} {
+                error "fix: a violation in antenna.rpt without its net and pin: $line"
+            }
+            if {[lsearch -exact $violations [list $net_name $pin_name]] < 0} {
+                lappend violations [list $net_name $pin_name]
+            }
         }
     }
     close $report
-    if {$cleared == 0} {
-        error "fix: $antenna_nets antenna nets reported, but no net of antenna.rpt has wires to take up"
+    if {[llength $violations] == 0} {
+        error "fix: $antenna_nets antenna nets counted, but no violated pin read from antenna.rpt"
     }
-    puts "fix: $cleared antenna nets lose their wires"
-    tee -variable global_log -quiet [list global_route -congestion_iterations 60 -allow_congestion -verbose \
-        -congestion_report_file $out_dir/congestion_jumper_$jumper_round.rpt]
-    set kept_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net isDoNotTouch]} {
-            lappend kept_nets $net
-            $net setDoNotTouch 0
+    set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set new_diodes {}
+    set nets {}
+    foreach violation $violations {
+        lassign $violation net_name pin_name
+        # The report keeps the escapes of the names, which the database may keep too
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $net_name]]
+        }
+        set slash [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $inst_name]]
+        }
+        if {$net eq "NULL" || $inst eq "NULL"} {
+            error "fix: no net $net_name or no instance of pin $pin_name"
+        }
+        set diode [odb::dbInst_create $block $diode_master antenna_pin_diode_${pin_round}_[llength $new_diodes]]
+        lassign [$inst getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        lappend new_diodes $diode
+        if {[lsearch -exact $nets $net] < 0} {
+            lappend nets $net
+        }
+        puts "fix: diode [$diode getName] on [$net getName] beside $pin_name"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_diodes $inst] >= 0} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    set cells_before_jumpers [llength [$block getInsts]]
-    repair_antennas -iterations 1 -ratio_margin 30 -jumper_only -allow_congestion
-    foreach net $kept_nets {
-        $net setDoNotTouch 1
-    }
-    if {[llength [$block getInsts]] != $cells_before_jumpers} {
-        error "fix: the jumper step changed the cell count"
-    }
+    tee -variable global_log -quiet [list global_route -congestion_iterations 60 -allow_congestion -verbose \
+        -congestion_report_file $out_dir/congestion_pin_diodes_$pin_round.rpt]
     route_changed
     set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
 }
-puts "fix: $antenna_nets antenna nets after $round diode rounds and $jumper_round jumper rounds"
+puts "fix: $antenna_nets antenna nets after $round diode rounds and $pin_round rounds of diodes at pins"
 
 # Save before extraction, which drops the router's patches
 write_db $out_dir/$design.odb
