@@ -335,7 +335,7 @@ Each repair session loads one corner. With two corners loaded, ``clk_axi`` takes
 
 After routing, the fix stage repairs what the routed parasitics show, in three sessions without routing and one routing session at the end. The slow session first takes the last tree-stage pad off each leaf that arrives 0.1 ns or more after its domain's 95th percentile, since those pads took up to 0.8 ns where their table gives 0.57 ns. It then splits any clock net whose far registers or SRAM clock pins still see a slow edge: each group of such pins, at most 75 um from its first pin, gets a copy of the net's driver (a ``clkbuf_16`` at least), fed from the driver's own input, together with any tree pad that feeds only that driver, so that the group stays at the depth of its leaf. A buffer behind the leaf, as the stage first did, put 13 pixel registers 0.57 ns after the rest of their leaf in run c7b, and the pixel skew came out at 0.84 ns at the slow corner. A net whose driver is not a clock buffer or inverter still gets a ``clkbuf_16`` behind it. The tree's own nets are then held to 0.85 ns at the slow corner, the ECO revision's 1.0 ns transition limit less a margin, since the ECO may not change the tree. In run h1 the tree builder's net ``clknet_4_12_0_clk_core_regs`` ran from one ``clkbuf_16`` to pads 1.2 mm above and below it, with 0.58 pF of wire: 1.052 ns in the base, within its 1.5 ns limit, and 1.069 ns in the ECO, which could not mend it. Every load of a tree net over 0.85 ns, and the diode beside it, goes into groups of at most 600 um from their first pin. Each group but the one nearest the driver, when the groups hold every load, moves to a copy of the net's driver at the same depth, fed from the driver's input and placed beside the driver. A copy halfway to the loads, as first tried on the layout of h1, hung the long wire on the input net and put 0.15 ns on that net's other branch, whose leaves then came 0.13 ns after the rest of the core domain. The split nets are then timed on estimates, and the session delays the early leaves of each domain. A second read of the parasitics in one session leaves the first read's delays in place until they are invalidated: in a trial on the layout of h1 a load that the split had moved to a copy still read its old 1.052 ns, and 0.315 ns once the delays were invalidated, so every read of the fix stage invalidates them. The runs up to h1 padded the leaves on the timing from before the split. On the routed layout each leaf net's registers saw the clock within 10 ps of each other, but the leaves of the core domain spread over 1.06 ns at the slow corner, so one delay cell ahead of each early leaf driver (``clkbuf_2`` to ``clkdlybuf4s50_2``, by its Liberty delay) brings it to 0.15 ns below the latest register. Only leaves whose nets end at registers, SRAMs, dummy loads and diodes are delayed. Each delay cell is placed at its leaf driver, and the short net between them is routed as a signal net, since a clock net held to met3 and met4 can detour around a crowded spot. The session then repairs slew, capacitance, setup and hold at the slow corner, and swaps every ``and2_0`` that abuts an ``o21ai_0`` for an ``and2_1``, since the upper npc shapes of those two cells stop 0.08 um short of their common edge. The typical and fast sessions repair hold with 60 ps of margin, where the slow session keeps 30 ps, and with 2 and 3 ns of setup margin so that their buffers stay off paths that are tight at the slow corner. Each session times the nets that still have their wires on the route stage's extraction and the changed nets on placement estimates, both from one SPEF file, since OpenSTA drops every parasitic of a corner when it reads a SPEF for it: read after the estimates, the extraction left the changed nets with their pin capacitance alone, and in run c7b the typical session saw a split clock net at 20 fF that routed at 159 fF, so hold missed by 0.108 ns at the typical corner. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires.
 
-The last session of the fix stage routes the whole design globally again, since the database still holds the route stage's guides for the changed nets. It then routes in detail every net without wires, together with the reset nets, whose old wires left the router without access to some reset pins (DRT-1231). It repairs the antennas that are left, in up to three rounds of diodes and detailed routes (one round left 6 nets of run c8 over the ratio), and extracts the three corners again. A net that the three rounds leave over the ratio stays as it is and is counted in ``fix/route.txt``, since the stage has no jumper pass yet (run m1 left one, which the sign-off command failed). ``make check-skew-fix`` measures the skew on that layout. The routed check does not read the spread, so a spread that routing moves over the limit is found only by that target (run m1: 0.627 ns in the core domain at the slow corner).
+The last session of the fix stage routes the whole design globally again, since the database still holds the route stage's guides for the changed nets. It then routes in detail every net without wires, together with the reset nets, whose old wires left the router without access to some reset pins (DRT-1231). It repairs the antennas that are left, in up to three rounds of diodes and detailed routes (one round left 6 nets of run c8 over the ratio), and extracts the three corners again. repair_antennas reads the global route, and its estimate can miss a violation that the detailed wires make: run m1 and trial t2 left one net over the met1 side-area ratio after the three rounds (``u_lane_deskew_7.delay_line[7]``, 432.7 for 400, at the SCD pin of ``delay_line[132]``), and jumper rounds, which follow the global route too, found no violation there (t2, and run p1 at its first commit). Each pin that ``check_antennas`` still reports over the ratio therefore gets a ``diode_2`` placed at its cell, legalized with every other cell locked (2.7 um from the flop in t2), and its net is routed again, in up to two rounds. On t2's layout one round left 0 antenna nets and 0 markers. A net still over the ratio after that is counted in ``fix/route.txt``. ``make check-skew-fix`` measures the skew on the fixed layout. The routed check does not read the spread, so a spread that routing moves over the limit is found only by that target (run m1: 0.627 ns in the core domain at the slow corner, before the skew pads took capture leaves; 0.476 ns on the fixed layout of run p1 at its first commit).
 
 Skew pads after routing
 ~~~~~~~~~~~~~~~~~~~~~~~

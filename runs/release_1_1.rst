@@ -11,6 +11,8 @@ Release 1.1 changes the RTL in two places and the fix stage and the ECO in their
 * ``d1``: the ECO's last repair of b79e391 on ``i1``'s routed ECO, routed and extracted by the ECO's own scripts outside make, then ``signoff run --release`` on that layout.
 * ``m1``: ``make -j2 signoff THREADS=8`` of f857529, the commit of release 1.1, in a clone beside the lock from an empty build folder, then the sign-off command of each revision with ``--record`` and with ``--release`` on the same build.
 * ``t1``: the ECO's antenna pass on ``m1``'s final base, outside make, as a trial of the missing fix-stage jumper pass.
+* ``t2``: the fix stage of a3e25f3 on a copy of ``m1``'s build folder up to the route stage, ``make fix THREADS=8``, with scratch sessions of the slow repair and of the antenna steps beside it.
+* ``p1``: ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of a3e25f3 in a clone beside the lock from an empty build folder, stopped in the base's sign-off command; then the same command in that build folder at 4bfc254, which made again the fix stage and everything after it, and ``signoff run --release`` on both configurations of its layouts.
 
 Grant clock gates
 -----------------
@@ -301,7 +303,7 @@ The typical and fast corners read 0.288 and 0.247 ns, 0.192 and 0.167 ns. The ea
 
 Trial ``t1`` ran the ECO's own route script (``flow/eco_route.tcl``, one antenna pass) on ``m1``'s final base outside make, at 4 threads, with the sign-off command's antenna report as its list. It took the wires off the one net, found no violation in the jumper step on the new global route, and routed the net again in 14 minutes, most of it in restarts on a reset pin without an access point (DRT-1231), which the script routes again. It left 0 markers and 0 antenna nets, and ``signoff run --only antenna`` on that database passed. The layout of ``t1`` is not used further.
 
-Two fixes follow from this run and are not made yet: the fix stage's antenna rounds end, as the ECO's route passes do, with the nets left over the ratio routed again with jumpers; and the fix stage's routed check measures the spread per domain and, where it is over the limit less a margin, takes the pad off or speeds up the latest leaves before it routes again.
+Two fixes followed from this run; trial ``t2`` and run ``p1`` below judged them, and they were made in a different way from the one first planned.
 
 Run m1: the ECO
 ---------------
@@ -338,3 +340,64 @@ What went wrong in the run
 - ``SIGNOFF_FLAGS="--record --release"``: the command refuses the two flags together, so both sign-off commands of the make run stopped at once. They were run again on the same build, as above.
 - A by-hand make of the project checks, started in the run's folder without ``THREADS=8``, took the default of 4 threads as a changed input and redid the floorplan and power grid stages before it was stopped in placement. The placed database and everything after it are the run's own. The two stages' stamps were set back to 8 threads and their dates to before the placed database, so that make takes the layout as built.
 - When the ECO was done, the make run's ECO sign-off and its ECO views entered the ECO's stages at the same moment, and both rewrote the ECO's input stamp through one shared temporary file. The stamp changed, and make started the ECO again. It was stopped in its second repair session, after it had written the first session's database again, which nothing read afterwards, so the ECO's routed layout in ``eco/final`` is the one built at first. ``flow/stamp.sh`` now gives each writer its own temporary file. The ECO's checks and views were then run by hand on the same build, and no stage was redone.
+
+Trial t2: the fix stage on m1's route
+-------------------------------------
+
+``t2`` ran the fix stage of a3e25f3 in a copy of ``m1``'s build folder, whose stages up to the route are those of every later commit in content. Its slow session, with a first form of the capture-leaf pads, padded the same leaves as ``m1``; scratch sessions of the final form beside it read the figures in the specification's section on the skew pads (core registers from 5.530 to 5.901 ns on estimates after the pads, against 5.358 to 5.901 ns, and worst setup slack 0.110 ns after them, against 0.097 ns). ``fix/slow/skew_pads.rpt`` lists what the rescue tried::
+
+    clock_pad_209279/X          0.393  0.097  sky130_fd_sc_hd__clkdlybuf4s15_2  none
+        with sky130_fd_sc_hd__clkdlybuf4s15_2  capture leaf clock_pad_2029461/X at 5.672 ns, launched slack 8.989694, for sky130_fd_sc_hd__clkdlybuf4s15_2
+        with sky130_fd_sc_hd__clkbuf_1         capture leaf clock_pad_2029461/X at 5.672 ns, launched slack 8.989694, for sky130_fd_sc_hd__clkbuf_1
+    clock_pad_209279/X                 0.097  sky130_fd_sc_hd__clkdlybuf4s15_2  sky130_fd_sc_hd__clkbuf_2   with 2 capture leaves
+        capture leaf clock_pad_2029461/X                             sky130_fd_sc_hd__clkbuf_2
+        capture leaf clkbuf_leaf_82_clk_core_regs/X                  sky130_fd_sc_hd__clkbuf_2
+
+The longer cells would have put ``u_cap_b0_hi.write_enable``'s clock more than 0.05 ns after the latest register. ``t2``'s own route of the fix stage left, as in ``m1``, one net over the ratio after the three diode rounds (``u_lane_deskew_7.delay_line[7]``, 432.74 for 400 on met1, at the SCD pin of ``delay_line[132]``). Its two jumper rounds took the net's wires off and routed it globally again, but ``repair_antennas -jumper_only`` found no violation on that global route (``GRT-0012 Found 0 antenna violations``), and the detailed route made the same wires. The jumper rounds were then replaced by a diode at each pin still over the ratio: in a scratch session on ``t2``'s routed layout the diode went in 2.7 um from the flop, the net was routed again (with one restart on a reset pin without an access point), and ``check_antennas`` read 0 nets, with 0 markers.
+
+Run p1
+------
+
+``p1`` began as ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of a3e25f3 from an empty build folder, beside the lock. Synthesis to the route stage repeated ``m1`` exactly (37,840 logic cells; the route stage's database and the fix stage's slow session read the same figures as ``m1``'s), and the fix stage ended with one antenna net after the jumper rounds, as in ``t2``. The make run was stopped in the base's views, the diodes at pins went in as 5a768b5, and ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran again in the same build folder at 5a768b5: make found the inputs of every stage up to the route unchanged in content, and made again the fix stage and everything after it. The base's sign-off command then failed on ``antenna`` alone, for the pending row of the one net, which no longer failed (``nothing fails under the pending row alyssum_dli:antenna:nets: remove the row``). It was stopped, the row was taken out in 4bfc254, and the base's sign-off command was run again at 4bfc254 by ``make signoff-command SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``; the ECO's sign-off command of the make run went on, since the row did not name it. 4bfc254 differs from 5a768b5 only in ``signoff/pending``, and from a3e25f3 in ``flow/fix_route.tcl``, the specification and the pending file. So ``p1`` is not one make run from an empty build folder: its stages up to the route were made from empty at a3e25f3, whose inputs to them are those of 4bfc254.
+
+The fix stage of 5a768b5 took 32 minutes (slow, typical and fast sessions 110, 43 and 48 s, the route 26 min, the routed check 84 s). It padded 418 early leaves, among them ``clock_pad_209279/X`` with its two capture leaves, and its route left 0 overflow, 0 markers and, after the three diode rounds and one round of diodes at pins, 0 antenna nets. The routed check met every corner in its first reading, with no repair::
+
+    slow     setup 0.130 ns, hold 0.262 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    typical  setup 3.275 ns, hold 0.088 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    fast     setup 3.916 ns, hold 0.047 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+
+The worst clock gate is ``u_replay_engine.u_address_gate`` at +0.241 ns (clock at 3.387 ns). ``check-skew-fix`` passed at every corner::
+
+    corner          core (clk_core, clk_axi)          pixel (clk_pix)
+    ss_100C_1v60    5.505 to 5.981 ns, 0.476 ns       3.786 to 4.235 ns, 0.449 ns
+    tt_025C_1v80    0.251 ns                          0.247 ns
+    ff_n40C_1v95    0.168 ns                          0.167 ns
+
+The earliest core register is now ``u_capture_writer.read_b0_hi[12]``, and the latest is still ``u_replay_engine.gen_grant[5].last_pointer[10]``. ``floorplan-final`` passed (utilization 44.4% at the floorplan, outline 3,576.0 x 1,800.6 um), ``hold-area`` 790 cells (1.23%), ``scan-check`` 4 x 1,308 to 1,309 pixel flops and 4 x 1,200 core flops, ``scan-sim`` 0 mismatches on all eight chains; ``check-skew-bad``, ``hold-area-bad``, ``scan-check-bad``, ``scan-sim-bad`` (chain 2 alone, 729 mismatches), ``views-sdc-bad`` and ``fix-verify-bad`` each failed as they must. The routed layout is ``runs/routed_p1.png``.
+
+The ECO on this base took 57 minutes to its routed check. Its table of timing (``eco/summary.txt``) reads setup +0.130 ns before and +0.052 ns after at the slow corner, hold +0.013 ns after at the fast corner, and 1,710 pins over the 1.0 ns transition limit before (worst 1.335 ns) and none after, with 0.015 ns of slew slack::
+
+    eco verify: margins setup 0.052 ns at the slow corner (aim 0.120), slew slack 0.015 ns (aim 0.150)
+    eco verify: PASS, every figure meets its limit after 0 rounds
+
+The check repairs only while a figure misses its limit, so the margins under their aims were left as they were. ``eco-check`` passed (884 of 108,696 base instances moved, 0.81%, 1,749 resized, 1,119 added; 8 macros, 608 pass-through registers and the clock tree's 2,569 nets and 2,970 cells unchanged), ``eco-hold-area`` passed (791 hold cells, 1.21%), and each failing twin failed.
+
+The base's sign-off command at 4bfc254 (``make signoff-command SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6``) ran beside the ECO's and the two ``--release`` runs and read::
+
+    SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    slack       setup +0.128 ns at ss_100C_1v60 (cap_read_address[0] to u_cap_b0_hi.write_enable);
+                hold +0.267 ss, +0.085 tt, +0.046 ff
+    clocks      port skew 0.164 ns for 0.5; clock-pin slew 137.5 ps for 150 at tt
+    electrical  0 pins over the limits;  antenna 0 nets;  ir 0.139%;  drc, lvs, routing, gatesim, equiv, rtl, crossings: pass
+    bench       every run passes, 6.5 s of simulation
+    mutants     28 of 30 (93%), control 18 of 20 (90%);  coverage 98.3% of lines, 98.2% of branches
+    figures     37,840 logic cells, cell area 641,672 um2, wire 3.909 m, power 137.8 mW (workload at tt)
+
+``record`` wrote the base's 16 figures to ``runs/signoff.csv``. The ECO's sign-off command of the make run (``-j 6``, with ``--record``) read::
+
+    SIGNOFF FAIL alyssum_dli_eco (not signed off): 29 passed; failed: routing; not applicable: rebuilt, levels, faults, record
+    ERROR routing      5 of 6 items passed, 4620 s
+            error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 272 STEP 6614 ;; see .../signoff/eco/routing/tile46-1.log
+
+The kernel log of that time reads ``Out of memory: Killed process 24637 (openroad.bin) ... anon-rss:8969144kB``: the check's routing session of one tile was killed for want of memory while the base's and the ECO's sign-off commands and both ``--release`` runs shared the machine (47 GB). It says nothing of the layout, and it is not listed as pending. The other checks passed: setup +0.050 ns at ss_100C_1v60 (``cap_read_address[0]`` to ``u_capture_writer.write_pointer[10]``), hold +0.227 ss, +0.053 tt, +0.012 ff with 60 ps of uncertainty, port skew 0.158 ns, clock-pin slew 138.8 ps, no pin over 1.0 ns, 0 antenna nets, drc, lvs, frozen and equiv clean, cell area 654,752 um2, wire 3.954 m, power 138.2 mW. ``record`` wrote the ECO's figures to ``runs/signoff.csv``. The worst paths of every mode and corner are in ``runs/p1_paths.txt`` (base) and ``runs/p1_eco_paths.txt`` (ECO).

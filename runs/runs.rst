@@ -557,3 +557,33 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - 0 markers; 0 antenna nets
      - 0.642
      - release_1_1
+   * - t2: fix stage on m1's route
+     - a3e25f3, in a copy of m1's build folder
+     - ``make fix THREADS=8``, with scratch sessions of the slow repair and of the antenna steps: capture-leaf pads bring the core spread after the pads to 0.371 ns on estimates; the jumper rounds leave the one antenna net, a diode at its pin clears it (0 markers)
+     - +0.110 after the pads (estimates)
+     - not read apart
+     - not timed
+     - 0
+     - 0 markers; 0 antenna nets after the diode at the pin
+     - not read
+     - release_1_1
+   * - p1: base, release 1.1
+     - a3e25f3 to the route stage, 5a768b5 from the fix stage, sign-off at 4bfc254
+     - ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build folder at a3e25f3, stopped in the views, again at 5a768b5 in the same folder; sign-off command with ``--record`` at 4bfc254: SIGNOFF PASS, 29 checks; ``check-skew-fix`` passes (core 0.476 ns at ss)
+     - +0.128 / 0 (sign-off)
+     - not read apart
+     - +0.046 ns fast, +0.085 typical, +0.267 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.642
+     - release_1_1
+   * - p1: ECO on that base
+     - 5a768b5 (make run)
+     - built by the same make run (routed check PASS in its first reading); sign-off command with ``--record``: SIGNOFF FAIL on ``routing`` alone, whose tile session was killed for memory (29 passed)
+     - +0.050 / 0 (sign-off)
+     - not read apart
+     - +0.012 ns fast, +0.053 typical, +0.227 slow (sign-off, 60 ps uncertainty)
+     - 0 (ECO global route)
+     - sign-off drc and lvs clean; ``routing`` not finished; 0 antenna nets
+     - 0.655
+     - release_1_1
