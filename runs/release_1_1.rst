@@ -400,4 +400,13 @@ The base's sign-off command at 4bfc254 (``make signoff-command SIGNOFF_FLAGS=--r
     ERROR routing      5 of 6 items passed, 4620 s
             error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 272 STEP 6614 ;; see .../signoff/eco/routing/tile46-1.log
 
-The kernel log of that time reads ``Out of memory: Killed process 24637 (openroad.bin) ... anon-rss:8969144kB``: the check's routing session of one tile was killed for want of memory while the base's and the ECO's sign-off commands and both ``--release`` runs shared the machine (47 GB). It says nothing of the layout, and it is not listed as pending. The other checks passed: setup +0.050 ns at ss_100C_1v60 (``cap_read_address[0]`` to ``u_capture_writer.write_pointer[10]``), hold +0.227 ss, +0.053 tt, +0.012 ff with 60 ps of uncertainty, port skew 0.158 ns, clock-pin slew 138.8 ps, no pin over 1.0 ns, 0 antenna nets, drc, lvs, frozen and equiv clean, cell area 654,752 um2, wire 3.954 m, power 138.2 mW. ``record`` wrote the ECO's figures to ``runs/signoff.csv``. The worst paths of every mode and corner are in ``runs/p1_paths.txt`` (base) and ``runs/p1_eco_paths.txt`` (ECO).
+The kernel log of that time reads ``Out of memory: Killed process 24637 (openroad.bin) ... anon-rss:8969144kB``: the check's routing session of one tile was killed for want of memory while the base's and the ECO's sign-off commands and both ``--release`` runs shared the machine (47 GB). It says nothing of the layout, and it is not listed as pending. The other checks passed: setup +0.050 ns at ss_100C_1v60 (``cap_read_address[0]`` to ``u_capture_writer.write_pointer[10]``), hold +0.227 ss, +0.053 tt, +0.012 ff with 60 ps of uncertainty, port skew 0.158 ns, clock-pin slew 138.8 ps, no pin over 1.0 ns, 0 antenna nets, drc, lvs, frozen and equiv clean, cell area 654,752 um2, wire 3.954 m, power 138.2 mW. ``record`` wrote the ECO's figures to ``runs/signoff.csv``. ``signoff run signoff/alyssum_dli_eco.toml --only routing -j 2`` on the same layout, started once the base's command had ended, read ``PASS routing 6 of 6 items passed, 383 s`` and ``SIGNOFF PARTIAL``; the full command was not run again, for want of time. The worst paths of every mode and corner are in ``runs/p1_paths.txt`` (base) and ``runs/p1_eco_paths.txt`` (ECO).
+
+``signoff run signoff/alyssum_dli.toml --release -j 4`` and ``signoff run signoff/alyssum_dli_eco.toml --release -j 4`` ran on the same layouts, each with an output folder of its own, from 01:50, beside the two sign-off commands. When this record was written, 2 h 10 min later, the base's run had passed 10 checks (lock, design, size, structure, equiv, grid, crossings, placement, drc, macros) and the ECO's 11 (lock, design, size, structure, equiv, frozen, antenna, lvs, drc, placement, crossings), with none failed; neither had ended, and their results are not recorded.
+
+What went wrong in run p1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The jumper rounds of a3e25f3 did not clear the antenna net (trial ``t2`` showed it too late to stop the run), so the make run was stopped and the fix stage made again at 5a768b5 in the same build folder.
+- ``signoff/pending`` still held the base's antenna row, which the sign-off command fails once nothing fails under it; the base's command was stopped and run again at 4bfc254.
+- Four sign-off runs side by side ran the 47 GB machine out of memory, and the kernel killed the ECO's routing check. At most two should run together.
