@@ -23,7 +23,7 @@ Open in release 1.1:
 
 - ECO: the sign-off command of the make run, with `--record`, read **SIGNOFF FAIL** `alyssum_dli_eco` on `routing` alone, 29 checks passed: the check's detailed-route session of one tile was killed by the kernel for want of memory (`openroad exited with -9`; the kernel log reads `Out of memory: Killed process ... (openroad.bin)`, 9.0 GB), while four sign-off runs shared the machine. It is an error of the run, not a finding on the layout, and it is not listed in `signoff/pending`. The record was written. `signoff run --only routing` on the same layout afterwards passed (6 of 6 items, 383 s), but a partial run is no sign-off, and there was no time for the full command again.
 - The ECO's margins are thin: setup +0.050 ns at the slow corner and hold +0.012 ns at the fast corner in sign-off, under the routed check's aims (0.12 ns of setup, 0.15 ns of slew slack), which repair only while a figure misses its limit.
-- `signoff run --release` on both layouts of `p1` was started beside the sign-off commands (`-j 4` each) and had not ended when this was written, 2 h 10 min later: the base's run had passed 10 checks and the ECO's 11, none failed. Their results are not recorded; the done-when of the release plan (one make run from an empty build folder, SIGNOFF PASS for both configurations, `--release` tried on both) is not met.
+- `signoff run --release` on both layouts of `p1` was started beside the sign-off commands (`-j 4` each) and had not ended when this was written, 2 h 10 min later: the base's run had passed 10 checks and the ECO's 11, none failed. Their results are not recorded. Release 1.1 is therefore not signed off in full: its layouts were not made by one make run from an empty build folder, the ECO has no SIGNOFF PASS, and neither configuration has a finished `--release` run.
 - No bench test checks a real underrun after a core reset. `underruns_reset` checks only that the count stays at 0 (design review, last section).
 
 Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `c9` and `e6`, built on this machine at 8 threads: a clean rebuild of 8642ee6 on another machine of the same kind (run `b1`) missed setup on the base by 0.110 ns and left 4 pins of the ECO at 1.012 ns for 1.0 ns. Runs repeat exactly only on one machine at one thread count (run `p1` repeated `m1` exactly up to the route stage). The history of both releases is in runs/ (runs/runs.rst lists every run).
