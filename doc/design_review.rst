@@ -313,7 +313,7 @@ The change of commit f857529 to ``injection_select`` (``underrun_counted``, whic
    * - Real underrun of a frame taken after the reset. ``REPLAY_SELECT`` is set again before the VSYNC of 2000, so the sample of 2000 is a replay sample and its event reaches the core at 2002. With its entries 450 slots late the frame, released at 2410, underruns from 2410 to 2451, ``frame_flushed`` is 0 from 2001, and the event of 2800 carries 42. At offset 0 with the entries 400 slots late, the release slot 2400 and slot 2401 are empty and both count. On the scratch bench, with the read link stalled across the first release after a core reset of 320 ns, ``REPLAY_UNDERRUNS`` read 61 at 75 MHz and 54 at 25 MHz, equal to the empty slots counted on ``underrun`` in ``injection_select``, and the same after core resets of 6 us and 17 us. On the RTL before the change the same case failed at 75 MHz, with 207 after the flushed frame and 268 at the end. Holds.
      - none
      - none needed
-     - not covered by a bench test (``underruns_reset`` checks only that the count stays at 0, and ``overflow`` has no core reset)
+     - ``release_review`` with ``+case=underrun_after_reset`` at 25 and 75 MHz, in the listed bench misses
    * - Pixel reset during the core reset (1620 to 1629) and after it (1700 to 1709, before the VSYNC of 2000). ``rst_n`` clears ``playing``, ``frame_flushed`` and both totals. ``u_core_reset_to_pix`` resets to 0, so ``core_reset_at_pix`` reads 1 through the pixel reset and for two slots after it, which sets ``frame_flushed`` and ``sample_dropped`` again while nothing plays. The pixel reset also clears the deskew result, so no live VSYNC comes until the links are trained again. No slot is counted and every event carries 0 underruns. Holds.
      - none
      - none needed

@@ -1829,6 +1829,95 @@ module alyssum_dli_tb;
     end
   endtask
 
+  // Stall the read link across the first release after a core reset, so that the frame taken after the reset
+  // underruns, and check that REPLAY_UNDERRUNS holds exactly the empty slots of that frame seen on the panel
+  task automatic review_underrun_after_reset(input bit fresh);
+    localparam int ENTRIES = 300;
+    localparam int STALL_SLOTS = 40;
+    logic [31:0] value;
+    logic [31:0] frame_address;
+    logic [55:0] words;
+    logic [55:0] expected;
+    longint      sample;
+    longint      index;
+    longint      first_slot;
+    int          entry;
+    int          empty;
+    bit          found;
+
+    review_start("underrun_after_reset", fresh, 0, 610);
+    wait_mid_frame();
+    set_control(0, 0, 1);
+    wait_frames(4);
+
+    // Reset the core while a frame plays
+    u_board.checking = 0;
+    core_reset(320.0);
+    reg_read(REG_REPLAY_UNDERRUNS, value);
+    step($sformatf("underrun_after_reset: REPLAY_UNDERRUNS %0d right after the core reset", value));
+    if (value != 0)
+      fail($sformatf("underrun_after_reset: REPLAY_UNDERRUNS %0d right after the core reset, expected 0", value));
+
+    // Select replay again before the VSYNC that ends the flushed frame
+    u_read.stalled = 1;
+    program_replay(32'h0780_0000, 32'h0000_1000, 8, ENTRIES);
+    set_control(0, 0, 1);
+    sample = u_board.input_vsyncs + 1;
+    step($sformatf("underrun_after_reset: replay sampled at VSYNC %0d, released at VSYNC %0d, read link stalled",
+                   sample, sample + 1));
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    reg_read(REG_REPLAY_UNDERRUNS, value);
+    step($sformatf("underrun_after_reset: REPLAY_UNDERRUNS %0d after the flushed frame", value));
+    if (value != 0)
+      fail($sformatf("underrun_after_reset: REPLAY_UNDERRUNS %0d after the flushed frame, expected 0", value));
+
+    // Count the slots from the release to the frame's last entry that carry blanking. The stall is lifted
+    // 40 slots after the release, as seen on the panel.
+    panel_at_vsync(sample + 1, words, index, found);
+    if (!found) begin
+      u_read.stalled = 0;
+      fail($sformatf("underrun_after_reset: VSYNC %0d never reached the panel", sample + 1));
+      return;
+    end
+    first_slot = index + u_board.latency;
+    frame_address = u_read.frame_address(0);
+    entry = 0;
+    empty = 0;
+    for (int k = 0; entry < ENTRIES && k < 2 * REVIEW_FRAME; k++) begin
+      if (k > 0) begin
+        @(posedge clk_pix);
+        words = panel_words;
+      end
+      if (k == STALL_SLOTS) u_read.stalled = 0;
+      expected = encode_entry(recording_entry(frame_address + 32'(entry) * 8, u_read.content_seed), 0);
+      if (words == expected) begin
+        entry++;
+      end else if (words == '0) begin
+        empty++;
+      end else begin
+        fail($sformatf("underrun_after_reset: panel slot %0d carries %h, expected blanking or entry %0d (%h)",
+                       first_slot + k, words, entry, expected));
+        break;
+      end
+    end
+    u_read.stalled = 0;
+    step($sformatf("underrun_after_reset: recorded frame 0 played %0d entries from panel slot %0d with %0d empty slots",
+                   entry, first_slot, empty));
+    if (entry < ENTRIES)
+      fail($sformatf("underrun_after_reset: recorded frame 0 ended at entry %0d of %0d", entry, ENTRIES));
+    if (empty == 0) fail("underrun_after_reset: no slot of the frame was empty");
+
+    // Read the count once the VSYNC event that follows the frame has reached the core
+    wait_mid_frame();
+    reg_read(REG_REPLAY_UNDERRUNS, value);
+    step($sformatf("underrun_after_reset: REPLAY_UNDERRUNS %0d after VSYNC %0d, %0d empty slots counted on the panel",
+                   value, u_board.input_vsyncs, empty));
+    if (value != 32'(empty))
+      fail($sformatf("underrun_after_reset: REPLAY_UNDERRUNS %0d, expected the %0d empty slots of the frame", value,
+                     empty));
+  endtask
+
   // Lower the offset twice so that three releases fall due in one slot
   task automatic review_three_due(input bit fresh);
     longint first_sample;
@@ -1867,6 +1956,7 @@ module alyssum_dli_tb;
         "third_vsync":  review_third_vsync(first);
         "slips_reset":  review_slips_reset(first);
         "underruns_reset": review_underruns_reset(first);
+        "underrun_after_reset": review_underrun_after_reset(first);
         "three_due":    review_three_due(first);
         default:        fail($sformatf("unknown case %s", names[i]));
       endcase
