@@ -587,3 +587,23 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - sign-off drc and lvs clean; ``routing`` not finished; 0 antenna nets
      - 0.655
      - release_1_1
+   * - p2: base, release 1.1
+     - 8961b9c
+     - ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build folder, one run: SIGNOFF PASS, 29 checks; every database from the route on equals ``p1``'s; ``check-skew-fix`` passes (core 0.476 ns at ss)
+     - +0.128 / 0 (sign-off)
+     - not read apart
+     - +0.046 ns fast, +0.085 typical, +0.267 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.642
+     - release_1_1
+   * - p2: ECO on that base
+     - 8961b9c (same make run)
+     - routed check PASS in its first reading; sign-off command with ``--record``: SIGNOFF PASS, 30 checks
+     - +0.050 / 0 (sign-off)
+     - not read apart
+     - +0.012 ns fast, +0.053 typical, +0.227 slow (sign-off, 60 ps uncertainty)
+     - 0 (ECO global route)
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.655
+     - release_1_1

@@ -4,31 +4,31 @@ Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display ha
 
 ![Routed layout](runs/routed_p1.png)
 
-The picture is the routed base layout of run `p1`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel.
+The picture is the routed base layout of run `p1`, whose database run `p2` repeated byte for byte, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel.
 
 ## Status
 
-Release 1.1 is commit 4bfc254. Run `p1` built it: `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder at a3e25f3, stopped in the base's views once its fix stage had left one antenna net, then the same make at 5a768b5 in that build folder, which made again the fix stage and everything after it (every stage up to the route unchanged in content), and the base's sign-off command again at 4bfc254, which only takes the base's antenna row out of `signoff/pending`. So the release's layouts were not made by one make run from an empty build folder; runs/release_1_1.rst says how they were made. Later commits change only documents and run records.
+Release 1.1 is commit 8961b9c. Run `p2` built it: one `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder, in a clone beside the sign-off lock, 4 h 15 min at 8 threads. Its layouts are byte for byte those of run `p1`, which built 4bfc254 in two make runs; 8961b9c differs from 4bfc254 only in this README and the run records. e94e630 adds a listed bench miss (`underrun_after_reset`) and leaves the RTL, the flow and the sign-off bench's runs as they were; later commits change only documents and run records.
 
 Closed in release 1.1:
 
-- Base: **SIGNOFF PASS** `alyssum_dli`, 29 checks, with `--record` (run `p1`, 4bfc254); `runs/signoff.csv` holds its figures. `signoff/pending` is empty.
-- Skew per domain within 0.6 ns at every corner (`check-skew-fix`): the fix stage now pads a leaf that its launched slack would leave unpadded together with the leaves that capture its limiting paths, so that no path loses slack (core 0.476 ns at the slow corner, against 0.627 ns in run `m1`).
-- Antennas: the fix stage puts a diode at each pin still over the ratio after its diode rounds, and routes the net again; the base has no antenna net.
-- The grant clock gates take their enables from flops, and the fix stage reports every clock gate's enable slack and clock arrival at the slow corner (worst +0.241 ns in `p1`). The fix stage pads an early leaf only where its launched paths keep their setup margin, and the fix stage and the ECO end with a check of their own extraction at every corner that repairs and routes what misses (both met every figure in their first reading in `p1`).
-- The replay backlog and the release review faults are mended in the RTL. `make bench-misses` passes (12 of 12 entries), and the sign-off bench runs `replay_backlog` with 1, 2, 4, 8 and 16 frames waiting at 25 and 75 MHz.
-- The project's own checks of `p1` pass, and each failing twin fails: floorplan and outline, skew, hold area, scan chains and scan shift simulation, SDC read-back, routed check, ECO moves and ECO hold area.
+- Base: **SIGNOFF PASS** `alyssum_dli`, 29 checks, with `--record` (run `p2`). ECO: **SIGNOFF PASS** `alyssum_dli_eco`, 30 checks, with `--record`, in the same make run. `runs/signoff.csv` holds the figures of both. `signoff/pending` is empty.
+- Skew per domain within 0.6 ns at every corner (`check-skew-fix`): the fix stage pads a leaf that its launched slack would leave unpadded together with the leaves that capture its limiting paths, so that no path loses slack (core 0.476 ns at the slow corner).
+- Antennas: the fix stage puts a diode at each pin still over the ratio after its diode rounds, and routes the net again. Neither revision has an antenna net.
+- The grant clock gates take their enables from flops, and the fix stage reports every clock gate's enable slack and clock arrival at the slow corner (worst +0.241 ns). The fix stage pads an early leaf only where its launched paths keep their setup margin, and the fix stage and the ECO end with a check of their own extraction at every corner that repairs and routes what misses (both met every figure in their first reading).
+- The replay backlog and the release review faults are mended in the RTL. The sign-off bench runs `replay_backlog` with 1, 2, 4, 8 and 16 frames waiting at 25 and 75 MHz. `make bench-misses` passes (14 of 14 entries, at e94e630).
+- A real underrun of the first frame taken after a core reset is checked by `underrun_after_reset` at 25 and 75 MHz, in the listed bench misses: `REPLAY_UNDERRUNS` must equal the blanking slots of that frame on the panel (57 at 75 MHz, 49 at 25 MHz), and read 0 after the reset and after the flushed frame. It fails on the `injection_select` of before the underrun mask.
+- The project's own checks of `p2` pass, and each failing twin fails: floorplan and outline, skew, hold area, scan chains and scan shift simulation, SDC read-back, routed check, ECO moves and ECO hold area.
 
 Open in release 1.1:
 
-- ECO: the sign-off command of the make run, with `--record`, read **SIGNOFF FAIL** `alyssum_dli_eco` on `routing` alone, 29 checks passed: the check's detailed-route session of one tile was killed by the kernel for want of memory (`openroad exited with -9`; the kernel log reads `Out of memory: Killed process ... (openroad.bin)`, 9.0 GB), while four sign-off runs shared the machine. It is an error of the run, not a finding on the layout, and it is not listed in `signoff/pending`. The record was written. `signoff run --only routing` on the same layout afterwards passed (6 of 6 items, 383 s), but a partial run is no sign-off, and there was no time for the full command again.
-- The ECO's margins are thin: setup +0.050 ns at the slow corner and hold +0.012 ns at the fast corner in sign-off, under the routed check's aims (0.12 ns of setup, 0.15 ns of slew slack), which repair only while a figure misses its limit.
-- `signoff run --release` on both layouts of `p1` was started beside the sign-off commands (`-j 4` each) and had not ended when this was written, 2 h 10 min later: the base's run had passed 10 checks and the ECO's 11, none failed. Their results are not recorded. Release 1.1 is therefore not signed off in full: its layouts were not made by one make run from an empty build folder, the ECO has no SIGNOFF PASS, and neither configuration has a finished `--release` run.
-- No bench test checks a real underrun after a core reset. `underruns_reset` checks only that the count stays at 0 (design review, last section).
+- `signoff run --release` on both layouts of `p2` was started after the make run's own commands (the base's at 07:39, the ECO's at 08:44, `-j 4` each) and had not ended when this status was written; their results are not recorded here yet.
+- The ECO's margins are thin: setup +0.050 ns at the slow corner and hold +0.012 ns at the fast corner in sign-off. Its routed check repairs only while a figure misses its limit, so it leaves them under its own aims (0.12 ns of setup, 0.15 ns of slew slack). A rebuild on another machine can move them.
+- The bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`), since the slot in which the reset reaches the pixel domain is not known to it. Only `underrun_after_reset` checks the exact count across a core reset.
 
-Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `c9` and `e6`, built on this machine at 8 threads: a clean rebuild of 8642ee6 on another machine of the same kind (run `b1`) missed setup on the base by 0.110 ns and left 4 pins of the ECO at 1.012 ns for 1.0 ns. Runs repeat exactly only on one machine at one thread count (run `p1` repeated `m1` exactly up to the route stage). The history of both releases is in runs/ (runs/runs.rst lists every run).
+Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `c9` and `e6`, built on this machine at 8 threads: a clean rebuild of 8642ee6 on another machine of the same kind (run `b1`) missed setup on the base by 0.110 ns and left 4 pins of the ECO at 1.012 ns for 1.0 ns. Runs repeat exactly only on one machine at one thread count (`p2` repeated `p1` exactly, and `p1` repeated `m1` up to the route stage). The history of both releases is in runs/ (runs/runs.rst lists every run).
 
-| Target | Limit | Base, run `p1` (4bfc254) | ECO, run `p1` (5a768b5, same layout inputs as 4bfc254) | Source |
+| Target | Limit | Base, run `p2` (8961b9c) | ECO, run `p2` (8961b9c) | Source |
 |---|---|---|---|---|
 | Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,840 | 37,840 | sign-off `size` |
 | Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 6,439,161 um2 | the base's | sign-off `goals` |
@@ -37,19 +37,19 @@ Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `
 | Skew per domain, SRAM clock pins counted | 0.6 ns at every corner | core 0.476, pixel 0.449 at the slow corner; 0.251 and 0.247 typical; 0.168 and 0.167 fast | the base's (clock tree unchanged, `eco-check`) | `check-skew-fix` |
 | Port registers against the mean clock arrival | 0.5 ns | 0.164 ns | 0.158 ns | sign-off `clocks` |
 | Clock-pin slew at the typical corner | 150 ps | 137.5 ps | 138.8 ps | sign-off `clocks` |
-| Slew, capacitance | 1.5 ns (ECO 1.0 ns), Liberty and SDC limits | none over | none over | sign-off `electrical` |
+| Slew, capacitance | 1.5 ns (ECO 1.0 ns), Liberty and SDC limits | none over | none over (worst 0.714 ns) | sign-off `electrical` |
 | Antennas | none | none | none | sign-off `antenna` |
-| Routing, DRC, LVS | clean | clean | DRC and LVS clean; **`routing` not finished** (memory, above) | sign-off `routing`, `drc`, `lvs` |
+| Routing, DRC, LVS | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
 | Static IR drop | 2% | 0.14% | 0.14% | sign-off `ir` |
 | Power, workload at the typical corner | reported | 137.8 mW | 138.2 mW | sign-off `power` |
 | Hold buffers | under 8% of cell area | 790 cells, 1.23% | 791 cells, 1.21% | `hold-area`, `eco-hold-area` |
 | Moved instances | ECO: at most 4% | not applicable | 884 of 108,696 (0.81%); macros, pass-through registers and clock tree unchanged | `eco-check` |
 | Scan | 8 chains, one domain each, within 10% | 4 x 1,308 to 1,309 pixel, 4 x 1,200 core; shift simulation clean | not checked on the ECO | `scan-check`, `scan-sim` |
 | Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | the base's RTL | sign-off `bench` |
-| Testbench | every run passes, under 40 s | every run passes, 6.5 s of simulation | the base's RTL | sign-off `bench` |
+| Testbench | every run passes, under 40 s | every run passes, 7.5 s of simulation | the base's RTL | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | the base's RTL | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.3%, 98.2% | the base's RTL | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` not finished | **SIGNOFF FAIL** on `routing` alone, killed for memory (29 passed, `--record`); `--release` not finished; `--only routing` passed afterwards | sign-off command |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` not ended | **SIGNOFF PASS** (30 checks, `--record`); `--release` not ended | sign-off command |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's.
 
@@ -67,7 +67,7 @@ The clean-checkout CI run of c6299b7, with an empty HOME, passed (11 checks) in 
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `hold`, `route`, `fix`, `finish` | one flow stage each, redone only when the content of its inputs changes; `fix` is the post-route repair (clock slew and skew, slew, capacitance, setup and hold at each corner, one detailed route of what changed), then a check of the routed layout at every corner that repairs and routes what misses for up to `FIX_VERIFY_ROUNDS` rounds and reports the result in `build/fix/verify.txt` |
 | `make views` | the hand-off views in `build/final`: GDS, abstract LEF, Liberty at the three corners, netlists, SPEF at the three corners, and the SDC of each mode written with the sign-off command's SDC procedures resolved, which must read back in a plain `sta` session at every corner |
 | `make views-eco` | the same views of the ECO revision in `build/eco/final`, from its patched constraints in `build/eco/constraints` |
-| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four, of the SDC read-back (`views-sdc-bad`) and of the routed check (`fix-verify-bad`); then `make eco-signoff` and `make views-eco` for the ECO revision on that base. In run `m1`, from an empty build folder at 8 threads, the base took 1 h 21 min to its views (synthesis 1 min, placement 14, tree 2, route 32, fix stage 24) and the ECO 1 h 25 min to its GDS; in `p1` the fix stage took 32 min and the ECO 57 min to its routed check. Each sign-off command took 80 to 90 min beside other work, and four side by side ran the machine out of memory in `p1`. `SIGNOFF_FLAGS` may hold `--record` but not `--release` as well, since the command refuses the two together |
+| `make signoff` | every stage to the views, then the sign-off command in full and the project's own checks: floorplan and outline on the final layout, skew per domain at every corner on the fix stage's layout (`check-skew-fix`, limit 0.6 ns), hold buffer area (`hold-area`, limit 8%), the chains (`scan-check`) and the scan shift simulation (`scan-sim`), with the failing twins of the last four, of the SDC read-back (`views-sdc-bad`) and of the routed check (`fix-verify-bad`); then `make eco-signoff` and `make views-eco` for the ECO revision on that base. In run `m1`, from an empty build folder at 8 threads, the base took 1 h 21 min to its views (synthesis 1 min, placement 14, tree 2, route 32, fix stage 24) and the ECO 1 h 25 min to its GDS; in `p1` the fix stage took 32 min and the ECO 57 min to its routed check. Each sign-off command took 80 to 90 min beside other work, and four side by side ran the machine out of memory in `p1`. Run `p2` took 4 h 15 min from an empty build folder to both verdicts. `SIGNOFF_FLAGS` may hold `--record` but not `--release` as well, since the command refuses the two together |
 | `make eco` | the ECO revision on the routed base in `ECO_BASE` (default `$(BUILD)/final`): patched constraints, repair one corner a session, routing of what changed in passes of one session each (markers, then antenna diodes), a second slow-corner repair from the routed ECO's extraction and its own route passes, then a check of the routed ECO at every corner against the limits read from its constraints, with up to two repair rounds, fill and extraction into `$(BUILD)/eco`, and a table of timing before and after, ending with the check's PASS or MISS lines, in `$(BUILD)/eco/summary.txt` |
 | `make eco-signoff` | `make eco` and the ECO's GDS, then the sign-off command on `signoff/alyssum_dli_eco.toml` and the project's checks of the ECO: moved cells, macros, pass-through registers and clock tree against the base (`eco-check`, limit 4%), hold buffer area (`eco-hold-area`), with the failing twins of both |
 | `make bench-direct` | the bench without the sign-off command, with the kit's models |
