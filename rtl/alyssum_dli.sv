@@ -94,7 +94,9 @@ module alyssum_dli #(
     logic                  train_start;
     logic                  select_settings_valid;
     logic                  select_replay;
-    logic                  applied_jeida;
+    logic                  decode_jeida;
+    logic                  encode_jeida;
+    logic                  arriving_vsync;
     logic [53:0]           live_pair;
     logic [53:0]           out_pair;
     logic                  event_valid;
@@ -420,22 +422,26 @@ module alyssum_dli #(
 
     // Decode the live pixels
     link_unpacker u_link_unpacker_0 (
-        .clk    (clk_pix),
-        .rst_n  (rst_pix_sync_n),
-        .jeida  (applied_jeida),
-        .blank  (deskew_blank),
-        .lanes  ({deskewed_word[3], deskewed_word[2], deskewed_word[1], deskewed_word[0]}),
-        .pixel  (live_pair[26:0])
+        .clk            (clk_pix),
+        .rst_n          (rst_pix_sync_n),
+        .jeida          (decode_jeida),
+        .blank          (deskew_blank),
+        .lanes          ({deskewed_word[3], deskewed_word[2], deskewed_word[1], deskewed_word[0]}),
+        .arriving_vsync (arriving_vsync),
+        .pixel          (live_pair[26:0])
     );
 
+    /* verilator lint_off PINCONNECTEMPTY */
     link_unpacker u_link_unpacker_1 (
-        .clk    (clk_pix),
-        .rst_n  (rst_pix_sync_n),
-        .jeida  (applied_jeida),
-        .blank  (deskew_blank),
-        .lanes  ({deskewed_word[7], deskewed_word[6], deskewed_word[5], deskewed_word[4]}),
-        .pixel  (live_pair[53:27])
+        .clk            (clk_pix),
+        .rst_n          (rst_pix_sync_n),
+        .jeida          (decode_jeida),
+        .blank          (deskew_blank),
+        .lanes          ({deskewed_word[7], deskewed_word[6], deskewed_word[5], deskewed_word[4]}),
+        .arriving_vsync (),
+        .pixel          (live_pair[53:27])
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // Choose live or replayed pixels per frame. While the core is in reset the select is given its
     // received settings again with the choice cleared, so that it takes the choice as live until the
@@ -455,7 +461,9 @@ module alyssum_dli #(
         .settings_offset        (settings_received[25:2]),
         .settings_refusal       (select_refusal),
         .deskew_locked          (deskew_locked),
-        .jeida                  (applied_jeida),
+        .arriving_vsync         (arriving_vsync),
+        .decode_jeida           (decode_jeida),
+        .encode_jeida           (encode_jeida),
         .replay_data            (replay_fifo_data),
         .replay_empty           (replay_fifo_empty),
         .replay_pop             (replay_fifo_pop),
@@ -471,7 +479,7 @@ module alyssum_dli #(
     link_packer u_link_packer_0 (
         .clk         (clk_pix),
         .rst_n       (rst_pix_sync_n),
-        .jeida       (applied_jeida),
+        .jeida       (encode_jeida),
         .pixel       (out_pair[26:0]),
         .tx_data     (phy_tx_data[27:0]),
         .tx_clk_lane (phy_tx_clk_lane[6:0])
@@ -480,7 +488,7 @@ module alyssum_dli #(
     link_packer u_link_packer_1 (
         .clk         (clk_pix),
         .rst_n       (rst_pix_sync_n),
-        .jeida       (applied_jeida),
+        .jeida       (encode_jeida),
         .pixel       (out_pair[53:27]),
         .tx_data     (phy_tx_data[55:28]),
         .tx_clk_lane (phy_tx_clk_lane[13:7])

@@ -351,7 +351,7 @@ module capture_writer (
         end else begin
             start_pulse <= start;
             rise_pulse <= enable_rise;
-            line_restart <= start | enable_rise;
+            line_restart <= start | (enable_rise & ~frame_active);
             line_step <= hsync_edge & (start | (in_valid & frame_active & ~vsync_edge & ~pixel_reset));
             cut_pulse <= cut;
             cut_slot <= entry_slot;

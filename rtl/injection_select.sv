@@ -11,7 +11,9 @@ module injection_select (
     input  logic [23:0] settings_offset,
     input  logic        settings_refusal,
     input  logic        deskew_locked,
-    output logic        jeida,
+    input  logic        arriving_vsync,
+    output logic        decode_jeida,
+    output logic        encode_jeida,
     input  logic [55:0] replay_data,
     input  logic        replay_empty,
     output logic        replay_pop,
@@ -34,6 +36,8 @@ module injection_select (
 
     logic        vertical_sync_previous;
     logic        live_vsync;
+    logic        arriving_live_vsync;
+    logic        live_jeida;
 
     logic        mode_current;
     logic        mode_next;
@@ -109,12 +113,19 @@ module injection_select (
 
     assign live_vsync = live_pair[26] & ~vertical_sync_previous & deskew_locked;
 
-    // Apply the mapping at the VSYNC while locked, at once while not
+    // Apply the mapping from the VSYNC pair on while locked, at once while not. VS has the same lane bit in
+    // both mappings, so the VSYNC is found at the unpackers' input and the VSYNC pair is decoded in the new
+    // mapping. The packers take the mapping of the pair that they encode, two registers later.
+    assign arriving_live_vsync = arriving_vsync & ~live_pair[26] & deskew_locked;
+    assign decode_jeida = (arriving_live_vsync || !deskew_locked) ? jeida_received : live_jeida;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            jeida <= 1'b0;
-        end else if (live_vsync || !deskew_locked) begin
-            jeida <= jeida_received;
+            live_jeida <= 1'b0;
+            encode_jeida <= 1'b0;
+        end else begin
+            live_jeida <= decode_jeida;
+            encode_jeida <= live_jeida;
         end
     end
 

@@ -8,6 +8,7 @@ module link_unpacker (
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [27:0] lanes,
     /* verilator lint_on UNUSEDSIGNAL */
+    output logic        arriving_vsync,
     output logic [26:0] pixel
 );
 
@@ -45,6 +46,7 @@ module link_unpacker (
     assign data_enable = lane_2[6] & ~blank;
     assign vertical_sync = lane_2[5] & ~blank;
     assign horizontal_sync = lane_2[4] & ~blank;
+    assign arriving_vsync = vertical_sync;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

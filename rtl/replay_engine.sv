@@ -56,6 +56,7 @@ module replay_engine (
     logic        counter_clk;
 
     logic        session;
+    logic        session_taken;
     logic        grant_restart [GRANTS];
     logic        grant_last_known [GRANTS];
     logic [10:0] grant_last_pointer [GRANTS];
@@ -87,6 +88,9 @@ module replay_engine (
     logic        frame_restart;
     logic [8:0]  frame_index;
     logic [8:0]  following_index;
+    logic [8:0]  index_stage_1;
+    logic [8:0]  index_stage_2;
+    logic [8:0]  next_frame_index;
     logic [28:0] partial [10];
     logic [28:0] level_1_sum [3];
     logic [28:0] level_1_carry [3];
@@ -176,19 +180,23 @@ module replay_engine (
         end
     end
 
-    // Grant a frame for each replay sample and end the session on a live sample
+    // Grant a frame for each replay sample and end the session on a live sample. A refused sample takes no
+    // frame, so the numbering restarts at the first sample taken after a live sample.
     assign grant_full = (grant_write - grant_head) == 5'(GRANTS);
     assign grant_add = event_valid & event_replay & ~grant_full & ~pixel_reset;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             session <= 1'b0;
+            session_taken <= 1'b0;
             grant_write <= '0;
         end else if (pixel_reset) begin
             session <= 1'b0;
+            session_taken <= 1'b0;
             grant_write <= grant_request;
         end else if (event_valid) begin
             session <= event_replay;
+            session_taken <= event_replay & (session_taken | grant_add);
             grant_write <= grant_write + {4'd0, grant_add};
         end
     end
@@ -229,7 +237,7 @@ module replay_engine (
                 grant_restart[i] <= 1'b0;
                 grant_last_known[i] <= 1'b0;
             end else if (grant_add && grant_write[3:0] == 4'(i)) begin
-                grant_restart[i] <= ~session;
+                grant_restart[i] <= ~session_taken;
                 grant_last_known[i] <= 1'b0;
             end else if (last_load[i]) begin
                 grant_last_known[i] <= 1'b1;
@@ -354,17 +362,18 @@ module replay_engine (
             frame_index <= '0;
             frame_entries_last <= '0;
         end else if (request_issue && request_first) begin
-            frame_index <= frame_restart ? 9'd0 : following_index;
+            frame_index <= frame_restart ? 9'd0 : next_frame_index;
             frame_entries_last <= entries_last;
         end
     end
 
     // Form the next frame's start as base plus index times stride over four cycles, and hold
-    // the first request of a frame until the sum has caught up
+    // the first request of a frame until the sum has caught up. The index travels beside the sum, so that a
+    // frame count written at any time gives each frame an address and a number from one value.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             following_index <= '0;
-        end else if (frame_index == frames_last) begin
+        end else if (frame_index >= frames_last) begin
             following_index <= '0;
         end else begin
             following_index <= frame_index + 9'd1;
@@ -393,6 +402,9 @@ module replay_engine (
             base_high_sum <= '0;
             base_high_carry <= '0;
             next_frame_base <= '0;
+            index_stage_1 <= '0;
+            index_stage_2 <= '0;
+            next_frame_index <= '0;
         end else begin
             base_sum <= level_5_sum;
             base_carry <= level_5_carry;
@@ -400,6 +412,9 @@ module replay_engine (
             base_high_sum <= base_sum[28:15];
             base_high_carry <= base_carry[28:15];
             next_frame_base <= {base_high_sum + base_high_carry + {13'd0, base_low[15]}, base_low[14:0]};
+            index_stage_1 <= following_index;
+            index_stage_2 <= index_stage_1;
+            next_frame_index <= index_stage_2;
         end
     end
 
