@@ -96,8 +96,10 @@ set_max_delay 12.195 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_c
 # Their hold is unrelated to either clock, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks {clk_core clk_axi}]
 
-# Core to pixel crossings pass only through async_fifo Gray pointers and sync_2ff, so bound them to one pixel period
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_pix]
+# Core to pixel crossings pass only through async_fifo Gray pointers and sync_2ff. A Gray pointer launched on
+# clk_core is safe only while its bits' delays spread less than one core period, so bound them to that period,
+# not to the longer pixel period of the capturing clock.
+set_max_delay 12.195 -ignore_clock_latency -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_pix]
 # Their hold is unrelated to either clock, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_pix]
 

@@ -166,7 +166,7 @@ Clocks
      - 24.390 ns
      - 0.732 / 0.040 ns
 
-In scan shift every clock runs at 20 MHz (50 ns) with 1.5 ns of setup and 0.040 ns of hold uncertainty, and ``clk_axi`` follows ``clk_core`` edge for edge because ``scan_en`` holds the gate open. The clocks are propagated through the block's own trees. Paths between ``clk_pix`` and the core clocks pass only through the FIFOs' Gray pointers and ``sync_2ff``. They are bounded to one period of the capturing clock without clock latency and have no hold check.
+In scan shift every clock runs at 20 MHz (50 ns) with 1.5 ns of setup and 0.040 ns of hold uncertainty, and ``clk_axi`` follows ``clk_core`` edge for edge because ``scan_en`` holds the gate open. The clocks are propagated through the block's own trees. Paths between ``clk_pix`` and the core clocks pass only through the FIFOs' Gray pointers and ``sync_2ff``. They are bounded to one core period (12.195 ns) in both directions, without clock latency, and have no hold check. A Gray pointer is safe only while the spread of its bits' delays stays under one period of the clock that launches it, and the core clock is the faster of the two.
 
 Ports and budgets
 -----------------
