@@ -91,7 +91,9 @@ reason = "core reset port, asserted asynchronously and released through reset_sy
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["u_reset_sync_core.stage_2", "u_reset_sync_pix.stage_2"]
+to = ["u_core_reset_to_pix.stage_1", "u_pix_reset_to_core.stage_1"]
 reason = "each domain's reset reaches the other domain only through a sync_2ff copy that clears the FIFO side there"
 
 [[crossing]]
