@@ -38,10 +38,10 @@ Clocks and resets
      - Other domain
    * - ``rst_core_n`` alone
      - Registers return to their reset values. Both rings are emptied, a pending write beat and every outstanding read request are dropped, and no link or AXI transfer is accepted until the reset ends.
-     - The live path keeps running. The core side of both FIFOs is flushed, and a replayed frame that is playing underruns and is finished with blanking; its empty slots do not count in ``REPLAY_UNDERRUNS``. When the reset ends the registers send every pixel-domain setting again with their reset values (live, VESA, offset 0), and the pixel domain applies them at the next live VSYNC.
+     - The live path keeps running. The pixel domain acts on the reset within three ``clk_pix`` edges of ``rst_core_n`` falling. Until then a playing frame goes on and a live VSYNC samples ``REPLAY_SELECT`` as before. The core side of both FIFOs is flushed, and a replayed frame that is playing underruns and is finished with blanking; its empty slots do not count in ``REPLAY_UNDERRUNS``. When the reset ends the registers send every pixel-domain setting again with their reset values (live, VESA, offset 0), and the pixel domain applies them at the next live VSYNC.
    * - ``rst_pix_n`` alone
      - The framers, the deskew result and the pixel sides of both FIFOs are cleared, and ``phy_tx`` carries blanking with the clock lane pattern. After the reset you must train the links again.
-     - The core keeps serving AXI and both links. A frame being captured ends incomplete. When the reset ends the registers send every pixel-domain setting again, which the pixel domain applies at once because it is not locked.
+     - The core keeps serving AXI and both links. A frame being captured ends incomplete. It counts once in ``CAPTURE_INCOMPLETE``, with its slot in ``CAPTURE_LAST_INCOMPLETE``, and capture resumes in the next slot. Pairs still in the pixel pipeline or the capture FIFO when the reset is asserted may be lost, so a VSYNC among them may start no frame. When the reset ends the registers send every pixel-domain setting again, which the pixel domain applies at once because it is not locked.
 
 The write and read link partners must be reset with ``rst_core_n``. They drop a beat that was not accepted and every response still owed, because the links carry no tag that would let the block tell a stale response from a new one. A beat that was offered but not accepted before the reset is never offered again.
 
@@ -166,7 +166,7 @@ PHY words
 
 On every ``clk_pix`` edge the PHY delivers one 7-bit word per lane. Bit 6 of a word is the first serial bit of the pixel period and bit 0 the last. Words are not framed to pixels. The block finds the framing of each link from its clock lane, whose serial pattern is ``1100011`` per pixel. The framed word is the 7-bit window of the serial stream that reads ``1100011`` on the clock lane, and the same window is taken on the four data lanes of that link.
 
-A framer is locked after the clock lane has matched at one window position on four words in a row. It stays locked until the clock lane misses that position on four words in a row, and then searches again.
+A framer is locked after the clock lane has matched at one window position on four words in a row. It stays locked until the clock lane misses that position on four words in a row, and then searches again. A framer that loses its lock leaves ``STATUS.DESKEW_LOCKED`` and the applied delays as they are, and the words framed during its search pass as video with their DE, HS and VS. Train the links again after a lock loss.
 
 Pixel mapping
 -------------
@@ -203,7 +203,7 @@ The HIL rig trains the links with a PRBS7 burst. The bit sequence follows b[n] =
 
 You train the links as follows:
 
-1. Set ``TRAIN.WORDS`` (the correlation window, in words) and write 1 to ``TRAIN.START``. From that write on, DE, HS and VS are held low on the live path and in capture, ``STATUS.TRAINING`` is 1 and ``STATUS.DESKEW_LOCKED`` is 0.
+1. Set ``TRAIN.WORDS`` (the correlation window, in words) and write 1 to ``TRAIN.START``. From that write on, DE, HS and VS are held low on the live path and in capture, ``STATUS.TRAINING`` is 1, and ``DESKEW_LOCKED``, ``TRAIN_FAILED`` and ``TRAIN_AMBIGUOUS`` are 0.
 2. Start the burst. The block waits until link 0 lane 0 has followed the PRBS7 sequence for eight words in a row. It then seeds its reference from that lane as it was floor(``DESKEW_WINDOW``/2) words earlier, waits ``DESKEW_WINDOW`` words, and counts, for every lane and every offset ``k`` from 0 to ``DESKEW_WINDOW-1``, the bits of the lane's word ``k`` clocks ago that match the reference over ``WORDS`` words.
 3. An offset matches when at most one bit in eight differed over the window, that is, at most 7 x ``WORDS`` / 8 bits (rounded down). Within the window no two offsets of a true burst can both match once ``WORDS`` is 2 or more, so ``TRAIN_AMBIGUOUS`` shows a lane whose data repeat within the window, such as a looped lane seen over a window of one word. A lane is good when exactly one offset matches. When every lane is good, the block delays each lane so that all eight lanes line up with the latest one, and sets ``STATUS.DESKEW_LOCKED``. When a lane has no match, ``TRAIN_FAILED`` is set, and when a lane has more than one, ``TRAIN_AMBIGUOUS`` is set. Either leaves the block unlocked.
 4. End the burst. DE, HS and VS stay low until the burst has left every lane: link 0 lane 0 must leave the PRBS7 sequence after the count, and the block then waits that lane's applied delay plus three clocks, since lanes later than link 0 lane 0 still carry the burst. ``STATUS.TRAINING`` then returns to 0.
@@ -222,7 +222,7 @@ Injection select
 
 The choice between live and replayed pixels is made per frame. At each live VSYNC the pixel domain samples ``CONTROL.REPLAY_SELECT`` as it has received it, and that sample chooses the source of the next frame, the one that starts at the following live VSYNC. The same sample is sent to the core with the VSYNC event, and the replay engine fetches one frame for each replay sample. The core therefore always has one frame period to fill the replay ring before the frame is released. While the core domain is in reset, and until the registers have sent their values again, the pixel domain takes the choice as live. A live frame must be at least 36 pixel clocks long, from one live VSYNC to the next, so that the pixel domain learns of a replay sample that the replay engine refused before the next VSYNC.
 
-In a replay frame the first replayed pair is sent in the slot of the live pair that follows the live VSYNC pair by ``REPLAY_OFFSET`` pixel clocks. The offset may be up to two live frames long. A release that is still waiting when a third live VSYNC arrives is made at that VSYNC. The pairs of the frame then follow one per pixel clock until the frame's last entry is sent, and blanking (all bits zero) fills the slots until the next release. A replayed frame longer than the live frame plays on to its end, the next frame is released right after it, and ``REPLAY_SLIPS`` counts one. A slip is judged in time, so an underrun that delays a frame past the next release slot also counts as one. When the replay FIFO is empty in a slot where a replayed pair is due, blanking is sent in that slot, ``REPLAY_UNDERRUNS`` counts one, and the pair is sent in the next slot in which it is available.
+In a replay frame the first replayed pair is sent in the slot of the live pair that follows the live VSYNC pair by ``REPLAY_OFFSET`` pixel clocks. The offset may be up to two live frames long. A release that is still waiting when a third live VSYNC arrives is made at that VSYNC. The pairs of the frame then follow one per pixel clock until the frame's last entry is sent, and blanking (all bits zero) fills the slots until the next release. A replayed frame longer than the live frame plays on to its end, the next frame is released right after it, and ``REPLAY_SLIPS`` counts one. A slip is judged in time, so an underrun that delays a frame past the next release slot also counts as one. When the replay FIFO is empty in a slot where a replayed pair is due, blanking is sent in that slot, ``REPLAY_UNDERRUNS`` counts one, and the pair is sent in the next slot in which it is available. The underruns and slips of a frame, from its VSYNC slot to the slot before the next live VSYNC, reach the counters with the VSYNC event of that next VSYNC.
 
 On a return to live, a replayed frame that is still playing at the live VSYNC is played to its last entry, blanking follows until the next live VSYNC, and live pixels resume there. A live frame is never cut into, so with an offset above 0 a return to live shows one frame of blanking. A frame that was taken but still waits behind a slipped frame is played too.
 
@@ -252,16 +252,16 @@ A capture entry and a replay entry are both one pixel pair in 64 bits:
 Capture
 -------
 
-Capture writes whole frames into slots in host memory. Slot ``s`` starts at ``CAPTURE_BASE + s * CAPTURE_STRIDE``, and the entries of a frame are written one per pair at consecutive 8-byte addresses from there, blanking included. When ``CONTROL.CAPTURE_ENABLE`` is set, capture starts at the next live VSYNC in slot 0 and then takes one slot per frame, wrapping after ``CAPTURE_SLOTS`` slots. When it is cleared, the frame in progress is finished and capture stops. ``CAPTURE_FRAMES`` counts the frames started since the write that set ``CAPTURE_ENABLE``, and ``CAPTURE_LINES`` counts the rising edges of HS of pixel 0 since the current frame started. ``CAPTURE_BASE``, ``CAPTURE_STRIDE`` and ``CAPTURE_SLOTS`` are read at each frame start. The next frame's slot is the current slot plus one, modulo the ``CAPTURE_SLOTS`` value read at the current frame's start, so a count lowered while a frame is written acts from the frame after the next. Addresses wrap at 2^32.
+Capture writes whole frames into slots in host memory. Slot ``s`` starts at ``CAPTURE_BASE + s * CAPTURE_STRIDE``, and the entries of a frame are written one per pair at consecutive 8-byte addresses from there, blanking included. When ``CONTROL.CAPTURE_ENABLE`` changes from 0 to 1, capture starts at the next live VSYNC in slot 0 and then takes one slot per frame, wrapping after ``CAPTURE_SLOTS`` slots. When it is cleared, the frame in progress is finished and capture stops. ``CAPTURE_FRAMES`` counts the frames started since ``CAPTURE_ENABLE`` last changed from 0 to 1. Writing 1 while it is 1 changes nothing. ``CAPTURE_LINES`` counts the rising edges of HS of pixel 0 since the current frame started. The HS rise in the VSYNC pair itself counts. Between captured frames ``CAPTURE_LINES`` keeps its last value, and the write that sets ``CAPTURE_ENABLE`` clears it only when no frame is being captured. ``CAPTURE_BASE``, ``CAPTURE_STRIDE`` and ``CAPTURE_SLOTS`` are read at each frame start. The next frame's slot is the current slot plus one, modulo the ``CAPTURE_SLOTS`` value read at the current frame's start, so a count lowered while a frame is written acts from the frame after the next. Addresses wrap at 2^32.
 
 The capture ring holds 1,024 entries and drains over the write link one beat per core cycle while ``mem_wr_ready`` is high. If the ring is full when an entry arrives, or a frame is longer than ``CAPTURE_STRIDE`` (entry ``e``, counted from 0, is stored only while (``e`` + 1) x 8 is at most ``CAPTURE_STRIDE``), the rest of that frame is discarded. The frame counts once in ``CAPTURE_INCOMPLETE``, its slot is kept in ``CAPTURE_LAST_INCOMPLETE``, and capture resumes at the next live VSYNC in the next slot. The entries of the frame already written stay in memory.
 
 Replay
 ------
 
-Frame ``f`` of the recording starts at ``REPLAY_BASE + f * REPLAY_STRIDE`` and holds ``REPLAY_ENTRIES`` entries. The first replay sample after a live sample starts a session at frame 0, and each further replay sample takes the next frame, wrapping after ``REPLAY_FRAMES`` frames. The engine fetches a frame only after the sample that takes it, and holds at most sixteen taken frames that have not yet been read into the replay FIFO. A replay sample that finds sixteen waiting is not taken. ``REPLAY_BASE``, ``REPLAY_STRIDE``, ``REPLAY_FRAMES`` and ``REPLAY_ENTRIES`` are read at the first request of each frame.
+Frame ``f`` of the recording starts at ``REPLAY_BASE + f * REPLAY_STRIDE`` and holds ``REPLAY_ENTRIES`` entries. The first replay sample after a live sample starts a session at frame 0. This holds also while frames of the earlier session still wait. A refused sample takes no frame, so the first replay sample taken after a live sample is frame 0. Each further replay sample takes the next frame, wrapping after ``REPLAY_FRAMES`` frames. The frame after frame f is f + 1, or frame 0 where f + 1 is not below the ``REPLAY_FRAMES`` value read at that frame's first request. The engine fetches a frame only after the sample that takes it, and holds at most sixteen taken frames that have not yet been read into the replay FIFO. A taken frame counts until its last entry has been read from the replay ring. A replay sample that finds sixteen waiting is not taken. ``REPLAY_BASE``, ``REPLAY_STRIDE``, ``REPLAY_FRAMES`` and ``REPLAY_ENTRIES`` are read at the first request of each frame. A write that completes within 16 core cycles before that request is offered, or while the request ahead of it waits at a stalled port, may apply to that frame or to the next. Addresses wrap at 2^32.
 
-The replay engine issues one read request per entry, one per core cycle when the ring has room, and keeps the requests that are outstanding plus the entries in the ring at or below 1,024. It accepts every response in the cycle it arrives. The first live sample ends the session once the frames already taken have been read into the replay FIFO, so no response is owed then. A pixel reset ends a session at once. The taken frames are dropped, requests stop, every response still owed is accepted and discarded, the ring is emptied, and no new request is issued until the last discarded response has arrived. ``REPLAY_PLAYED`` counts the frames taken, at the sample that takes each one.
+The replay engine issues one read request per entry, one per core cycle when the ring has room, and keeps the requests that are outstanding plus the entries in the ring at or below 1,024. It accepts every response in the cycle it arrives. The first live sample ends the session once the frames already taken have been read into the replay FIFO, so no response is owed then. A pixel reset ends a session at once. The core acts on it within three ``clk_core`` edges of ``rst_pix_n`` falling, and requests offered before then belong to the ended session. The taken frames are dropped, requests stop, every response still owed is accepted and discarded, the ring is emptied, and no new request is issued until the last discarded response has arrived. ``REPLAY_PLAYED`` counts the frames taken, at the sample that takes each one. ``REPLAY_ACTIVE`` is 1 from the first replay sample that reaches the core until the session ends: after a live sample, once the last taken frame has been read from the ring, or at a pixel reset.
 
 Registers
 ---------

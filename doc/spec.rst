@@ -104,6 +104,8 @@ Units and data flow
 
 The live path stays on ``clk_pix``. A word passes the PHY input register and the framing register in ``link_framer``, the delay line and its output register in ``lane_deskew``, the pixel register of ``link_unpacker``, the output register of ``injection_select`` and the PHY output register of ``link_packer``. The two pixels of a pair leave ``lane_deskew`` on the same clock because all eight lanes are delayed to the latest lane of both links.
 
+A new mapping applies from the VSYNC pair on. VS lies in bit 5 of lane 2 in both mappings, so ``injection_select`` finds the live VSYNC on the unpackers' input (``arriving_vsync``) and the unpackers decode the VSYNC pair itself in the new mapping (``decode_jeida``). The mapping then follows each pair through the pixel register and the output register of ``injection_select``, and the packers encode every pair in the mapping in which it was decoded (``encode_jeida``), so the live words pass unchanged across a switch.
+
 Each live pair is pushed into the capture FIFO on every pixel clock, and the core pops one entry in every cycle in which the FIFO is not empty. Because the core clock is faster than the fastest pixel clock, the capture FIFO never fills in operation, and a full ring is handled in the core by discarding the rest of the frame.
 
 Replayed pairs reach the panel through ``injection_select``. At each live VSYNC it samples the replay choice, and each replay sample that the replay engine takes gives one release of the next frame, in the VSYNC slot itself for an offset of 0 and otherwise from one of two countdown timers. A timer that has passed one live VSYNC (``release_late``) and is still counting at the next one is released at that VSYNC and freed, whether or not a new timed release needs it. Both timers can be busy after a VSYNC (with an offset of 600 in live frames of 400 pixel clocks, the timer loaded at the VSYNC before still counts), but at a VSYNC at most one of them is busy and not late, so a timed release always finds a free one.
@@ -115,6 +117,8 @@ A live frame is blanked if a frame plays, a release is owed or a timer is armed 
 When you return to live, new releases stop, but the owed ones still play. The live pairs come back at the first live VSYNC at which no frame plays, no release is owed and no timer is armed, so blanking lasts from the end of the last taken frame to the next VSYNC. The replay engine ends its session once every taken frame has been read into the replay FIFO, and ``STATUS.REPLAY_ACTIVE`` falls when the last of them has been read from the ring. The FIFO is empty when that frame ends, so the next session starts at recorded frame 0.
 
 A sample that finds sixteen taken frames waiting is refused by the replay engine, and the pixel domain must not release a frame for it. The engine flips ``refusal_toggle`` for each refused sample, and the register file sends the settings again whenever the toggle has changed, with the toggle as bit 35 of the settings word. ``injection_select`` compares the received toggle with the last one (``refusal_received``) and marks the sample as dropped (``sample_dropped``), so that the next live VSYNC releases nothing. The frame is still a replay frame, so it shows blanking or the rest of a frame that is still playing. The toggle must arrive in a slot before that VSYNC, so the interface document (Injection select) sets a minimum live frame length, which is derived in Crossings.
+
+The replay engine numbers each frame at its first request. It forms the address of the following frame, ``REPLAY_BASE`` plus index times ``REPLAY_STRIDE``, over three registers, and carries the index through three registers beside it (``next_frame_index``), so the number and the address that a frame gets come from one value, whenever ``REPLAY_FRAMES`` is written. The first request of a frame waits until the sum has caught up with the index of the frame before it (``base_stale``). A frame's number restarts at 0 for a grant taken while ``session_taken`` is 0, that is, for the first sample taken after a live sample. A refused sample leaves ``session_taken`` as it is.
 
 A core reset drops every taken frame, so while it lasts ``injection_select`` clears the count, disarms both timers and marks the sample of the last VSYNC as dropped. It also clears the underruns and slips that it has counted for the next VSYNC event (``underrun_total``, ``slip_total``), because the replay engine restarts its counters from 0 and those counts belong to the dropped frames. A frame that is playing underruns, since the core side of the replay FIFO is flushed, and ends at the next live VSYNC (``frame_flushed``). Its empty slots after the reset, and every slot of the reset itself, are not counted (``underrun_counted``), since they belong to a dropped frame too; so ``REPLAY_UNDERRUNS`` stays at 0 after a core reset until a frame taken after the reset underruns. Every release is therefore backed by a taken frame, and any other frame plays on through an underrun, also across a live VSYNC. A release in that slot is a slip like any other.
 
