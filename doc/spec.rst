@@ -423,7 +423,7 @@ The fix stage ends by checking its routed layout at every corner on its own extr
 
 Setup repair on the extraction aims at 0.15 ns, because the nets that it changes are timed on estimates until they are routed. In a trial with the setup limit raised to 0.2 ns and the transition limit lowered to 1.3 ns, one round took the worst setup slack at the slow corner from 0.063 to 0.251 ns on estimates, and it came out at 0.139 ns once routed and extracted.
 
-A session repairs only the figures that miss. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. When any session of a round changed the layout, the routing session of the stage routes what changed, repairs antennas and extracts the three corners again, and the next round checks that layout. You can set the number of repair rounds with ``FIX_VERIFY_ROUNDS`` (2 by default). The rounds stop early once a round changes nothing, because every figure met its limit or the repairs found no move. After the last repair round one more round checks without repairing, so the stage always ends with a check of the layout that it hands on. A miss that is left does not stop ``make``. The stage prints it and writes it to ``fix/verify.txt``, whose last line reads ``result met`` or ``result MISS``.
+A session repairs only the figures that miss. Each net that ``repair_design`` leaves over the slew limit then gets a ``buf_4`` at its driver, which takes the net's loads, because a driver with no stronger size cannot be resized and ``repair_design`` does not buffer a short net whose slew comes from its load pins (run ``q1``: an ``a222oi_1`` into the A1 pin of an ``o21bai_4`` 35 um away read 1.56 ns for 1.5 ns, and the check met every figure once it was buffered, with setup at +0.299 ns). Clock and port nets are left to the check. New and resized cells are legalized with every other cell locked, and each net whose pins changed or moved loses its wires. When any session of a round changed the layout, the routing session of the stage routes what changed, repairs antennas and extracts the three corners again, and the next round checks that layout. You can set the number of repair rounds with ``FIX_VERIFY_ROUNDS`` (2 by default). The rounds stop early once a round changes nothing, because every figure met its limit or the repairs found no move. After the last repair round one more round checks without repairing, so the stage always ends with a check of the layout that it hands on. A miss that is left does not stop ``make``. The stage prints it and writes it to ``fix/verify.txt``, whose last line reads ``result met`` or ``result MISS``.
 
 .. list-table::
    :header-rows: 1

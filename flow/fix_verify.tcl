@@ -110,6 +110,49 @@ if {$corner eq "slow"} {
         $arrival [llength $gates]]
 }
 
+# Buffer each net that repair_design leaves over the slew limit. A driver with no stronger size cannot be resized,
+# and repair_design does not buffer a short net whose slew comes from its load pins: in run q1 an a222oi_1 (the
+# only size) drove the A1 pin of an o21bai_4 35 um away at 1.56 ns. A buffer at the driver takes the load.
+proc buffer_slow_nets {report_path} {
+    report_check_types -max_slew -violators > $report_path
+    set file [open $report_path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set nets {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "fix: slew on port $name is left to the check"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [$::block findNet [get_full_name $net]]
+        if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]] > 0} {
+            puts "fix: slew on $name (clock or port net) is left to the check"
+            continue
+        }
+        if {[lsearch -exact $nets $db_net] < 0} {
+            lappend nets $db_net
+        }
+    }
+    set count 0
+    foreach db_net $nets {
+        set driver [$db_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "fix: net [$db_net getName] over the slew limit has no driver"
+        }
+        lassign [$driver getAvgXY] found x y
+        set units [$::block getDefUnits]
+        set name "slew_buffer_[incr count]"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$db_net getName] \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -buffer_name $name -net_name "${name}_net"
+        puts "fix: $name after [[$driver getInst] getName] ([[[$driver getInst] getMaster] getName]) on [$db_net getName]"
+    }
+    puts "fix: $count nets over the slew limit buffered"
+}
+
 # Repair what misses, from the extraction. Setup repair aims at the slow setup margin above the limit, since the
 # nets that it changes are timed on estimates until the next route.
 set rerouted 0
@@ -121,6 +164,8 @@ if {$repair && [llength $misses] > 0} {
     if {[dict get $figures slew] > 0 || [dict get $figures capacitance] > 0} {
         step "repair design"
         repair_design -slew_margin 10 -cap_margin 10
+        step "buffer slow nets"
+        buffer_slow_nets $out_dir/slew_left.rpt
     }
     if {[dict get $figures setup] < $setup_limit} {
         step "repair setup"
