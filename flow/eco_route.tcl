@@ -9,6 +9,9 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep the tie cells' padding of placement for the diodes of the passes
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # Read the figures that a pass left
 proc pass_figures {number} {
     set file [open $::out_dir/pass_$number.txt]

@@ -15,6 +15,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Time the nets that have their wires on the route stage's extraction
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Keep the tie cells' padding of placement for the new cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_parasitics
 report_corners $out_dir/timing_before.rpt "$corner before repair, extracted parasitics where routed"
 

@@ -8,6 +8,10 @@ file mkdir $out_dir
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Keep the tie cells' padding of placement for the diodes of this session. Without it a diode of run q1's fix
+# stage (ANTENNA_6369) abutted a conb_1, and the ECO's placement check stopped on it (DPL-0033).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # Take the wires off the reset nets as well. Routed around the repair sessions' new cells, their existing wires
 # left the router with no access point at register reset pins (DRT-1231 at u_lane_deskew_7.delay_line[68], then
 # at two more lane_deskew registers, one restart each), while nets that it routes afresh get their access points.

@@ -25,6 +25,9 @@ if {$::env(FIX_CAP_LIMIT_PF) ne ""} {
 
 # Time the routed nets on their extraction, and those that an earlier session of this round changed on estimates
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Keep the tie cells' padding of placement for the new cells
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 read_parasitics
 report_corners $out_dir/timing.rpt "$corner, routed extraction where routed"
 
