@@ -607,3 +607,23 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.655
      - release_1_1
+   * - q1: base, mended RTL of release 1.2
+     - 14f9e15
+     - ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` from an empty build folder: routed check MISS on one net's slew; sign-off SIGNOFF FAIL, 28 passed, failed ``electrical`` (1.561 ns for 1.5 on one net); ECO stopped at its legalize (DPL-0033, a fix-stage diode against a ``conb_1``)
+     - +0.297 / 0 (sign-off)
+     - not read apart
+     - +0.018 ns fast, +0.067 typical, +0.225 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.642
+     - release_1_2
+   * - w1: routed check with the slew buffers, on q1's route
+     - 9346b42
+     - slow session with repair, routing session, slow check: 1 net buffered, met
+     - +0.299 / 0 (fix stage's check)
+     - not read apart
+     - +0.238 ns slow (fix stage's check)
+     - 0
+     - 0 antenna nets
+     - not read
+     - release_1_2

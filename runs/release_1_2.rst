@@ -1,0 +1,78 @@
+Release 1.2: closure runs
+=========================
+
+Release 1.2 mends five faults of release 1.1 that tests of the top level against the interface document found, tightens the core-to-pixel crossing bound, and limits the reset-copy crossing waiver to what its reason covers. All of them change what is laid out or signed off.
+
+* ``q1``: ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 14f9e15 (the mended RTL, the 12.195 ns crossing bound and the narrowed waiver, with the bench of release 1.1) in a clone beside the lock, from an empty build folder, on a machine that had built no earlier run.
+* ``w1``: the fix stage's routed check of 9346b42 (a buffer at the driver of each net that ``repair_design`` leaves over the slew limit) on ``q1``'s routed layout ``fix/route_0``, outside make: the slow session with repair, the routing session of the round, and the slow check of its result.
+
+Faults and mends
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in release 1.1
+     - Mend
+     - Bench case (sign-off run)
+   * - A JEIDA change decoded the VSYNC pair and the pair after it in the old mapping and encoded them in the new one, so two pairs a switch left ``phy_tx`` with their colour bits scrambled, and capture entries 0 and 1 of the frame held the old decode.
+     - ``injection_select`` finds the live VSYNC on the unpackers' input, so the VSYNC pair is decoded in the new mapping, and the packers take the mapping of each pair two registers later.
+     - ``jeida_switch`` (``capture``)
+   * - ``REPLAY_FRAMES`` lowered during a session let the frame number run on past the new count, up to 511, so memory outside the recording was replayed.
+     - The frame after f is 0 once f + 1 is not below the count.
+     - ``frames_lowered`` (``select``)
+   * - ``REPLAY_FRAMES`` written a few core cycles before a frame's first request gave the frame the address of one number and the count of another (fetched 0, 0, 0, 2, 0, 1, 2).
+     - The index travels through three registers beside its base-plus-index-times-stride sum, so both come from one value.
+     - ``frames_race`` (``select``)
+   * - A replay sample refused while sixteen frames waited counted as the start of a session, so the next session began at recorded frame 16.
+     - ``session_taken`` is set only by a sample that is taken.
+     - ``refused_restart`` (``select``)
+   * - Setting ``CAPTURE_ENABLE`` again while a frame was being captured restarted ``CAPTURE_LINES`` inside the frame (1 where 7 was due).
+     - The write clears the count only when no frame is being captured.
+     - ``lines_restart`` (``capture``)
+
+The constraints bound paths from ``clk_core`` and ``clk_axi`` to ``clk_pix`` to 12.195 ns. They were bounded to 13.333 ns, one pixel period, while a Gray pointer launched on ``clk_core`` is safe only while its bits' delays spread less than one core period. The ECO's patched constraints take the same line.
+
+Run q1
+------
+
+Stage times at 8 threads, beside two bench builds of 3 threads: synthesis under a minute, placement 20 min, tree 3 min, route 61 min (its detailed route ended at 2 markers, which the fix stage's route cleared), fix stage 48 min.
+
+The fix stage's routed layout met setup and hold at every corner (setup +0.298 ns at ss, hold +0.238 ss, +0.081 tt, +0.053 ff), with no router marker and no antenna net, but its routed check missed slew on one net at the slow corner, and its repair round changed nothing::
+
+    slow     setup 0.298 ns, hold 0.238 ns, 2 pins over the slew limit, 0 over the capacitance limit: MISS slew on 2 pins
+    typical  setup 3.311 ns, hold 0.081 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    fast     setup 3.975 ns, hold 0.053 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    result MISS
+
+    _56139_/A1                              1.50    1.56   -0.06 (VIOLATED)
+    _56133_/Y                               1.50    1.56   -0.06 (VIOLATED)
+
+``_56133_`` is an ``a222oi_1``, the only size of that cell, and it drives the A1 pin of an ``o21bai_4`` 35 um away. ``repair_design`` found the two violations and added and resized nothing, since the driver cannot be upsized and the short net has no wire to buffer. The routed check now puts a ``buf_4`` at the driver of each such net (9346b42). Trial ``w1`` on ``q1``'s routed layout buffered that one net, routed it in the round's routing session (global route overflow 0, 0 antenna nets) and read::
+
+    fix verify: slow     setup 0.299 ns, hold 0.238 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+
+Skew on the fix stage's layout (``check-skew-fix``): core 0.499 ns and pixel 0.348 ns at ss, 0.323 and 0.212 at tt, 0.199 and 0.145 at ff. Hold buffers 792 cells, 1.23% (``hold-area``). The scan chains hold 4 x 1,309 pixel and 4 x 1,207 core flops, and the scan shift simulation read 0 mismatches on every chain. Each failing twin failed.
+
+The base's sign-off command read::
+
+    SIGNOFF FAIL alyssum_dli (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    fail slew/func/ss_100C_1v60: 2 pins over; worst _56139_/A1 1.561 ns (at most 1.5), _56133_/Y 1.561 ns (at most 1.5)
+
+    setup +0.297 ns at ss_100C_1v60; hold +0.225 ss, +0.067 tt, +0.018 ff; port skew 0.153 ns; clock-pin slew
+    134.2 ps; ir 0.139%; cell area 642,012 um2; wire 3.876 m; power 138.8 mW; mutants 90% of all, 90% of control
+
+That is the net of the routed check's miss, so the one failure is the one that ``w1`` mends. The five surviving mutants are release 1.1's four and one in ``link_framer`` (``position[0]`` stuck at 1). The bench of this run is that of release 1.1, without the cases below.
+
+The ECO was not built. Its slow session stopped at its legalize::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     u_capture_fifo.write_active$_DFF_PN0__9234
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The cell is a ``conb_1``, and ``ANTENNA_6369``, a ``diode_2`` that the fix stage's antenna round put in ``fix/route_0``, abuts it. Placement, the tree, hold, the route stage and the ECO's legalize keep one site free beside each ``conb_1``, but the fix stage's sessions set no such padding. The fix sessions, the fix route and the ECO's route passes now set it (61c9aeb). No run has tried that change yet.
+
+Bench cases
+-----------
+
+The five bench cases of the table were written from the interface document. The two capture cases failed on the RTL of release 1.1 (``jeida_switch``: 16 pairs on the panel and 16 capture entries wrong at 8 switches; ``lines_restart``: ``CAPTURE_LINES`` read 1 in line 6 and 4 in line 9 where 7 and 10 are due). On the mended RTL ``jeida_switch`` and ``lines_restart`` passed, with the 12 sign-off runs and every listed miss, in a build at -O1. The three replay cases had not been run to a result on either RTL when this record was written. None of the five is in the project yet. The sign-off command's bench build of the bench with all five cases did not finish within its 60 min time-out on this machine (with two layout runs beside it), since the bench's main ``initial`` block compiles to one coroutine of about 275,000 lines of C++ and each case adds to it. The bench of release 1.1 took 42 min to build under a lighter load. The cases wait until the bench builds well within the time-out.

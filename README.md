@@ -8,23 +8,24 @@ The picture is the routed base layout of run `p1`, whose database run `p2` repea
 
 ## Status
 
-Release 1.1 is commit 8961b9c. Run `p2` built it: one `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder, in a clone beside the sign-off lock, 4 h 15 min at 8 threads. Its layouts are byte for byte those of run `p1`, which built 4bfc254 in two make runs; 8961b9c differs from 4bfc254 only in this README and the run records. e94e630 adds a listed bench miss (`underrun_after_reset`) and leaves the RTL, the flow and the sign-off bench's runs as they were; later commits change only documents and run records.
+Release 1.1 is commit 8961b9c, the last release signed off. Release 1.2 is not signed off and has no commit yet. It mends five RTL faults that tests against the interface document found in release 1.1 (the JEIDA switch at a live VSYNC, three faults of the replay frame numbering, and `CAPTURE_LINES` inside a frame), bounds the core-to-pixel crossings to one core period (12.195 ns), and limits the reset-copy crossing waiver to the two `sync_2ff` copies in `func`. The record is runs/release_1_2.rst.
 
-Closed in release 1.1:
+Closed in release 1.2:
 
-- Base: **SIGNOFF PASS** `alyssum_dli`, 29 checks, with `--record` (run `p2`). ECO: **SIGNOFF PASS** `alyssum_dli_eco`, 30 checks, with `--record`, in the same make run. `runs/signoff.csv` holds the figures of both. `signoff/pending` is empty.
-- Skew per domain within 0.6 ns at every corner (`check-skew-fix`): the fix stage pads a leaf that its launched slack would leave unpadded together with the leaves that capture its limiting paths, so that no path loses slack (core 0.476 ns at the slow corner).
-- Antennas: the fix stage puts a diode at each pin still over the ratio after its diode rounds, and routes the net again. Neither revision has an antenna net.
-- The grant clock gates take their enables from flops, and the fix stage reports every clock gate's enable slack and clock arrival at the slow corner (worst +0.241 ns). The fix stage pads an early leaf only where its launched paths keep their setup margin, and the fix stage and the ECO end with a check of their own extraction at every corner that repairs and routes what misses (both met every figure in their first reading).
-- The replay backlog and the release review faults are mended in the RTL. The sign-off bench runs `replay_backlog` with 1, 2, 4, 8 and 16 frames waiting at 25 and 75 MHz. `make bench-misses` passes (14 of 14 entries, at e94e630).
-- A real underrun of the first frame taken after a core reset is checked by `underrun_after_reset` at 25 and 75 MHz, in the listed bench misses: `REPLAY_UNDERRUNS` must equal the blanking slots of that frame on the panel (57 at 75 MHz, 49 at 25 MHz), and read 0 after the reset and after the flushed frame. It fails on the `injection_select` of before the underrun mask.
-- The project's own checks of `p2` pass, and each failing twin fails: floorplan and outline, skew, hold area, scan chains and scan shift simulation, SDC read-back, routed check, ECO moves and ECO hold area.
+- The five RTL mends, the crossing bound and the waiver are in the tree, and the interface document states the rules that the mended RTL follows.
+- Run `q1` laid out the mended RTL from an empty build folder (14f9e15). Its base's sign-off passed 28 checks and failed `electrical` alone, on one net over the slew limit; setup +0.297 ns, hold +0.018 ns at the fast corner, mutants 90% and 90%.
+- The fix stage's routed check now buffers a net that `repair_design` leaves over the slew limit. On `q1`'s routed layout (trial `w1`) it mended that net and met every figure of the slow corner.
 
-Open in release 1.1:
+Open in release 1.2:
 
-- `signoff run --release` on both layouts of `p2` was started after the make run's own commands (the base's at 07:39, the ECO's at 08:44, `-j 4` each) and had not ended when this status was written; their results are not recorded here yet.
-- The ECO's margins are thin: setup +0.050 ns at the slow corner and hold +0.012 ns at the fast corner in sign-off. Its routed check repairs only while a figure misses its limit, so it leaves them under its own aims (0.12 ns of setup, 0.15 ns of slew slack). A rebuild on another machine can move them.
-- The bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`), since the slot in which the reset reaches the pixel domain is not known to it. Only `underrun_after_reset` checks the exact count across a core reset.
+- `signoff/pending` lists the base's slew miss of `q1`. It waits for a full run.
+- The ECO was not built on `q1`'s base: its legalize stopped on a fix-stage diode that abutted a tie cell (DPL-0033). The fix stage and the ECO's route passes now keep the tie cells' padding (61c9aeb). No run has tried that yet.
+- The five bench cases of the mends are written, and the two capture cases fail on release 1.1 and pass on the mended RTL, but none is in the project yet. With them the sign-off command's build of the bench did not finish within its 60 min time-out, so the sign-off bench is still release 1.1's. The bench must first build well within the time-out.
+- The one `make signoff` of release 1.2 from an empty build folder, its `--record`, `make bench-misses` and `signoff run --release` on both revisions have not been run.
+- The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
+- The ECO margins of release 1.1 were thin (setup +0.050 ns, hold +0.012 ns in sign-off), and the bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
+
+The table below is release 1.1's, from run `p2` of 8961b9c.
 
 Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `c9` and `e6`, built on this machine at 8 threads: a clean rebuild of 8642ee6 on another machine of the same kind (run `b1`) missed setup on the base by 0.110 ns and left 4 pins of the ECO at 1.012 ns for 1.0 ns. Runs repeat exactly only on one machine at one thread count (`p2` repeated `p1` exactly, and `p1` repeated `m1` up to the route stage). The history of both releases is in runs/ (runs/runs.rst lists every run).
 
@@ -49,7 +50,7 @@ Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `
 | Testbench | every run passes, under 40 s | every run passes, 7.5 s of simulation | the base's RTL | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | the base's RTL | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.3%, 98.2% | the base's RTL | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` not ended | **SIGNOFF PASS** (30 checks, `--record`); `--release` not ended | sign-off command |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` ended before its verdict | **SIGNOFF PASS** (30 checks, `--record`); `--release` ended before its verdict | sign-off command |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's.
 
