@@ -31,6 +31,10 @@ module openldi_phy
   int  line_length = 48;
   int  frame_lines = 12;
 
+  // Frame layout options: VS rising with HS at the start of line 0, and colour bits in blanking pairs
+  bit  vsync_with_hs = 0;
+  bit  blank_colour = 0;
+
   // Frame position of the next pair
   int x = 0;
   int y = 0;
@@ -104,11 +108,15 @@ module openldi_phy
     case (kind)
       KIND_VIDEO: begin
         hs = (x < 4);
-        vs = (y == 0 && x >= line_length / 2) || (y == 1) || (y == 2 && x < line_length / 2);
+        if (vsync_with_hs) vs = (y < 2);
+        else vs = (y == 0 && x >= line_length / 2) || (y == 1) || (y == 2 && x < line_length / 2);
         de = (y >= 3) && (x >= 8) && (x < line_length - 4);
         if (de) begin
           p0 = random_pixel(1'b1, hs, vs);
           p1 = random_pixel(1'b1, hs, vs);
+        end else if (blank_colour) begin
+          p0 = random_pixel(1'b0, hs, vs);
+          p1 = random_pixel(1'b0, hs, vs);
         end else begin
           p0 = {vs, hs, 1'b0, 24'd0};
           p1 = {vs, hs, 1'b0, 24'd0};
