@@ -125,6 +125,7 @@ module dli_scoreboard
   bit             capture_enabled = 0;
   longint         capture_change_edge = -1000000;
   bit             capture_pending_value = 0;
+  bit             capture_restart = 0;
   logic [31:0]    capture_base = 0;
   logic [31:0]    capture_stride = 0;
   int             capture_slots = 1;
@@ -136,9 +137,11 @@ module dli_scoreboard
   int             frames_judged = 0;
   int             stray_beats = 0;
 
-  // Record an enable or disable written through CONTROL
+  // Record an enable or disable written through CONTROL. A change from 0 to 1 starts a new session at the
+  // next VSYNC, also when it follows a clear inside a frame that is still being captured.
   function automatic void note_capture(bit enable);
     if (enable != capture_pending_value) capture_change_edge = pixel_edge;
+    if (enable && !capture_pending_value) capture_restart = 1;
     capture_pending_value = enable;
   endfunction
 
@@ -154,13 +157,14 @@ module dli_scoreboard
     if (capture_frames.size() > 0 && capture_frames[$].last < 0) capture_frames[$].last = index - 1;
     if (index - capture_change_edge < 40 && index - capture_change_edge > -40)
       fail($sformatf("bench wrote CAPTURE_ENABLE %0d pixel clocks from a VSYNC", index - capture_change_edge));
-    if (capture_pending_value && !capture_enabled) begin
+    if (capture_pending_value && capture_restart) begin
       capture_enabled = 1;
       capture_session++;
       capture_started = 0;
-    end else if (!capture_pending_value && capture_enabled) begin
+    end else if (!capture_pending_value) begin
       capture_enabled = 0;
     end
+    capture_restart = 0;
     if (!capture_enabled) return;
     f.vsync = index;
     f.last = -1;
@@ -608,6 +612,7 @@ module dli_scoreboard
     capture_current = capture_frames.size() - 1;
     capture_enabled = 0;
     capture_pending_value = 0;
+    capture_restart = 0;
     incomplete_seen = 0;
     last_incomplete_slot = 0;
     if (playing) begin
