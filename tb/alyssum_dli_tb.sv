@@ -1024,6 +1024,7 @@ module alyssum_dli_tb;
 
   task automatic run_capture();
     logic [31:0] status;
+    string       cases;
     watchdog_us = 500.0;
     bring_up();
     program_capture(32'h0020_0000, 32'h0000_1000, 3);
@@ -1089,6 +1090,204 @@ module alyssum_dli_tb;
     // Slot counts above 512 read back as written
     reg_write(REG_CAPTURE_SLOTS, 32'hFFFF_FFFF);
     reg_check(REG_CAPTURE_SLOTS, 32'h3FF, "CAPTURE_SLOTS");
+
+    // Go on to the cases that +case lists
+    if ($value$plusargs("case=%s", cases)) run_capture_cases(cases);
+  endtask
+
+  // Compare the panel's VSYNC pair and the pair after it with the ECU's words
+  task automatic check_vsync_pairs(input longint number, input string label, output longint index,
+                                   inout int changed);
+    logic [55:0] words;
+    logic [55:0] expected;
+    bit          found;
+    int          bad;
+    string       text;
+    panel_at_vsync(number, words, index, found);
+    if (!found) begin
+      fail($sformatf("%s: VSYNC %0d never reached the panel", label, number));
+      return;
+    end
+    bad = 0;
+    text = "";
+    for (int i = 0; i < 2; i++) begin
+      if (i == 1) begin
+        @(posedge clk_pix);
+        words = panel_words;
+        if (!panel_valid || panel_slot != index + u_board.latency + 1)
+          fail($sformatf("%s: no panel slot right after the VSYNC pair", label));
+      end
+      expected = u_board.live_expected(index + i);
+      if ((words & ~SPARE_MASK) != expected) begin
+        bad++;
+        text = {text, $sformatf(", pair %0d sent %h where %h is due", i, words, expected)};
+      end
+    end
+    changed += bad;
+    if (bad > 0)
+      fail($sformatf("%s: %0d of the VSYNC pair and the pair after it differ from the ECU's words%s", label, bad,
+                     text));
+  endtask
+
+  // Check that capture entries 0 and 1 of each listed frame reached the scoreboard
+  task automatic check_first_entries(input longint vsyncs [$], input string label);
+    foreach (vsyncs[i]) begin
+      int written;
+      written = -1;
+      foreach (u_board.capture_frames[k])
+        if (u_board.capture_frames[k].vsync == vsyncs[i]) written = u_board.capture_frames[k].written;
+      if (written < 2)
+        fail($sformatf("%s: the frame of the switch at %0d has %0d capture entries written", label, vsyncs[i],
+                       written));
+    end
+  endtask
+
+  function automatic string mapping_name(bit jeida);
+    return jeida ? "JEIDA" : "VESA";
+  endfunction
+
+  // Switch JEIDA on both sides at the next VSYNC and check the pairs from that VSYNC on
+  task automatic switch_mapping(input bit jeida, input int number, inout longint vsyncs [$], inout int changed);
+    string  label;
+    longint index;
+    label = $sformatf("switch %0d to %s", number, mapping_name(jeida));
+    wait_mid_frame();
+    set_control(1, jeida, 0);
+    wait_position(0, u_phy.line_length / 2);
+    u_phy.jeida = jeida;
+    check_vsync_pairs(u_board.input_vsyncs + 1, label, index, changed);
+    vsyncs.push_back(index);
+    step($sformatf("%s at the VSYNC pair of input pair %0d", label, index));
+  endtask
+
+  // Switch the mapping with the deskew locked and video running, then once right after a training
+  task automatic capture_jeida_switch();
+    longint vsyncs [$];
+    longint index;
+    int     changed;
+    int     switches;
+    bit     jeida;
+    changed = 0;
+    switches = 0;
+    jeida = 0;
+    program_capture(32'h0038_0000, 32'h0000_1000, 2);
+    u_phy.blank_colour = 1;
+    wait_mid_frame();
+    set_control(1, 0, 0);
+    step("capture on, colour bits in every blanking pair");
+    wait_frames(1);
+
+    // Six switches, each followed by a frame in the same mapping
+    for (int k = 0; k < 6; k++) begin
+      jeida = !jeida;
+      switches++;
+      switch_mapping(jeida, switches, vsyncs, changed);
+      wait_frames(1);
+    end
+    wait_mid_frame();
+    set_control(0, jeida, 0);
+    wait_frames(2);
+    check_capture_done("JEIDA switches");
+
+    // Write JEIDA after the lock and before the first VSYNC
+    train(16, "JEIDA switch: training");
+    jeida = !jeida;
+    switches++;
+    set_control(1, jeida, 0);
+    step($sformatf("switch %0d to %s written after the training, before the first VSYNC", switches,
+                   mapping_name(jeida)));
+    wait_pixels(48);
+    start_video(40, 10);
+    wait_position(0, u_phy.line_length / 2);
+    u_phy.jeida = jeida;
+    check_vsync_pairs(u_board.input_vsyncs + 1, $sformatf("switch %0d, first VSYNC after the training", switches),
+                      index, changed);
+    vsyncs.push_back(index);
+    wait_frames(1);
+
+    // Return to VESA for the cases that follow
+    switches++;
+    switch_mapping(0, switches, vsyncs, changed);
+    wait_frames(1);
+    set_control(0, 0, 0);
+    wait_frames(2);
+    u_phy.blank_colour = 0;
+    check_capture_done("JEIDA after training");
+    check_first_entries(vsyncs, "JEIDA switch");
+    step($sformatf("%0d switches, %0d pairs at a VSYNC changed on the panel", switches, changed));
+  endtask
+
+  // Read CAPTURE_LINES and CAPTURE_FRAMES in the middle of a line
+  task automatic check_lines_at(input int line, input int lines, input int frames, input string label);
+    wait_position(line, u_phy.line_length / 2 + 8);
+    reg_check(REG_CAPTURE_LINES, lines, $sformatf("%s: CAPTURE_LINES in line %0d", label, line), 32'hFFFF);
+    reg_check(REG_CAPTURE_FRAMES, frames, $sformatf("%s: CAPTURE_FRAMES in line %0d", label, line));
+  endtask
+
+  // Clear and set CAPTURE_ENABLE inside a captured frame and between captured frames. VS rises with HS at
+  // the first pair of line 0, so every line of a frame of ten counts, the VSYNC line included.
+  task automatic capture_lines_restart();
+    logic [31:0] status;
+    program_capture(32'h003C_0000, 32'h0000_1000, 3);
+    wait_mid_frame();
+    u_phy.vsync_with_hs = 1;
+    set_control(1, 0, 0);
+    step("capture on, VS rising with HS at the start of each frame of 10 lines");
+
+    // Clear in the fourth line and set again in the sixth, with the frame still being captured
+    check_lines_at(2, 3, 1, "first frame");
+    wait_position(3, u_phy.line_length / 2);
+    set_control(0, 0, 0);
+    wait_position(5, u_phy.line_length / 2);
+    set_control(1, 0, 0);
+    step("CAPTURE_ENABLE cleared in line 3 and set again in line 5");
+    check_lines_at(6, 7, 0, "enable set inside the frame");
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_CAPTURE])
+      fail($sformatf("STATUS %h in the frame that was cleared and set, expected CAPTURE_ACTIVE", status));
+    check_lines_at(9, 10, 0, "enable set inside the frame");
+
+    // The next frame starts the new session
+    check_lines_at(1, 2, 1, "frame after the restart");
+
+    // Stop, and see the count of the last frame kept
+    wait_position(5, 0);
+    set_control(0, 0, 0);
+    check_lines_at(2, 10, 1, "after the last captured frame");
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_CAPTURE])
+      fail($sformatf("STATUS %h after capture stopped, expected CAPTURE_ACTIVE 0", status));
+    step("capture stopped; CAPTURE_LINES keeps 10");
+
+    // Set with no frame being captured, which clears the count until the next frame starts
+    wait_position(4, u_phy.line_length / 2);
+    set_control(1, 0, 0);
+    check_lines_at(6, 0, 0, "enable set between frames");
+    check_lines_at(9, 0, 0, "enable set between frames");
+    check_lines_at(1, 2, 1, "first frame after the set");
+    step("a set between frames clears CAPTURE_LINES");
+
+    wait_position(5, 0);
+    set_control(0, 0, 0);
+    wait_frames(2);
+    u_phy.vsync_with_hs = 0;
+    check_capture_done("CAPTURE_LINES restart");
+  endtask
+
+  // Run each capture case that +case lists
+  task automatic run_capture_cases(input string text);
+    string names [$];
+    split_list(text, names);
+    if (names.size() == 0) fail("+case lists no case");
+    foreach (names[i]) begin
+      step($sformatf("case %s", names[i]));
+      watchdog_us = $realtime / 1000.0 + 300.0;
+      case (names[i])
+        "jeida_switch":  capture_jeida_switch();
+        "lines_restart": capture_lines_restart();
+        default:         fail($sformatf("unknown case %s", names[i]));
+      endcase
+    end
   endtask
 
   //------------------------------------------------------------------
