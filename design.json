@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=training",
-      "+test=capture",
+      "+test=capture +case=jeida_switch,lines_restart",
       "+test=replay +pix_ns=40 +waiting=1,2,4,8,16",
       "+test=replay +pix_ns=13.333 +waiting=1,2,4,8,16",
       "+test=select +case=offset_frame,two_due,third_vsync,slips_reset,three_due",
