@@ -55,6 +55,7 @@ module axil_master (
   bit          read_busy = 0;
   longint      master_cycle = 0;
   longint      last_address_edge = 0;
+  longint      last_response_edge = 0;
 
   initial begin
     axil_phase = 1'b0;
@@ -154,6 +155,7 @@ module axil_master (
           fail($sformatf("write response for %h before its address and data were taken", address));
         response = seen.bresp;
         response_done = 1;
+        last_response_edge = core_edge + 1;
       end
       if (axil_awvalid && seen.awready) begin
         address_done = 1;

@@ -383,7 +383,8 @@ module dli_scoreboard
   function automatic replay_frame_t session_take();
     replay_frame_t f;
     if (!session_active) session_index = 0;
-    else session_index = (session_index + 1) % frames_effective();
+    else if (session_index + 1 >= frames_effective()) session_index = 0;
+    else session_index++;
     session_active = 1;
     f.index = session_index;
     f.release_slot = 0;

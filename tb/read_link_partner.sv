@@ -33,7 +33,8 @@ module read_link_partner
   longint stall_anchor = -1;
   longint window_waits = 0;
 
-  // Recording layout, for the order check of requests
+  // Recording layout, for the order check of requests, which a test may turn off
+  bit          order_check = 1;
   logic [31:0] replay_base = 0;
   logic [31:0] replay_stride = 0;
   int          replay_frames = 1;
@@ -60,6 +61,16 @@ module read_link_partner
     logic [31:0] address;
     longint      due;
   } owed_t;
+
+  // Accepted requests, each with the core edge at which it first appeared on the port
+  typedef struct {
+    logic [31:0] address;
+    longint      offered;
+  } taken_t;
+
+  bit          keep_taken = 0;
+  taken_t      taken_log [$];
+  longint      offer_edge = 0;
 
   owed_t       owed [$];
   bench_random rng;
@@ -120,6 +131,11 @@ module read_link_partner
     entry_now = 0;
   endfunction
 
+  // Give the frame after the given one, which wraps to 0 once the count is reached or passed
+  function automatic int frame_after(int frame);
+    return (frame + 1 >= frames_effective()) ? 0 : frame + 1;
+  endfunction
+
   // Check that a request is the next entry of a frame, or entry 0 of the next or first frame, and say
   // whether it starts a frame
   function automatic bit check_request(logic [31:0] address);
@@ -134,8 +150,8 @@ module read_link_partner
       frame_entries = entries_effective();
       frames_started++;
     end else if (frame_now >= 0 && entry_now == frame_entries
-                 && address == frame_address((frame_now + 1) % frames_effective())) begin
-      frame_now = (frame_now + 1) % frames_effective();
+                 && address == frame_address(frame_after(frame_now))) begin
+      frame_now = frame_after(frame_now);
       entry_now = 1;
       frame_entries = entries_effective();
       frames_started++;
@@ -195,13 +211,15 @@ module read_link_partner
       if ($isunknown(mem_rd_req_valid)) fail("mem_rd_req_valid is unknown");
       if (offered && (mem_rd_req_valid !== 1'b1 || mem_rd_req_addr !== offered_address))
         fail($sformatf("request %h was withdrawn or changed before it was accepted", {offered_address, 3'b000}));
+      if (mem_rd_req_valid === 1'b1 && !offered) offer_edge = core_edge;
       offered = mem_rd_req_valid === 1'b1 && !take;
       offered_address = mem_rd_req_addr;
     end
     if (take) begin
       address = {mem_rd_req_addr, 3'b000};
       requests++;
-      first = check_request(address);
+      first = order_check ? check_request(address) : 0;
+      if (keep_taken) taken_log.push_back('{address: address, offered: offer_edge});
       if (first && stall_armed) begin
         stall_anchor = core_edge + 1;
         stall_armed = 0;
