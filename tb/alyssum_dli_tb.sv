@@ -2140,6 +2140,492 @@ module alyssum_dli_tb;
     review_finish("three_due");
   endtask
 
+  //------------------------------------------------------------------
+  // Replay frame numbering across register writes
+  //------------------------------------------------------------------
+
+  localparam int RULE_FRAMES = 0;
+  localparam int RULE_BASE = 1;
+  localparam int RULE_STRIDE = 2;
+  localparam int RULE_ENTRIES = 3;
+  localparam int RULE_REPORTS = 4;
+  localparam int RACE_REACH = 20;
+
+  typedef struct {
+    int          kind;
+    longint      accepted;
+    longint      completed;
+    logic [31:0] value;
+  } rule_change_t;
+
+  typedef struct {
+    logic [31:0] address;
+    int          entries;
+    longint      offered;
+    int          number;
+  } fetched_frame_t;
+
+  rule_change_t   rule_changes [$];
+  logic [31:0]    rule_initial [4];
+  fetched_frame_t fetched [$];
+  int             session_starts [$];
+  int             rule_numbered = 0;
+  int             rule_measured = 0;
+  int             rule_previous = -1;
+  int             rule_breaks = 0;
+  bit             fetch_watch = 0;
+  string          rule_label = "";
+  logic [31:0]    first_entry_address [logic [55:0]];
+  logic [31:0]    panel_starts [$];
+
+  // Group accepted read requests into frames. A frame is a run of consecutive addresses, so every recording
+  // here keeps its stride above its frame length.
+  function automatic void collect_fetches();
+    logic [31:0] address;
+    longint      offered;
+    while (u_read.taken_log.size() > 0) begin
+      address = u_read.taken_log[0].address;
+      offered = u_read.taken_log[0].offered;
+      void'(u_read.taken_log.pop_front());
+      if (fetched.size() > 0 && address == fetched[$].address + 32'(fetched[$].entries) * 8) begin
+        fetched[$].entries++;
+      end else begin
+        fetched.push_back('{address: address, entries: 1, offered: offered, number: -1});
+        first_entry_address[encode_entry(recording_entry(address, u_read.content_seed), 0)] = address;
+      end
+    end
+  endfunction
+
+  // Note every panel slot that carries the first entry of a fetched frame
+  always @(posedge clk_pix) begin
+    if (fetch_watch && panel_valid && !panel_in_reset && first_entry_address.exists(panel_words))
+      panel_starts.push_back(first_entry_address[panel_words]);
+  end
+
+  task automatic rule_start(input int frames, input logic [31:0] base, input logic [31:0] stride, input int entries);
+    rule_changes.delete();
+    rule_initial[RULE_FRAMES] = 32'(frames);
+    rule_initial[RULE_BASE] = base;
+    rule_initial[RULE_STRIDE] = stride;
+    rule_initial[RULE_ENTRIES] = 32'(entries);
+    u_read.taken_log.delete();
+    u_read.keep_taken = 1;
+    fetched.delete();
+    session_starts.delete();
+    first_entry_address.delete();
+    panel_starts.delete();
+    rule_numbered = 0;
+    rule_measured = 0;
+    rule_previous = -1;
+    rule_breaks = 0;
+    fetch_watch = 1;
+  endtask
+
+  // Write one replay setting and keep the core edges at which the write was accepted and answered
+  task automatic rule_write(input int kind, input logic [31:0] value);
+    logic [11:0] address;
+    case (kind)
+      RULE_FRAMES: address = REG_REPLAY_FRAMES;
+      RULE_BASE:   address = REG_REPLAY_BASE;
+      RULE_STRIDE: address = REG_REPLAY_STRIDE;
+      default:     address = REG_REPLAY_ENTRIES;
+    endcase
+    reg_write(address, value);
+    rule_changes.push_back('{kind: kind, accepted: u_axi.last_address_edge, completed: u_axi.last_response_edge,
+                             value: value});
+  endtask
+
+  // Set REPLAY_FRAMES in the bench models before the write, so that they are ready for either count
+  task automatic rule_frames_write(input int frames);
+    u_board.replay_frames = frames & 32'h3FF;
+    u_read.replay_frames = frames & 32'h3FF;
+    rule_write(RULE_FRAMES, frames);
+  endtask
+
+  function automatic logic [31:0] rule_effective(input int kind, input logic [31:0] value);
+    case (kind)
+      RULE_FRAMES:  return (value[9:0] == 0) ? 1 : (value[9:0] > 512) ? 512 : 32'(value[9:0]);
+      RULE_ENTRIES: return (value[23:0] == 0) ? 1 : 32'(value[23:0]);
+      default:      return value & 32'hFFFF_FFF8;
+    endcase
+  endfunction
+
+  // Give the values that a frame whose first request was offered at the given core edge may have read. A write
+  // answered within 16 core cycles before that edge may apply to the frame or only to the next one.
+  function automatic void rule_values(input int kind, input longint offered, output logic [31:0] values [$]);
+    logic [31:0] settled;
+    settled = rule_initial[kind];
+    values.delete();
+    foreach (rule_changes[i]) begin
+      if (rule_changes[i].kind == kind && rule_changes[i].accepted <= offered) begin
+        if (rule_changes[i].completed < offered - 16) settled = rule_changes[i].value;
+        else values.push_back(rule_changes[i].value);
+      end
+    end
+    values.push_front(settled);
+    foreach (values[i]) values[i] = rule_effective(kind, values[i]);
+  endfunction
+
+  function automatic string value_list(input logic [31:0] values [$], input bit hex);
+    string text;
+    text = "";
+    foreach (values[i]) text = {text, (i > 0) ? " or " : "", hex ? $sformatf("%h", values[i]) : $sformatf("%0d", values[i])};
+    return text;
+  endfunction
+
+  function automatic void rule_break(input string text);
+    rule_breaks++;
+    if (rule_breaks <= RULE_REPORTS) fail($sformatf("%s: %s", rule_label, text));
+  endfunction
+
+  // Number a fetched frame. It must start at REPLAY_BASE + f x REPLAY_STRIDE, where f follows the previous
+  // frame under one count it may have read, or is 0 at the start of a session.
+  function automatic void rule_number(input int k);
+    logic [31:0] counts [$];
+    logic [31:0] bases [$];
+    logic [31:0] strides [$];
+    string       allowed;
+    int          number;
+    int          found;
+    longint      seen;
+    foreach (session_starts[i]) if (session_starts[i] == k) rule_previous = -1;
+    rule_values(RULE_FRAMES, fetched[k].offered, counts);
+    rule_values(RULE_BASE, fetched[k].offered, bases);
+    rule_values(RULE_STRIDE, fetched[k].offered, strides);
+    found = -1;
+    allowed = "";
+    foreach (counts[c]) begin
+      number = (rule_previous < 0 || rule_previous + 1 >= int'(counts[c])) ? 0 : rule_previous + 1;
+      allowed = {allowed, (c > 0) ? " or " : "", $sformatf("%0d (REPLAY_FRAMES %0d)", number, counts[c])};
+      foreach (bases[b])
+        foreach (strides[s])
+          if (fetched[k].address == bases[b] + 32'(number) * strides[s]) found = number;
+    end
+    if (found < 0) begin
+      seen = -1;
+      if (strides[0] != 0 && fetched[k].address >= bases[0] && (fetched[k].address - bases[0]) % strides[0] == 0)
+        seen = longint'((fetched[k].address - bases[0]) / strides[0]);
+      rule_break($sformatf("fetch %0d starts at %h (frame %0d of base %h, stride %h) after frame %0d, expected frame %s at base %s, stride %s",
+                                  k, fetched[k].address, seen, bases[0], strides[0], rule_previous, allowed,
+                                  value_list(bases, 1), value_list(strides, 1)));
+      found = (seen >= 0 && seen < 512) ? int'(seen) : -1;
+    end
+    fetched[k].number = found;
+    rule_previous = found;
+  endfunction
+
+  // Check the length of a fetched frame against the REPLAY_ENTRIES values it may have read
+  function automatic void rule_length(input int k);
+    logic [31:0] lengths [$];
+    bit          ok;
+    rule_values(RULE_ENTRIES, fetched[k].offered, lengths);
+    ok = 0;
+    foreach (lengths[i]) if (fetched[k].entries == int'(lengths[i])) ok = 1;
+    if (!ok)
+      rule_break($sformatf("fetch %0d (frame %0d at %h) has %0d entries, expected %s", k, fetched[k].number,
+                                  fetched[k].address, fetched[k].entries, value_list(lengths, 0)));
+  endfunction
+
+  // Judge the frames fetched so far. The last frame's length is judged only once the fetch has ended.
+  function automatic void rule_judge(input bit ended);
+    collect_fetches();
+    while (rule_numbered < fetched.size()) begin
+      rule_number(rule_numbered);
+      rule_numbered++;
+    end
+    while (rule_measured < fetched.size() - (ended ? 0 : 1)) begin
+      rule_length(rule_measured);
+      rule_measured++;
+    end
+  endfunction
+
+  always @(negedge clk_core) if (fetch_watch) rule_judge(0);
+
+  function automatic string fetched_numbers(input int from, input int upto);
+    string text;
+    text = "";
+    for (int k = from; k < upto && k < fetched.size(); k++)
+      text = {text, (k > from) ? " " : "", $sformatf("%0d", fetched[k].number)};
+    return text;
+  endfunction
+
+  // Wait for the given number of frames to have been fetched and numbered
+  task automatic wait_fetched(input int count, output bit ok);
+    int limit;
+    limit = 3 * int'(real'(u_phy.line_length * u_phy.frame_lines) * pixel_period_ns / core_period_ns);
+    for (int i = 0; i < limit && fetched.size() < count; i++) begin
+      @(negedge clk_core);
+      #0.1;
+    end
+    ok = fetched.size() >= count;
+    if (!ok) fail($sformatf("%s: %0d frames fetched, waited for %0d", rule_label, fetched.size(), count));
+  endtask
+
+  // Judge the whole fetch and check that the panel started the fetched frames in fetch order
+  task automatic rule_finish();
+    logic [31:0] played;
+    int          mismatch;
+    string       label;
+    label = rule_label;
+    rule_judge(1);
+    fetch_watch = 0;
+    u_read.keep_taken = 0;
+    if (rule_breaks > RULE_REPORTS) fail($sformatf("%s: %0d more fetched frames broke the rule", label,
+                                                   rule_breaks - RULE_REPORTS));
+    mismatch = -1;
+    foreach (panel_starts[k]) if (mismatch < 0 && k < fetched.size() && panel_starts[k] != fetched[k].address) mismatch = k;
+    if (mismatch >= 0)
+      fail($sformatf("%s: frame %0d on the panel starts with the first entry at %h, but fetch %0d started at %h", label,
+                     mismatch, panel_starts[mismatch], mismatch, fetched[mismatch].address));
+    else if (panel_starts.size() != fetched.size())
+      fail($sformatf("%s: %0d frames fetched, but %0d of them started on the panel", label, fetched.size(),
+                     panel_starts.size()));
+    reg_read(REG_REPLAY_PLAYED, played);
+    if (played != 32'(fetched.size()))
+      fail($sformatf("%s: REPLAY_PLAYED %0d, but %0d frames were fetched", label, played, fetched.size()));
+    step($sformatf("%s: %0d frames fetched and started on the panel in order, REPLAY_PLAYED %0d, %0d broke the rule",
+                   label, fetched.size(), played, rule_breaks));
+  endtask
+
+  // Lower REPLAY_FRAMES from 6 to 1, 2 and 3 while recorded frame 4 is fetched, one session each. The next
+  // frame must be frame 0 and every later one must lie below the new count.
+  task automatic rule_frames_lowered();
+    int lowered [3] = '{1, 2, 3};
+    int first;
+    foreach (lowered[i]) begin
+      string label;
+      label = $sformatf("frames_lowered 6 to %0d", lowered[i]);
+      rule_frames_write(6);
+      wait_mid_frame();
+      first = fetched.size();
+      session_starts.push_back(first);
+      set_control(0, 0, 1);
+      wait_frames(5);
+      step($sformatf("%s: frames %s fetched, REPLAY_FRAMES written %0d", label, fetched_numbers(first, fetched.size()),
+                     lowered[i]));
+      rule_frames_write(lowered[i]);
+      wait_frames(4);
+      set_control(0, 0, 0);
+      wait_frames(2);
+      step($sformatf("%s: session fetched frames %s", label, fetched_numbers(first, fetched.size())));
+    end
+  endtask
+
+  // Write a replay setting to be accepted the given number of core cycles before the first request of the next
+  // frame, placed one live frame after the first request of the latest frame. Give the distance reached on the
+  // port, and how much later than placed the request came.
+  task automatic race_write(input int kind, input logic [31:0] value, input int distance, output int reached,
+                            output int late, output bit ok);
+    longint placed;
+    int     count;
+    count = fetched.size();
+    placed = fetched[$].offered
+             + longint'(real'(u_phy.line_length * u_phy.frame_lines) * pixel_period_ns / core_period_ns + 0.5);
+    do begin
+      @(posedge clk_core);
+      #0.1;
+    end while (core_edge < placed - distance - 2);
+    rule_write(kind, value);
+    wait_fetched(count + 1, ok);
+    reached = ok ? int'(fetched[count].offered - rule_changes[$].accepted) : -1;
+    late = ok ? int'(fetched[count].offered - placed) : 0;
+  endtask
+
+  // Raise REPLAY_FRAMES from 1 to 3 with the write accepted 0 to 20 core cycles before the first request of a
+  // frame. The frame may read either count, but its address must match its number, and the numbering must go
+  // on from it. Then race REPLAY_BASE, REPLAY_STRIDE and REPLAY_ENTRIES the same way.
+  task automatic rule_frames_race();
+    localparam int TRIALS = 60;
+    int          attempts [RACE_REACH + 1];
+    int          held [RACE_REACH + 1];
+    bit          covered [RACE_REACH + 1];
+    logic [31:0] other [4];
+    string       names [4];
+    string       missing;
+    string       reached_list;
+    int          missed;
+    int          target;
+    int          reached;
+    int          late;
+    int          count;
+    int          raced;
+    int          trials;
+    bit          ok;
+
+    // The panel model takes its frame number at the sample, before the raced count is known, so the panel is
+    // judged here by the order in which it starts the fetched frames
+    u_board.checking = 0;
+    wait_mid_frame();
+    session_starts.push_back(0);
+    set_control(0, 0, 1);
+    step("frames_race: REPLAY_FRAMES 1, 30-entry frames in live frames of 100 pixel clocks");
+    wait_fetched(3, ok);
+    step($sformatf("frames_race: frames %s fetched", fetched_numbers(0, fetched.size())));
+
+    // Race the raising write until every distance has been reached on the port
+    count = 1;
+    missed = RACE_REACH + 1;
+    foreach (attempts[d]) begin
+      attempts[d] = 0;
+      held[d] = 0;
+      covered[d] = 0;
+    end
+    for (trials = 0; ok && trials < TRIALS && missed > 0; trials++) begin
+      target = -1;
+      foreach (covered[d]) if (!covered[d] && (target < 0 || attempts[d] < attempts[target])) target = d;
+      attempts[target]++;
+
+      // Return the count to 1 in the middle of a frame 0 that read count 3
+      if (count == 3) begin
+        while (core_edge < fetched[$].offered + 40) @(posedge clk_core);
+        rule_frames_write(1);
+      end
+      raced = fetched.size();
+      u_board.replay_frames = 3;
+      u_read.replay_frames = 3;
+      race_write(RULE_FRAMES, 3, target, reached, late, ok);
+      count = 3;
+      if (!ok) break;
+      if (late >= 2) held[target]++;
+      if (reached >= 0 && reached <= RACE_REACH && !covered[reached]) begin
+        covered[reached] = 1;
+        missed--;
+      end
+
+      // Run on to the next frame 0
+      for (int j = 0; j < 6 && ok && (fetched.size() == raced + 1 || fetched[$].number != 0); j++) begin
+        wait_fetched(fetched.size() + 1, ok);
+      end
+      step($sformatf("frames_race: REPLAY_FRAMES 3 accepted %0d core cycles before the first request, frames %s",
+                     reached, fetched_numbers(raced - 1, fetched.size())));
+    end
+    missing = "";
+    foreach (covered[d]) begin
+      if (!covered[d] && held[d] < attempts[d]) missing = {missing, $sformatf(" %0d", d)};
+      else if (!covered[d]) step($sformatf("frames_race: distance %0d never reached, the request was held each time", d));
+    end
+    if (missing != "")
+      fail($sformatf("frames_race: no write reached distances%s in %0d trials", missing, trials));
+    else
+      step($sformatf("frames_race: %0d trials covered distances 0 to %0d", trials, RACE_REACH));
+
+    // Race each of the other settings once at every distance, with the order check of the read link off
+    u_read.order_check = 0;
+    other[RULE_BASE] = 32'h0768_0000;
+    other[RULE_STRIDE] = 32'h0000_1400;
+    other[RULE_ENTRIES] = 24;
+    names[RULE_BASE] = "REPLAY_BASE";
+    names[RULE_STRIDE] = "REPLAY_STRIDE";
+    names[RULE_ENTRIES] = "REPLAY_ENTRIES";
+    for (int kind = RULE_BASE; kind <= RULE_ENTRIES && ok; kind++) begin
+      reached_list = "";
+      for (int d = 0; d <= RACE_REACH && ok; d++) begin
+        race_write(kind, (d % 2 == 0) ? other[kind] : rule_initial[kind], d, reached, late, ok);
+        reached_list = {reached_list, $sformatf(" %0d", reached)};
+      end
+      step($sformatf("frames_race: %s raced at distances%s", names[kind], reached_list));
+    end
+
+    wait_mid_frame();
+    set_control(0, 0, 0);
+    wait_frames(3);
+    u_read.order_check = 1;
+  endtask
+
+  // Let sixteen frames wait behind a stalled read link, select live for two VSYNCs and replay again while the
+  // samples are refused. Once the link runs, the first sample taken starts a session at recorded frame 0.
+  task automatic rule_refused_restart();
+    localparam int HELD = 16;
+    logic [31:0] played;
+    int          waits;
+    bit          ok;
+    u_board.checking = 0;
+
+    // Fill the sixteen places with the read link stalled
+    u_read.stalled = 1;
+    wait_mid_frame();
+    session_starts.push_back(0);
+    set_control(0, 0, 1);
+    step("refused_restart: REPLAY_FRAMES 24, read link stalled, replay selected for 18 VSYNCs");
+    wait_frames(HELD + 2);
+    reg_read(REG_REPLAY_PLAYED, played);
+    step($sformatf("refused_restart: REPLAY_PLAYED %0d, live selected for two VSYNCs", played));
+    if (played != HELD) fail($sformatf("refused_restart: REPLAY_PLAYED %0d with the read link stalled, expected %0d",
+                                       played, HELD));
+
+    // Two live samples, then replay samples that find sixteen waiting
+    set_control(0, 0, 0);
+    wait_frames(2);
+    set_control(0, 0, 1);
+    wait_frames(2);
+    reg_read(REG_REPLAY_PLAYED, played);
+    if (played != HELD) fail($sformatf("refused_restart: REPLAY_PLAYED %0d after replay samples with %0d waiting",
+                                       played, HELD));
+    session_starts.push_back(HELD);
+
+    // Let the waiting frames in, then the next session's frames
+    u_read.stalled = 0;
+    step("refused_restart: read link running");
+    for (waits = 0; waits < 20 && fetched.size() < HELD + 4; waits++) wait_mid_frame();
+    wait_fetched(HELD + 4, ok);
+    set_control(0, 0, 0);
+    wait_frames(4);
+    step($sformatf("refused_restart: fetched frames %s, then %s", fetched_numbers(0, HELD),
+                   fetched_numbers(HELD, fetched.size())));
+  endtask
+
+  // Run one numbering case from reset on its own recording and live frame size. The fetch record starts
+  // after training, so that no case inherits frames or writes from another.
+  task automatic rule_case(input string name, input bit fresh);
+    logic [31:0] base;
+    int          frames;
+    int          entries;
+    int          line;
+    int          budget;
+    case (name)
+      "frames_lowered": begin
+        base = 32'h0740_0000;
+        frames = 6;
+        entries = 150;
+        line = 40;
+        budget = 45;
+      end
+      "frames_race": begin
+        base = 32'h0760_0000;
+        frames = 1;
+        entries = 30;
+        line = 20;
+        budget = 320;
+      end
+      default: begin
+        base = 32'h0780_0000;
+        frames = 24;
+        entries = 30;
+        line = 20;
+        budget = 60;
+      end
+    endcase
+    watchdog_us = $realtime / 1000.0 + 100.0 + real'(budget * line * 5) * pixel_period_ns / 1000.0;
+    if (!fresh) both_reset(320.0);
+    u_read.stalled = 0;
+    u_read.ready_percent = 100;
+    u_read.order_check = 1;
+    program_replay(base, 32'h0000_1000, frames, entries);
+    set_offset(0);
+    train(16, $sformatf("%s: training", name));
+    start_video(line, 5);
+    rule_label = name;
+    rule_start(frames, base, 32'h0000_1000, entries);
+
+    case (name)
+      "frames_lowered": rule_frames_lowered();
+      "frames_race":    rule_frames_race();
+      default:          rule_refused_restart();
+    endcase
+    rule_finish();
+    if (name == "frames_lowered") check_replay_done(name);
+  endtask
+
   // Run each case that +case lists, from reset unless the run has just started
   task automatic run_review_cases(input string text, input bit fresh);
     string names [$];
@@ -2157,6 +2643,7 @@ module alyssum_dli_tb;
         "underruns_reset": review_underruns_reset(first);
         "underrun_after_reset": review_underrun_after_reset(first);
         "three_due":    review_three_due(first);
+        "frames_lowered", "frames_race", "refused_restart": rule_case(names[i], first);
         default:        fail($sformatf("unknown case %s", names[i]));
       endcase
     end
