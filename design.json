@@ -65,7 +65,7 @@
       "+test=capture +case=jeida_switch,lines_restart",
       "+test=replay +pix_ns=40 +waiting=1,2,4,8,16",
       "+test=replay +pix_ns=13.333 +waiting=1,2,4,8,16",
-      "+test=select +case=offset_frame,two_due,third_vsync,slips_reset,three_due",
+      "+test=select +case=offset_frame,two_due,third_vsync,slips_reset,three_due,frames_lowered,frames_race,refused_restart",
       "+test=registers",
       "+test=links",
       "+test=overflow",
