@@ -2305,9 +2305,10 @@ module alyssum_dli_tb;
       seen = -1;
       if (strides[0] != 0 && fetched[k].address >= bases[0] && (fetched[k].address - bases[0]) % strides[0] == 0)
         seen = longint'((fetched[k].address - bases[0]) / strides[0]);
-      rule_break($sformatf("fetch %0d starts at %h (frame %0d of base %h, stride %h) after frame %0d, expected frame %s at base %s, stride %s",
-                                  k, fetched[k].address, seen, bases[0], strides[0], rule_previous, allowed,
-                                  value_list(bases, 1), value_list(strides, 1)));
+      rule_break($sformatf("fetch %0d starts at %h (frame %0d of base %h, stride %h) %s, expected frame %s at base %s, stride %s",
+                                  k, fetched[k].address, seen, bases[0], strides[0],
+                                  (rule_previous < 0) ? "at a session start" : $sformatf("after frame %0d", rule_previous),
+                                  allowed, value_list(bases, 1), value_list(strides, 1)));
       found = (seen >= 0 && seen < 512) ? int'(seen) : -1;
     end
     fetched[k].number = found;
@@ -2412,21 +2413,30 @@ module alyssum_dli_tb;
   endtask
 
   // Write a replay setting to be accepted the given number of core cycles before the first request of the next
-  // frame, placed one live frame after the first request of the latest frame. Give the distance reached on the
-  // port, and how much later than placed the request came.
-  task automatic race_write(input int kind, input logic [31:0] value, input int distance, output int reached,
-                            output int late, output bit ok);
+  // frame, placed one live frame after the first request of the latest frame. Give the index of that frame, the
+  // distance reached on the port, and how much later than placed the request came.
+  task automatic race_write(input int kind, input logic [31:0] value, input int distance, output int raced,
+                            output int reached, output int late, output bit ok);
     longint placed;
     int     count;
+
+    // Pass over one frame where the distance would fall on the wrong parity. The AXI master's clock rises only
+    // on every second core edge, and a trial that spans a whole number of 3-frame cycles keeps the parity.
+    ok = 1;
+    for (int skip = 0; skip < 2 && ok; skip++) begin
+      placed = fetched[$].offered
+               + longint'(real'(u_phy.line_length * u_phy.frame_lines) * pixel_period_ns / core_period_ns + 0.5);
+      if ((placed - distance) % 2 == longint'(u_axi.phase_select) || skip == 1) break;
+      wait_fetched(fetched.size() + 1, ok);
+    end
     count = fetched.size();
-    placed = fetched[$].offered
-             + longint'(real'(u_phy.line_length * u_phy.frame_lines) * pixel_period_ns / core_period_ns + 0.5);
+    raced = count;
     do begin
       @(posedge clk_core);
       #0.1;
     end while (core_edge < placed - distance - 2);
     rule_write(kind, value);
-    wait_fetched(count + 1, ok);
+    if (ok) wait_fetched(count + 1, ok);
     reached = ok ? int'(fetched[count].offered - rule_changes[$].accepted) : -1;
     late = ok ? int'(fetched[count].offered - placed) : 0;
   endtask
@@ -2438,6 +2448,7 @@ module alyssum_dli_tb;
     localparam int TRIALS = 60;
     int          attempts [RACE_REACH + 1];
     int          held [RACE_REACH + 1];
+    int          bias [RACE_REACH + 1];
     bit          covered [RACE_REACH + 1];
     logic [31:0] other [4];
     string       names [4];
@@ -2468,6 +2479,7 @@ module alyssum_dli_tb;
     foreach (attempts[d]) begin
       attempts[d] = 0;
       held[d] = 0;
+      bias[d] = 0;
       covered[d] = 0;
     end
     for (trials = 0; ok && trials < TRIALS && missed > 0; trials++) begin
@@ -2480,13 +2492,18 @@ module alyssum_dli_tb;
         while (core_edge < fetched[$].offered + 40) @(posedge clk_core);
         rule_frames_write(1);
       end
-      raced = fetched.size();
       u_board.replay_frames = 3;
       u_read.replay_frames = 3;
-      race_write(RULE_FRAMES, 3, target, reached, late, ok);
+      race_write(RULE_FRAMES, 3, target + bias[target], raced, reached, late, ok);
       count = 3;
       if (!ok) break;
       if (late >= 2) held[target]++;
+
+      // Aim the next trial at this distance off by the error seen. The first request can fall one core edge from
+      // where it was placed, and the trials repeat the same phase of the live frame.
+      if (reached >= 0 && reached != target && bias[target] + target - reached >= -3
+          && bias[target] + target - reached <= 3)
+        bias[target] += target - reached;
       if (reached >= 0 && reached <= RACE_REACH && !covered[reached]) begin
         covered[reached] = 1;
         missed--;
@@ -2520,7 +2537,7 @@ module alyssum_dli_tb;
     for (int kind = RULE_BASE; kind <= RULE_ENTRIES && ok; kind++) begin
       reached_list = "";
       for (int d = 0; d <= RACE_REACH && ok; d++) begin
-        race_write(kind, (d % 2 == 0) ? other[kind] : rule_initial[kind], d, reached, late, ok);
+        race_write(kind, (d % 2 == 0) ? other[kind] : rule_initial[kind], d, raced, reached, late, ok);
         reached_list = {reached_list, $sformatf(" %0d", reached)};
       end
       step($sformatf("frames_race: %s raced at distances%s", names[kind], reached_list));
