@@ -3255,25 +3255,33 @@ module alyssum_dli_tb;
     check_replay_done("sweep");
   endtask
 
+  // Run each test from an initial block of its own. Verilator builds each initial block as one C++ routine, and
+  // one routine for the whole bench took too long to compile.
+  function automatic bit known_test(string name);
+    return name inside {"workload", "training", "capture", "replay", "select", "registers", "links", "overflow",
+                        "reset_alone", "reset_sweep", "replay_backlog", "release_review"};
+  endfunction
+
   initial begin
     wait (clocks_ready);
     step($sformatf("core clock %0.3f ns, pixel clock %0.3f ns, seed %0d", core_period_ns, pixel_period_ns, seed));
-    case (test_name)
-      "workload":       run_workload();
-      "training":       run_training();
-      "capture":        run_capture();
-      "replay":         run_replay();
-      "select":         run_select();
-      "registers":      run_registers();
-      "links":          run_links();
-      "overflow":       run_overflow();
-      "reset_alone":    run_reset_alone();
-      "reset_sweep":    run_reset_sweep();
-      "replay_backlog": run_replay_backlog();
-      "release_review": run_release_review();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!known_test(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
   end
+
+  initial begin wait (clocks_ready); if (test_name == "workload")       begin #0; run_workload();       finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "training")       begin #0; run_training();       finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "capture")        begin #0; run_capture();        finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "replay")         begin #0; run_replay();         finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "select")         begin #0; run_select();         finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "registers")      begin #0; run_registers();      finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "links")          begin #0; run_links();          finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "overflow")       begin #0; run_overflow();       finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "reset_alone")    begin #0; run_reset_alone();    finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "reset_sweep")    begin #0; run_reset_sweep();    finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "replay_backlog") begin #0; run_replay_backlog(); finish_run(); end end
+  initial begin wait (clocks_ready); if (test_name == "release_review") begin #0; run_release_review(); finish_run(); end end
 
 endmodule
