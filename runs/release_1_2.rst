@@ -5,6 +5,7 @@ Release 1.2 mends five faults of release 1.1 that tests of the top level against
 
 * ``q1``: ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 14f9e15 (the mended RTL, the 12.195 ns crossing bound and the narrowed waiver, with the bench of release 1.1) in a clone beside the lock, from an empty build folder, on a machine that had built no earlier run.
 * ``w1``: the fix stage's routed check of 9346b42 (a buffer at the driver of each net that ``repair_design`` leaves over the slew limit) on ``q1``'s routed layout ``fix/route_0``, outside make: the slow session with repair, the routing session of the round, and the slow check of its result.
+* ``u1``: ``signoff run signoff/alyssum_dli.toml --only design,bench,mutants,coverage`` of 416740e, the bench with the five cases of the mends, and ``make bench-misses`` of the same commit.
 
 Faults and mends
 ----------------
@@ -75,4 +76,37 @@ The cell is a ``conb_1``, and ``ANTENNA_6369``, a ``diode_2`` that the fix stage
 Bench cases
 -----------
 
-The five bench cases of the table were written from the interface document. The two capture cases failed on the RTL of release 1.1 (``jeida_switch``: 16 pairs on the panel and 16 capture entries wrong at 8 switches; ``lines_restart``: ``CAPTURE_LINES`` read 1 in line 6 and 4 in line 9 where 7 and 10 are due). On the mended RTL ``jeida_switch`` and ``lines_restart`` passed, with the 12 sign-off runs and every listed miss, in a build at -O1. The three replay cases had not been run to a result on either RTL when this record was written. None of the five is in the project yet. The sign-off command's bench build of the bench with all five cases did not finish within its 60 min time-out on this machine (with two layout runs beside it), since the bench's main ``initial`` block compiles to one coroutine of about 275,000 lines of C++ and each case adds to it. The bench of release 1.1 took 42 min to build under a lighter load. The cases wait until the bench builds well within the time-out.
+The five bench cases of the table were written from the interface document. Each was run alone on the sign-off command's build of the bench (Verilator at -O1), once with the RTL of release 1.1 and once with the mended RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL of release 1.1 (8961b9c)
+     - Mended RTL
+   * - ``jeida_switch``
+     - FAIL, 32 errors: 16 pairs on the panel and 16 capture entries in the old mapping's decode at 8 switches
+     - PASS
+   * - ``lines_restart``
+     - FAIL, 2 errors: ``CAPTURE_LINES`` read 1 in line 6 and 4 in line 9, where 7 and 10 are due
+     - PASS
+   * - ``frames_lowered``
+     - FAIL, 21 errors: with ``REPLAY_FRAMES`` lowered from 6 to 1 after frame 4, frames 5 to 8 were fetched
+     - PASS
+   * - ``frames_race``
+     - FAIL, 6 errors: with ``REPLAY_FRAMES`` raised 6 core cycles before a first request, frame 2 followed frame 0
+     - PASS
+   * - ``refused_restart``
+     - FAIL, 1 error: the first frame of the new session was fetched at recorded frame 16
+     - PASS
+
+Two changes to the bench came first. With the new cases the command's build of the bench did not finish within its 60 min time-out, because the bench's one main ``initial`` block called every test and compiled to a single C++ routine of 18 MB. Each test now runs from an ``initial`` block of its own (13bf653). The largest file is 5.3 MB, and the bench verilates in 13 s and compiles in about 3 min at -O1 with four jobs. The ``select`` run then failed on the mended RTL in ``frames_race``: the trials aimed at a distance of 20 core cycles all came out at 19, since the first request can fall one core edge from where the bench places it and the trials repeat one phase of the live frame. The case now aims a missed distance off by the error seen (3aab527), and covered 0 to 20 in 29 trials.
+
+``signoff run signoff/alyssum_dli.toml --only design,bench,mutants,coverage`` of 416740e (run ``u1``) read::
+
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  bench        16 of 16 items passed, 244 s
+    PASS  coverage     4 of 4 items passed, 246 s
+    PASS  mutants      2 of 2 items passed, 704 s
+
+with 15.9 s of simulation over the 12 runs (beside a layout run), lines 98.3% and branches 98.2%, and mutants 90% of all and 90% of the control logic. The five survivors are those of run ``q1``. ``make bench-misses`` of 416740e passed all 19 entries of ``tb/misses.txt``, the five new cases among them.

@@ -15,12 +15,12 @@ Closed in release 1.2:
 - The five RTL mends, the crossing bound and the waiver are in the tree, and the interface document states the rules that the mended RTL follows.
 - Run `q1` laid out the mended RTL from an empty build folder (14f9e15). Its base's sign-off passed 28 checks and failed `electrical` alone, on one net over the slew limit; setup +0.297 ns, hold +0.018 ns at the fast corner, mutants 90% and 90%.
 - The fix stage's routed check now buffers a net that `repair_design` leaves over the slew limit. On `q1`'s routed layout (trial `w1`) it mended that net and met every figure of the slow corner.
+- The bench has a case for each mend (`jeida_switch`, `lines_restart`, `frames_lowered`, `frames_race`, `refused_restart`). Each fails on the RTL of release 1.1 and passes on the mended RTL. The sign-off command's bench, mutants and coverage pass with them (run `u1`, 416740e), and `make bench-misses` passes.
 
 Open in release 1.2:
 
 - `signoff/pending` lists the base's slew miss of `q1`. It waits for a full run.
 - The ECO was not built on `q1`'s base: its legalize stopped on a fix-stage diode that abutted a tie cell (DPL-0033). The fix stage and the ECO's route passes now keep the tie cells' padding (61c9aeb). No run has tried that yet.
-- The five bench cases of the mends are written, and the two capture cases fail on release 1.1 and pass on the mended RTL, but none is in the project yet. With them the sign-off command's build of the bench did not finish within its 60 min time-out, so the sign-off bench is still release 1.1's. The bench must first build well within the time-out.
 - The one `make signoff` of release 1.2 from an empty build folder, its `--record`, `make bench-misses` and `signoff run --release` on both revisions have not been run.
 - The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
 - The ECO margins of release 1.1 were thin (setup +0.050 ns, hold +0.012 ns in sign-off), and the bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
@@ -72,7 +72,7 @@ The clean-checkout CI run of c6299b7, with an empty HOME, passed (11 checks) in 
 | `make eco` | the ECO revision on the routed base in `ECO_BASE` (default `$(BUILD)/final`): patched constraints, repair one corner a session, routing of what changed in passes of one session each (markers, then antenna diodes), a second slow-corner repair from the routed ECO's extraction and its own route passes, then a check of the routed ECO at every corner against the limits read from its constraints, with up to two repair rounds, fill and extraction into `$(BUILD)/eco`, and a table of timing before and after, ending with the check's PASS or MISS lines, in `$(BUILD)/eco/summary.txt` |
 | `make eco-signoff` | `make eco` and the ECO's GDS, then the sign-off command on `signoff/alyssum_dli_eco.toml` and the project's checks of the ECO: moved cells, macros, pass-through registers and clock tree against the base (`eco-check`, limit 4%), hold buffer area (`eco-hold-area`), with the failing twins of both |
 | `make bench-direct` | the bench without the sign-off command, with the kit's models |
-| `make bench-misses` | the listed misses in `tb/misses.txt` on the same bench build; it fails while any entry fails; every entry passes on the RTL of release 1.1 |
+| `make bench-misses` | the listed misses in `tb/misses.txt` on the same bench build; it fails while any entry fails. Each entry failed on an earlier RTL, and every entry passes on the current one |
 | `make model` | the two Murphi models of the replay refill protocol (Debian package `rumur`, outside CI, about two minutes) |
 | `make xcheck` | the four-state check alone |
 
