@@ -19,7 +19,7 @@ Closed in release 1.2:
 
 Open in release 1.2:
 
-- `signoff/pending` lists the base's slew miss of `q1`. It waits for a full run.
+- The base's slew miss of `q1` is mended in the tree (`w1`) and no longer listed in `signoff/pending`, but no full run has confirmed it yet.
 - The ECO was not built on `q1`'s base: its legalize stopped on a fix-stage diode that abutted a tie cell (DPL-0033). The fix stage and the ECO's route passes now keep the tie cells' padding (61c9aeb). No run has tried that yet.
 - The one `make signoff` of release 1.2 from an empty build folder, its `--record`, `make bench-misses` and `signoff run --release` on both revisions have not been run.
 - The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
