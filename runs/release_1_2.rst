@@ -5,6 +5,7 @@ Release 1.2 mends five faults of release 1.1 that tests of the top level against
 
 * ``q1``: ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 14f9e15 (the mended RTL, the 12.195 ns crossing bound and the narrowed waiver, with the bench of release 1.1) in a clone beside the lock, from an empty build folder, on a machine that had built no earlier run.
 * ``w1``: the fix stage's routed check of 9346b42 (a buffer at the driver of each net that ``repair_design`` leaves over the slew limit) on ``q1``'s routed layout ``fix/route_0``, outside make: the slow session with repair, the routing session of the round, and the slow check of its result.
+* ``s1``: ``make views THREADS=8`` of 07c9552 in a clone beside the lock, from an empty build folder, then in the same folder ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 2a13ef7, which differs from 07c9552 only in the bench, the pending list and documents, so every base stage was up to date by content. Then ``signoff run signoff/alyssum_dli.toml --release`` of 5f1bf72 (the base's record) on the same layout.
 * ``u1``: ``signoff run signoff/alyssum_dli.toml --only design,bench,mutants,coverage`` of 416740e, the bench with the five cases of the mends, and ``make bench-misses`` of the same commit.
 
 Faults and mends
@@ -110,3 +111,25 @@ Two changes to the bench came first. With the new cases the command's build of t
     PASS  mutants      2 of 2 items passed, 704 s
 
 with 15.9 s of simulation over the 12 runs (beside a layout run), lines 98.3% and branches 98.2%, and mutants 90% of all and 90% of the control logic. The five survivors are those of run ``q1``. ``make bench-misses`` of 416740e passed all 19 entries of ``tb/misses.txt``, the five new cases among them.
+
+Run s1
+------
+
+Stage times at 8 threads: route 63 min (0 markers), fix stage 32 min, whose routed check met every corner with no repair round::
+
+    slow     setup 0.473 ns, hold 0.282 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    typical  setup 3.289 ns, hold 0.106 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    fast     setup 3.914 ns, hold 0.051 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+
+The base's sign-off command read, in 56 min beside the ECO::
+
+    SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.431 ns at ss, hold +0.238 ss, +0.073 tt, +0.020 ff, port skew 0.261 ns, clock-pin slew 135.4 ps, IR 0.139%, 139.1 mW, 0 DRC, 14.8 s of simulation, mutants 90% and 90%. ``signoff run --release`` of 5f1bf72 on the same layout read ``SIGNOFF PASS alyssum_dli: 30 passed; not applicable: frozen, rebuilt, levels, faults``, ``record`` among the passed. The project's checks passed, and each failing twin failed: skew core 0.513 and pixel 0.340 ns at ss, 0.315 and 0.208 at tt, 0.189 and 0.141 at ff; hold buffers 808 cells, 1.26%; scan 4 x 1,309 pixel and 4 x 1,207 core flops with 0 mismatches in the shift simulation; floorplan and outline.
+
+The ECO legalized with the tie cells' padding (2,308 new or resized cells, 513 added), routed in three passes, took its second slow repair, and its own routed check met every figure in round 0 (hold +0.015 ns at ff with 60 ps). ``eco-check``: 851 of 108,943 base instances moved (0.78%), macros, pass-through registers and clock tree unchanged; ``eco-hold-area`` 1.23%. Its sign-off command read::
+
+    SIGNOFF FAIL alyssum_dli_eco (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+    fail hold/func/ff_n40C_1v95: -0.000266 ns (at least 0), axil_araddr[8] to u_axil_regs.read_address[6]$_DFFE_PN0P_/D; 1 of 20562 endpoints miss
+
+with setup +0.528 ns and hold +0.219 ss, +0.053 tt. The path starts at the input port, whose hold budget the sign-off command takes from the clock arrival at the register nearest the mean ``clk_axi`` arrival (``u_settings_handshake.held_data[28]``), 60 ps of uncertainty against 89 ps of reconvergence credit. The ECO's own check read the corner at +0.015 ns and so repaired nothing there. The miss is listed in ``signoff/pending``. It was met by no attempt beyond the ECO's own two repair rounds, and the likely fix is a hold margin for port paths in the ECO's fast repair. ``signoff run --release`` was not run on the ECO. No layout picture of ``s1`` was drawn.

@@ -627,3 +627,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - 0 antenna nets
      - not read
      - release_1_2
+   * - s1: base and ECO of release 1.2
+     - 07c9552 (base stages), 2a13ef7 (make signoff)
+     - from an empty build folder; routed check met; base SIGNOFF PASS (29, ``--record``) and ``--release`` SIGNOFF PASS (30); ECO SIGNOFF FAIL on one fast hold path (-0.0003 ns)
+     - +0.431 / 0 (sign-off); ECO +0.528
+     - not read apart
+     - +0.020 ns fast, +0.073 typical, +0.238 slow (sign-off); ECO -0.0003 fast
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.643
+     - release_1_2

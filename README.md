@@ -8,49 +8,47 @@ The picture is the routed base layout of run `p1`, whose database run `p2` repea
 
 ## Status
 
-Release 1.1 is commit 8961b9c, the last release signed off. Release 1.2 is not signed off and has no commit yet. It mends five RTL faults that tests against the interface document found in release 1.1 (the JEIDA switch at a live VSYNC, three faults of the replay frame numbering, and `CAPTURE_LINES` inside a frame), bounds the core-to-pixel crossings to one core period (12.195 ns), and limits the reset-copy crossing waiver to the two `sync_2ff` copies in `func`. The record is runs/release_1_2.rst.
+Release 1.2 is commit 2a13ef7 for the base revision, which is signed off. Its ECO revision is not signed off. Release 1.2 mends five RTL faults that tests against the interface document found in release 1.1 (the JEIDA switch at a live VSYNC, three faults of the replay frame numbering, and `CAPTURE_LINES` inside a frame), bounds the core-to-pixel crossings to one core period (12.195 ns), limits the reset-copy crossing waiver to the two `sync_2ff` copies in `func`, and adds a bench case for each mend. The record is runs/release_1_2.rst.
 
 Closed in release 1.2:
 
-- The five RTL mends, the crossing bound and the waiver are in the tree, and the interface document states the rules that the mended RTL follows.
-- Run `q1` laid out the mended RTL from an empty build folder (14f9e15). Its base's sign-off passed 28 checks and failed `electrical` alone, on one net over the slew limit; setup +0.297 ns, hold +0.018 ns at the fast corner, mutants 90% and 90%.
-- The fix stage's routed check now buffers a net that `repair_design` leaves over the slew limit. On `q1`'s routed layout (trial `w1`) it mended that net and met every figure of the slow corner.
-- The bench has a case for each mend (`jeida_switch`, `lines_restart`, `frames_lowered`, `frames_race`, `refused_restart`). Each fails on the RTL of release 1.1 and passes on the mended RTL. The sign-off command's bench, mutants and coverage pass with them (run `u1`, 416740e), and `make bench-misses` passes.
+- Run `s1` laid out 2a13ef7 from an empty build folder. The base's stages to its views were made by `make views THREADS=8` at 07c9552, whose flow, RTL and constraints are those of 2a13ef7, and `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` at 2a13ef7 then found them up to date and made the rest. The base read SIGNOFF PASS (29 checks, `--record`), and `signoff run --release` of 5f1bf72 on the same layout read SIGNOFF PASS (30 checks, `record` among them).
+- Every project check of the base passed, and each failing twin failed.
+- The bench has a case for each mend. Each fails on the RTL of release 1.1 and passes on the mended RTL, and `make bench-misses` passes.
 
 Open in release 1.2:
 
-- The base's slew miss of `q1` is mended in the tree (`w1`) and no longer listed in `signoff/pending`, but no full run has confirmed it yet.
-- The ECO was not built on `q1`'s base: its legalize stopped on a fix-stage diode that abutted a tie cell (DPL-0033). The fix stage and the ECO's route passes now keep the tie cells' padding (61c9aeb). No run has tried that yet.
-- The one `make signoff` of release 1.2 from an empty build folder, its `--record`, `make bench-misses` and `signoff run --release` on both revisions have not been run.
+- The ECO revision read SIGNOFF FAIL in `s1`, on one hold path at the fast corner (-0.0003 ns, `axil_araddr[8]` into `u_axil_regs`), which its own routed check read at +0.015 ns. It is listed in `signoff/pending`. Only one attempt was made, so the three-attempt rule is not reached. `signoff run --release` was not run on the ECO, since it cannot pass with this miss.
 - The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
-- The ECO margins of release 1.1 were thin (setup +0.050 ns, hold +0.012 ns in sign-off), and the bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
+- The bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
+- The layout picture below is still that of run `p1`; no picture of `s1` was drawn.
 
-The table below is release 1.1's, from run `p2` of 8961b9c.
+The table below is from run `s1` (base at 2a13ef7, ECO on that base). Figures of release 1.1 (run `p2`) are in runs/release_1_1.rst.
 
 Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `c9` and `e6`, built on this machine at 8 threads: a clean rebuild of 8642ee6 on another machine of the same kind (run `b1`) missed setup on the base by 0.110 ns and left 4 pins of the ECO at 1.012 ns for 1.0 ns. Runs repeat exactly only on one machine at one thread count (`p2` repeated `p1` exactly, and `p1` repeated `m1` up to the route stage). The history of both releases is in runs/ (runs/runs.rst lists every run).
 
-| Target | Limit | Base, run `p2` (8961b9c) | ECO, run `p2` (8961b9c) | Source |
+| Target | Limit | Base, run `s1` (2a13ef7) | ECO, run `s1` (2a13ef7) | Source |
 |---|---|---|---|---|
-| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,840 | 37,840 | sign-off `size` |
+| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,866 | 37,866 | sign-off `size` |
 | Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 6,439,161 um2 | the base's | sign-off `goals` |
-| Setup, every mode and corner | 0 ns | +0.128 ns at the slow corner | +0.050 ns at the slow corner | sign-off `slack` |
-| Hold, every mode and corner | 0 ns, 40 ps uncertainty (ECO 60 ps) | +0.267 slow, +0.085 typical, +0.046 fast | +0.227 slow, +0.053 typical, +0.012 fast | sign-off `slack` |
-| Skew per domain, SRAM clock pins counted | 0.6 ns at every corner | core 0.476, pixel 0.449 at the slow corner; 0.251 and 0.247 typical; 0.168 and 0.167 fast | the base's (clock tree unchanged, `eco-check`) | `check-skew-fix` |
-| Port registers against the mean clock arrival | 0.5 ns | 0.164 ns | 0.158 ns | sign-off `clocks` |
-| Clock-pin slew at the typical corner | 150 ps | 137.5 ps | 138.8 ps | sign-off `clocks` |
-| Slew, capacitance | 1.5 ns (ECO 1.0 ns), Liberty and SDC limits | none over | none over (worst 0.714 ns) | sign-off `electrical` |
+| Setup, every mode and corner | 0 ns | +0.431 ns at the slow corner | +0.528 ns at the slow corner | sign-off `slack` |
+| Hold, every mode and corner | 0 ns, 40 ps uncertainty (ECO 60 ps) | +0.238 slow, +0.073 typical, +0.020 fast | +0.219 slow, +0.053 typical, **-0.0003 fast** (one path, pending) | sign-off `slack` |
+| Skew per domain, SRAM clock pins counted | 0.6 ns at every corner | core 0.513, pixel 0.340 at the slow corner; 0.315 and 0.208 typical; 0.189 and 0.141 fast | the base's (clock tree unchanged, `eco-check`) | `check-skew-fix` |
+| Port registers against the mean clock arrival | 0.5 ns | 0.261 ns | 0.268 ns | sign-off `clocks` |
+| Clock-pin slew at the typical corner | 150 ps | 135.4 ps | 135.0 ps | sign-off `clocks` |
+| Slew, capacitance | 1.5 ns (ECO 1.0 ns), Liberty and SDC limits | none over | none over | sign-off `electrical` |
 | Antennas | none | none | none | sign-off `antenna` |
 | Routing, DRC, LVS | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
 | Static IR drop | 2% | 0.14% | 0.14% | sign-off `ir` |
-| Power, workload at the typical corner | reported | 137.8 mW | 138.2 mW | sign-off `power` |
-| Hold buffers | under 8% of cell area | 790 cells, 1.23% | 791 cells, 1.21% | `hold-area`, `eco-hold-area` |
-| Moved instances | ECO: at most 4% | not applicable | 884 of 108,696 (0.81%); macros, pass-through registers and clock tree unchanged | `eco-check` |
-| Scan | 8 chains, one domain each, within 10% | 4 x 1,308 to 1,309 pixel, 4 x 1,200 core; shift simulation clean | not checked on the ECO | `scan-check`, `scan-sim` |
+| Power, workload at the typical corner | reported | 139.1 mW | 139.5 mW | sign-off `power` |
+| Hold buffers | under 8% of cell area | 808 cells, 1.26% | 808 cells, 1.23% | `hold-area`, `eco-hold-area` |
+| Moved instances | ECO: at most 4% | not applicable | 851 of 108,943 (0.78%); macros, pass-through registers and clock tree unchanged | `eco-check` |
+| Scan | 8 chains, one domain each, within 10% | 4 x 1,309 pixel, 4 x 1,207 core; shift simulation clean | not checked on the ECO | `scan-check`, `scan-sim` |
 | Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | the base's RTL | sign-off `bench` |
-| Testbench | every run passes, under 40 s | every run passes, 7.5 s of simulation | the base's RTL | sign-off `bench` |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 18 of 20 (90%) | the base's RTL | sign-off `mutants` |
+| Testbench | every run passes, under 40 s | every run passes, 14.8 s of simulation | the base's RTL | sign-off `bench` |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% of all, 90% of control | the base's RTL | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.3%, 98.2% | the base's RTL | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` ended before its verdict | **SIGNOFF PASS** (30 checks, `--record`); `--release` ended before its verdict | sign-off command |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` of 5f1bf72: **SIGNOFF PASS** (30 checks) | **SIGNOFF FAIL** (29 passed, failed `slack`); `--release` not run | sign-off command |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's.
 
