@@ -132,4 +132,4 @@ The ECO legalized with the tie cells' padding (2,308 new or resized cells, 513 a
     SIGNOFF FAIL alyssum_dli_eco (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
     fail hold/func/ff_n40C_1v95: -0.000266 ns (at least 0), axil_araddr[8] to u_axil_regs.read_address[6]$_DFFE_PN0P_/D; 1 of 20562 endpoints miss
 
-with setup +0.528 ns and hold +0.219 ss, +0.053 tt. The path starts at the input port, whose hold budget the sign-off command takes from the clock arrival at the register nearest the mean ``clk_axi`` arrival (``u_settings_handshake.held_data[28]``), 60 ps of uncertainty against 89 ps of reconvergence credit. The ECO's own check read the corner at +0.015 ns and so repaired nothing there. The miss is listed in ``signoff/pending``. It was met by no attempt beyond the ECO's own two repair rounds, and the likely fix is a hold margin for port paths in the ECO's fast repair. ``signoff run --release`` was not run on the ECO. No layout picture of ``s1`` was drawn.
+with setup +0.528 ns and hold +0.219 ss, +0.053 tt. The path starts at the input port, whose hold budget the sign-off command takes from the clock arrival at the register nearest the mean ``clk_axi`` arrival (``u_settings_handshake.held_data[28]``), 60 ps of uncertainty against 89 ps of reconvergence credit. The ECO's own check read the corner at +0.015 ns and so repaired nothing there. The miss is listed in ``signoff/pending``. It was met by no attempt beyond the ECO's own two repair rounds, and the likely fix is a hold margin for port paths in the ECO's fast repair. ``signoff run --release`` was not run on the ECO. The routed base layout is in ``runs/routed_s1.png``, and the worst paths of each mode and corner in ``runs/s1_paths.txt`` and ``runs/s1_eco_paths.txt``.

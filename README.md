@@ -2,9 +2,9 @@
 
 Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display hardware-in-the-loop chip. It sits behind the LVDS PHY, between a vehicle ECU's display output and its panel. It captures the ECU's frames into host memory over a 64-bit write link, and can replace live frames with recorded ones, fetched over a 64-bit read link, on the way back to the panel. Eight data lanes are framed from their clock lanes and deskewed against a PRBS7 training burst. The block also carries the host bridge's two 152-bit buses across the chip with two flop stages each. It is one flat level, `alyssum_dli`, in sky130hd at 82 MHz (ss, 1.60 V, 100 C), with about 38,000 cells and eight 512x32 SRAMs. It has two revisions: the base, and an ECO for automotive qualification (60 ps hold uncertainty, 1.0 ns transition on every net).
 
-![Routed layout](runs/routed_p1.png)
+![Routed layout](runs/routed_s1.png)
 
-The picture is the routed base layout of run `p1`, whose database run `p2` repeated byte for byte, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel.
+The picture is the routed base layout of run `s1`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel. The worst paths of each mode and corner of both revisions are in runs/s1_paths.txt and runs/s1_eco_paths.txt.
 
 ## Status
 
@@ -21,7 +21,7 @@ Open in release 1.2:
 - The ECO revision read SIGNOFF FAIL in `s1`, on one hold path at the fast corner (-0.0003 ns, `axil_araddr[8]` into `u_axil_regs`), which its own routed check read at +0.015 ns. It is listed in `signoff/pending`. Only one attempt was made, so the three-attempt rule is not reached. `signoff run --release` was not run on the ECO, since it cannot pass with this miss.
 - The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
 - The bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
-- The layout picture below is still that of run `p1`; no picture of `s1` was drawn.
+- The ECO rows of `runs/signoff.csv` are still release 1.1's, since the sign-off command writes no record on a FAIL.
 
 The table below is from run `s1` (base at 2a13ef7, ECO on that base). Figures of release 1.1 (run `p2`) are in runs/release_1_1.rst.
 
