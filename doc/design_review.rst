@@ -194,7 +194,7 @@ The count of owed releases and the refusal toggle (commit 5c5d175) and the regis
      - none
      - none needed
      - not covered by a bench test with the toggle at 1 when one reset comes alone
-   * - Grant added in the first cycle after a core reset. No event can arrive then, because the request of the event handshake stays low until ``core_reset_at_pix`` falls in the pixel domain, and it then passes two core flops. The first ``grant_add`` sees ``session`` at 0 and sets ``grant_restart``, ``last_load`` is 0 from the reset, and the first request starts at ``REPLAY_BASE``. Holds.
+   * - Grant added in the first cycle after a core reset. No event can arrive then, because the request of the event handshake stays low until ``core_reset_at_pix`` falls in the pixel domain, and it then passes two core flops. The first ``grant_add`` sees ``session_taken`` at 0 and sets ``grant_restart``, ``last_load`` is 0 from the reset, and the first request starts at ``REPLAY_BASE``. Holds.
      - none
      - none needed
      - not covered by a bench test

@@ -540,7 +540,7 @@ RTL freeze
 
 The RTL was frozen at commit 328961a. The first pass to GDS asked for no RTL change: the paths from ``mem_rd_req_ready`` into the replay engine's grant gates, which missed by 0.96 ns at the slow corner while repair was drawn to the scan enable, met timing once that was mended. From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
-Five changes have been made since. In the first, made after the sign-off of run c5, the same paths missed setup by 0.178 ns at the slow corner on 10 endpoints, because the grant gates take the clock about 2 ns ahead of the registers' mean arrival, from which the 5.5 ns port budget is counted. Each link now leaves the block through a two-entry port stage, made of the output register and one held entry. A request or write beat that arrives while the port is stalled waits in the held entry, and nothing new enters the stage while it is full. ``mem_rd_req_ready`` and ``mem_wr_ready`` therefore reach only the stage's valid and held flags and the load enable of its output register, which is a D-input mux, never a clock gate enable, a counter or a pointer. The stage adds no cycle when the link is ready and keeps one beat per core cycle. Behind the write link's stage, the eight-entry beat queue of the capture writer takes the ring reads that are still in flight when the stage fills, since a read reaches the stage two cycles after it is issued. Ring reads are issued against seven credits, which return as beats enter the stage, so the queue never overflows and never looks empty when full. On a pixel reset the held read request is dropped and taken off the request pointer, so only a request already offered at the port is still owed a response. If the port takes the offered request on that same edge, the held one is still dropped and is not offered, since the valid flag takes the held entry only outside a pixel reset.
+Six changes have been made since. The sixth, in release 1.2, is recorded in the run record "Release 1.2: closure runs". In the first, made after the sign-off of run c5, the same paths missed setup by 0.178 ns at the slow corner on 10 endpoints, because the grant gates take the clock about 2 ns ahead of the registers' mean arrival, from which the 5.5 ns port budget is counted. Each link now leaves the block through a two-entry port stage, made of the output register and one held entry. A request or write beat that arrives while the port is stalled waits in the held entry, and nothing new enters the stage while it is full. ``mem_rd_req_ready`` and ``mem_wr_ready`` therefore reach only the stage's valid and held flags and the load enable of its output register, which is a D-input mux, never a clock gate enable, a counter or a pointer. The stage adds no cycle when the link is ready and keeps one beat per core cycle. Behind the write link's stage, the eight-entry beat queue of the capture writer takes the ring reads that are still in flight when the stage fills, since a read reaches the stage two cycles after it is issued. Ring reads are issued against seven credits, which return as beats enter the stage, so the queue never overflows and never looks empty when full. On a pixel reset the held read request is dropped and taken off the request pointer, so only a request already offered at the port is still owed a response. If the port takes the offered request on that same edge, the held one is still dropped and is not offered, since the valid flag takes the held entry only outside a pixel reset.
 
 The second change mends the return to live with frames waiting behind a slipped frame, for the failing bench test ``replay_backlog``. ``injection_select`` kept one owed release in a single flag, so a release that came while a frame played and one release was already owed was lost. With two frames waiting (``+waiting=2``, 610-entry frames in live frames of 400 pixel clocks) the fourth release of the session was lost in this way, in the slot of the sixth live VSYNC, and the last taken frame was never released. Its first entries stayed at the head of the replay FIFO, so the ring could not drain, its grant never retired and ``STATUS.REPLAY_ACTIVE`` stayed at 1. Live pixels came back two frames early, and the next session played that frame instead of recorded frame 0. With more frames waiting, one release in every three live frames was lost, and the ring filled behind the frames that never played, so the frame taken by the next session was counted in ``REPLAY_PLAYED`` but never requested. The flag is now the count of owed releases described in Units and data flow. The same test with sixteen frames due to wait expects the samples that the replay engine refuses to release nothing and to count no slip, which the refusal toggle provides. While the change was checked with a read link ready in only 80% of its cycles at 75 MHz, a frame that underran across a live VSYNC was ended there, since every frame that played with the FIFO empty at a live VSYNC was ended, and the rest of it played under the next release, which lost a release in the same way. Only a frame that a core reset flushed is now ended at a VSYNC, and a core reset also voids the releases that it leaves without a frame.
 
