@@ -7,9 +7,6 @@ set out_dir $::env(ECO_OUT)
 file mkdir $out_dir
 read_db $from_db
 design_settings
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-free_test_inputs
 set block [ord::get_db_block]
 
 # Take the fill out, so that new and resized cells find room. The routing session fills again.
@@ -37,6 +34,17 @@ close $estimated_nets
 exec python3 $::env(FLOW_DIR)/spef_keep.py $::env(ECO_SPEF) $out_dir/routed_nets.txt $out_dir/routed.spef \
     $out_dir/estimated.spef $out_dir/estimated_nets.txt >@ stdout
 read_spef -corner $corner $out_dir/routed.spef
+
+# Read the constraints after the parasitics: their at_mean_arrival calls choose each port budget's
+# reference register from the clock arrivals, and without wires they chose another register. On the ECO layout of
+# run s1, read the other way round, clk_axi's budgets counted from axil_rresp[1] and the hold of axil_araddr[8] into
+# u_axil_regs.read_address[6] read +0.015 ns at the fast corner; from u_settings_handshake.held_data[28], the
+# register that sign-off chose, it read +0.0003 ns, and sign-off -0.0003 ns. The constraints set every load ahead of
+# their first timing call.
+step "constraints"
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+free_test_inputs
 
 # Freeze the clock tree: every net from the clock ports through buffers, inverters, delay cells and clock gates,
 # and the buffers, inverters and delay cells that drive them

@@ -7,10 +7,12 @@ set report_file $::env(REPORT_FILE)
 read_db $::env(REPORT_DB)
 design_settings
 
-# Read the constraints before the parasitics, since a load set after the SPEF is timed wrongly until it is read again
+# Read the parasitics before the constraints, since the constraints' at_mean_arrival calls choose
+# each port budget's reference register from the clock arrivals (see eco.tcl). The constraints set every load
+# ahead of their first timing call, so no load is set after the parasitics are timed.
+read_spef -corner $corner $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
-read_spef -corner $corner $::env(REPORT_SPEF)
 
 # Sum the worst slack of every failing endpoint
 proc slack_summary {delay} {

@@ -7,6 +7,7 @@ set sdc_dir $::env(ECO_VERIFY_SDC_DIR)
 set max_rounds $::env(ECO_VERIFY_ROUNDS)
 set slew_margin $::env(ECO_VERIFY_SLEW_MARGIN)
 set setup_margin $::env(ECO_VERIFY_SETUP_MARGIN)
+set hold_margin $::env(ECO_VERIFY_HOLD_MARGIN)
 set route_passes $::env(ECO_ROUTE_PASSES)
 set corners {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
 set columns {setup_wns setup_failing hold_wns hold_failing slew_pins slew_worst slew_slack cap_pins cap_slack}
@@ -101,8 +102,12 @@ proc find_misses {rows} {
             if {$setup_wns < 0 || $setup_failing > 0} {
                 lappend misses slow "$where setup WNS $setup_wns ns, $setup_failing failing endpoints"
             }
-            if {$hold_wns < 0 || $hold_failing > 0} {
-                lappend misses $role "$where hold WNS $hold_wns ns, $hold_failing failing endpoints"
+            # Hold counts as missed below the check's margin: this check extracts and picks the port budgets'
+            # reference registers on its own, and on the ECO layout of run s1 sign-off read a port path 0.6 ps
+            # worse than it did (see eco.tcl)
+            if {$hold_wns < $::hold_margin || $hold_failing > 0} {
+                lappend misses $role "$where hold WNS $hold_wns ns (margin $::hold_margin ns),\
+                    $hold_failing failing endpoints"
             }
             if {$slew_pins > 0} {
                 lappend misses $role "$where slew $slew_pins pins over, worst $slew_worst ns\
@@ -144,7 +149,7 @@ set limits [read_figures $sdc_dir/limits.txt {max_transition_ns hold_uncertainty
 set slew_target [expr {[dict get $limits max_transition_ns] * $slew_margin / 100.0}]
 say "limits max transition [dict get $limits max_transition_ns] ns, hold uncertainty\
     [dict get $limits hold_uncertainty_ns] ns; repair margins $slew_margin% of the transition limit and\
-    $setup_margin ns of setup at the slow corner, $max_rounds rounds at most"
+    $setup_margin ns of setup at the slow corner; hold missed below $hold_margin ns; $max_rounds rounds at most"
 
 # Clear the rounds of an earlier run
 foreach old [glob -nocomplain -directory $work_dir round_*] {
@@ -275,7 +280,7 @@ puts $summary [format "eco verify: margins setup %.3f ns at the slow corner (aim
 puts $summary "eco verify: rounds $round of $max_rounds"
 puts $summary "eco verify: layout $layout"
 if {[llength $misses] == 0} {
-    puts $summary "eco verify: PASS, every figure meets its limit after $round rounds"
+    puts $summary "eco verify: PASS, every figure meets its limit, hold with $hold_margin ns, after $round rounds"
 } else {
     foreach {role text} $misses {
         puts $summary "eco verify: MISS $text"
