@@ -6,6 +6,8 @@ Release 1.2 mends five faults of release 1.1 that tests of the top level against
 * ``q1``: ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 14f9e15 (the mended RTL, the 12.195 ns crossing bound and the narrowed waiver, with the bench of release 1.1) in a clone beside the lock, from an empty build folder, on a machine that had built no earlier run.
 * ``w1``: the fix stage's routed check of 9346b42 (a buffer at the driver of each net that ``repair_design`` leaves over the slew limit) on ``q1``'s routed layout ``fix/route_0``, outside make: the slow session with repair, the routing session of the round, and the slow check of its result.
 * ``s1``: ``make views THREADS=8`` of 07c9552 in a clone beside the lock, from an empty build folder, then in the same folder ``make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record`` of 2a13ef7, which differs from 07c9552 only in the bench, the pending list and documents, so every base stage was up to date by content. Then ``signoff run signoff/alyssum_dli.toml --release`` of 5f1bf72 (the base's record) on the same layout.
+* ``e8``: ``make eco-signoff ECO_BASE=<s1's build folder>/final THREADS=8 SIGNOFF_FLAGS=--record`` of fe6477f in a clone beside the lock, with a build folder of its own that holds no base stage: the ECO of 6081269 on the routed base of ``s1``. Its ECO stages were made by ``make eco`` of 6081269 (fe6477f changes only the pending list), and ``make synth`` of fe6477f wrote the netlist that the sign-off command's ``size`` check reads (byte for byte that of ``s1``).
+* ``s2``: ``make views THREADS=8`` of 843d217 in a clone beside the lock, from an empty build folder, then in the same folder ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` of 6081269, from which the base stages differ in no input. It ran beside ``e8`` at a lower priority and was ended in its ECO's second route, for the session's time.
 * ``u1``: ``signoff run signoff/alyssum_dli.toml --only design,bench,mutants,coverage`` of 416740e, the bench with the five cases of the mends, and ``make bench-misses`` of the same commit.
 
 Faults and mends
@@ -133,3 +135,38 @@ The ECO legalized with the tie cells' padding (2,308 new or resized cells, 513 a
     fail hold/func/ff_n40C_1v95: -0.000266 ns (at least 0), axil_araddr[8] to u_axil_regs.read_address[6]$_DFFE_PN0P_/D; 1 of 20562 endpoints miss
 
 with setup +0.528 ns and hold +0.219 ss, +0.053 tt. The path starts at the input port, whose hold budget the sign-off command takes from the clock arrival at the register nearest the mean ``clk_axi`` arrival (``u_settings_handshake.held_data[28]``), 60 ps of uncertainty against 89 ps of reconvergence credit. The ECO's own check read the corner at +0.015 ns and so repaired nothing there. The miss is listed in ``signoff/pending``. It was met by no attempt beyond the ECO's own two repair rounds, and the likely fix is a hold margin for port paths in the ECO's fast repair. ``signoff run --release`` was not run on the ECO. The routed base layout is in ``runs/routed_s1.png``, and the worst paths of each mode and corner in ``runs/s1_paths.txt`` and ``runs/s1_eco_paths.txt``.
+
+Run e8
+------
+
+The ECO's own checks had read port paths against other registers than the sign-off command. The constraints' ``at_mean_arrival`` calls choose each port budget's reference register from the clock arrivals when the constraints are read, and the ECO's repair and check sessions read the constraints before the parasitics. Read so on ``s1``'s ECO layout, ``clk_axi``'s budgets counted from the register of ``axil_rresp[1]`` and the hold of ``axil_araddr[8]`` into ``u_axil_regs.read_address[6]`` read +0.015 ns at ff; with the parasitics read first they counted from ``u_settings_handshake.held_data[28]``, the register that the sign-off command named, and the path read +0.0003 ns against the command's -0.0003 ns. 6081269 reads the parasitics first in both sessions, and counts hold below 10 ps as a miss in the ECO's routed check, which leaves a repair round for what is left between its extraction and the command's.
+
+On ``s1``'s routed base, the ECO's table of the base now read hold +0.001 ns at ff with the ECO's 60 ps. The slow session added 513 cells as in ``s1``, the typical session none, and the fast session 13 hold buffers, where ``s1``'s added none. The ECO routed in three passes (22:12 to 23:41), its second slow repair added 11 buffers and routed in one pass, and its routed check met every figure in round 0::
+
+    func  ss_100C_1v60  setup 0.544 ns, hold 0.281 ns, 0 pins over the slew limit, 0 over the capacitance limit
+    func  tt_025C_1v80  setup 3.299 ns, hold 0.065 ns
+    func  ff_n40C_1v95  setup 3.931 ns, hold 0.018 ns
+    eco verify: PASS, every figure meets its limit, hold with 0.010 ns, after 0 rounds
+
+``eco-check``: 850 of 108,943 base instances moved (0.78%), 1,801 resized, 937 added; macros, pass-through registers and the clock tree unchanged. ``eco-hold-area``: 821 hold cells, 1.25%. Both failing twins failed.
+
+A first start of the ECO's sign-off stopped at the ``size`` check, since the build folder held no synthesis netlist, and was ended; ``make synth`` then wrote it. The first full sign-off of the ECO, of 6081269, failed only on the pending list: every figure met, and the command found nothing under the two rows that ``s1`` had left for the fast hold (``nothing fails under the pending row ...: remove the row``). fe6477f removes them, and the sign-off of fe6477f on the same layout read::
+
+    SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.541 ns at ss, hold +0.281 ss, +0.064 tt, +0.016 ff (60 ps uncertainty), cell area 655,489 um2, wire 3.906 m, 139.5 mW. ``eco-check`` and ``eco-hold-area`` passed again with the figures above, and both failing twins failed. The worst paths of each mode and corner are in ``runs/e8_eco_paths.txt``; the hold path at ff now ends elsewhere than ``u_axil_regs``. The sign-off took 54 min, most of it in ``drc``. ``signoff run --release`` was not run on the ECO, for the session's time.
+
+Run s2
+------
+
+``s2`` rebuilt the base from an empty build folder on the machine and at the thread count of ``s1``, from the same base inputs, and did not repeat it: the two logs agree up to the placement stage's global route, whose via and overflow counts differ (a total overflow of 19 on met2 against 24 in ``s1``), and every stage after it differs. Its fix stage read the figures of ``q1``'s (setup 0.298 ns at ss, hold 0.238 ss, 0.081 tt, 0.052 ff, and two pins over the slew limit at the slow corner), and its first round buffered that net, after which every corner met::
+
+    slow     setup 0.299 ns, hold 0.238 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    typical  setup 3.310 ns, hold 0.081 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    fast     setup 3.974 ns, hold 0.052 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+
+Stage times at 8 threads, beside ``e8``: placement 21 min, route 74 min, fix stage 60 min with its one round. The base's sign-off command read::
+
+    SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.299 ns at ss, hold +0.224 ss, +0.067 tt, +0.018 ff, cell area 642,025 um2, wire 3.875 m, 138.8 mW. Hold buffers 792 cells, 1.23%; the scan shift simulation read 0 mismatches on the 4 x 1,309 and 4 x 1,207 chains, and the chain check's failing twin failed. Its record went to the clone's copy of ``runs/signoff.csv`` and is not committed, since the release's base is ``s1``'s layout. Its ECO was ended in its second route, so ``s2`` gives no verdict on the ECO, and the base's ``--release`` was not run on it.

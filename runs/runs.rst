@@ -637,3 +637,23 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.643
      - release_1_2
+   * - e8: ECO of release 1.2 on s1's base
+     - 6081269 (ECO stages), fe6477f (``make eco-signoff``)
+     - own build folder, ``ECO_BASE`` at s1's routed base; routed check met in round 0 (hold +0.018 ns fast); ECO SIGNOFF PASS (30, ``--record``); the sign-off of 6081269 failed only on two stale pending rows
+     - +0.541 / 0 (sign-off)
+     - not read apart
+     - +0.016 ns fast, +0.064 typical, +0.281 slow (sign-off, 60 ps uncertainty)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.655
+     - release_1_2
+   * - s2: base and ECO of release 1.2, from an empty build folder
+     - 843d217 (base stages), 6081269 (make signoff)
+     - did not repeat s1 (logs part at the placement stage's global route); routed check met after one round; base SIGNOFF PASS (29, ``--record``, not committed); ECO ended in its second route
+     - +0.299 / 0 (sign-off)
+     - not read apart
+     - +0.018 ns fast, +0.067 typical, +0.224 slow (sign-off)
+     - 0
+     - clean (sign-off drc, lvs, routing); 0 antenna nets
+     - 0.642
+     - release_1_2

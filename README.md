@@ -4,51 +4,54 @@ Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display ha
 
 ![Routed layout](runs/routed_s1.png)
 
-The picture is the routed base layout of run `s1`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel. The worst paths of each mode and corner of both revisions are in runs/s1_paths.txt and runs/s1_eco_paths.txt.
+The picture is the routed base layout of run `s1`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel. The worst paths of each mode and corner are in runs/s1_paths.txt (base) and runs/e8_eco_paths.txt (ECO of release 1.2); runs/s1_eco_paths.txt holds those of `s1`'s ECO, which missed.
 
 ## Status
 
-Release 1.2 is commit 2a13ef7 for the base revision, which is signed off. Its ECO revision is not signed off. Release 1.2 mends five RTL faults that tests against the interface document found in release 1.1 (the JEIDA switch at a live VSYNC, three faults of the replay frame numbering, and `CAPTURE_LINES` inside a frame), bounds the core-to-pixel crossings to one core period (12.195 ns), limits the reset-copy crossing waiver to the two `sync_2ff` copies in `func`, and adds a bench case for each mend. The record is runs/release_1_2.rst.
+Release 1.2 is commit 8c61b3d. Both of its revisions are signed off: the base on the layout of run `s1`, the ECO on that of run `e8`, which ran the ECO of this commit's flow on `s1`'s routed base. The base stages of this commit have the same inputs as those of 2a13ef7, which `s1` built. Release 1.2 mends five RTL faults that tests against the interface document found in release 1.1 (the JEIDA switch at a live VSYNC, three faults of the replay frame numbering, and `CAPTURE_LINES` inside a frame), bounds the core-to-pixel crossings to one core period (12.195 ns), limits the reset-copy crossing waiver to the two `sync_2ff` copies in `func`, and adds a bench case for each mend. The record is runs/release_1_2.rst.
 
 Closed in release 1.2:
 
 - Run `s1` laid out 2a13ef7 from an empty build folder. The base's stages to its views were made by `make views THREADS=8` at 07c9552, whose flow, RTL and constraints are those of 2a13ef7, and `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` at 2a13ef7 then found them up to date and made the rest. The base read SIGNOFF PASS (29 checks, `--record`), and `signoff run --release` of 5f1bf72 on the same layout read SIGNOFF PASS (30 checks, `record` among them).
-- Every project check of the base passed, and each failing twin failed.
+- Run `e8` made the ECO of 6081269 on `s1`'s routed base, in a build folder of its own (`make eco ECO_BASE=...`), and `make eco-signoff` of fe6477f on it read SIGNOFF PASS for `alyssum_dli_eco` (30 checks, `--record`; 8c61b3d commits its record), with hold +0.016 ns at the fast corner, where `s1`'s ECO had missed by 0.0003 ns. The ECO's repair and check sessions now read the parasitics before the constraints, so that port budgets count from the register that the sign-off command picks, and its routed check counts hold below 10 ps as a miss.
+- Every project check of both revisions passed, and each failing twin failed.
 - The bench has a case for each mend. Each fails on the RTL of release 1.1 and passes on the mended RTL, and `make bench-misses` passes.
+- The clean-checkout CI run of 6081269, with an empty HOME, passed (11 checks) in 38 minutes with `THREADS=4` and `SIGNOFF_JOBS=4`, beside `s2` and `e8`.
 
 Open in release 1.2:
 
-- The ECO revision read SIGNOFF FAIL in `s1`, on one hold path at the fast corner (-0.0003 ns, `axil_araddr[8]` into `u_axil_regs`), which its own routed check read at +0.015 ns. It is listed in `signoff/pending`. Only one attempt was made, so the three-attempt rule is not reached. `signoff run --release` was not run on the ECO, since it cannot pass with this miss.
+- No single `make signoff` from an empty build folder has signed off both revisions. `s1` and `e8` took three make commands in two build folders, and run `s2`, which rebuilt everything from an empty build folder (`make views` of 843d217, then `make -j2 signoff` of 6081269), read SIGNOFF PASS for its base but was ended in its ECO's second route for the session's time.
+- `signoff run --release` was not run on the ECO of `e8`, for the session's time, and not run on this commit's base: the base's `--release` PASS is of 5f1bf72.
+- `s2` did not repeat `s1`, although both ran on one machine at 8 threads from the same base inputs: their logs part at the placement stage's global route. So a rebuild of this commit can give another base layout than `s1`'s, and the ECO's sign-off holds for `e8`'s layout.
 - The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
 - The bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
-- The ECO rows of `runs/signoff.csv` are still release 1.1's, since the sign-off command writes no record on a FAIL.
 
-The table below is from run `s1` (base at 2a13ef7, ECO on that base). Figures of release 1.1 (run `p2`) are in runs/release_1_1.rst.
+The table below is from runs `s1` (base) and `e8` (ECO on `s1`'s base). Figures of release 1.1 (run `p2`) are in runs/release_1_1.rst.
 
-Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `c9` and `e6`, built on this machine at 8 threads: a clean rebuild of 8642ee6 on another machine of the same kind (run `b1`) missed setup on the base by 0.110 ns and left 4 pins of the ECO at 1.012 ns for 1.0 ns. Runs repeat exactly only on one machine at one thread count (`p2` repeated `p1` exactly, and `p1` repeated `m1` up to the route stage). The history of both releases is in runs/ (runs/runs.rst lists every run).
+Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `c9` and `e6`, built on this machine at 8 threads: a clean rebuild of 8642ee6 on another machine of the same kind (run `b1`) missed setup on the base by 0.110 ns and left 4 pins of the ECO at 1.012 ns for 1.0 ns. Runs repeated exactly at best on one machine at one thread count (`p2` repeated `p1` exactly, and `p1` repeated `m1` up to the route stage), and not always: `s2` parted from `s1` at the placement stage's global route. The history of both releases is in runs/ (runs/runs.rst lists every run).
 
-| Target | Limit | Base, run `s1` (2a13ef7) | ECO, run `s1` (2a13ef7) | Source |
+| Target | Limit | Base, run `s1` (2a13ef7) | ECO, run `e8` (6081269 on `s1`'s base) | Source |
 |---|---|---|---|---|
-| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,866 | 37,866 | sign-off `size` |
+| Logic cells, buffers and ties aside | about 36,000, ceiling 72,000 | 37,866 | the base's netlist (`size` passed) | sign-off `size` |
 | Outline | die at most 6,440,000 um2, about 2:1 | 3,576.0 x 1,800.6 um, 6,439,161 um2 | the base's | sign-off `goals` |
-| Setup, every mode and corner | 0 ns | +0.431 ns at the slow corner | +0.528 ns at the slow corner | sign-off `slack` |
-| Hold, every mode and corner | 0 ns, 40 ps uncertainty (ECO 60 ps) | +0.238 slow, +0.073 typical, +0.020 fast | +0.219 slow, +0.053 typical, **-0.0003 fast** (one path, pending) | sign-off `slack` |
+| Setup, every mode and corner | 0 ns | +0.431 ns at the slow corner | +0.541 ns at the slow corner | sign-off `slack` |
+| Hold, every mode and corner | 0 ns, 40 ps uncertainty (ECO 60 ps) | +0.238 slow, +0.073 typical, +0.020 fast | +0.281 slow, +0.064 typical, +0.016 fast | sign-off `slack` |
 | Skew per domain, SRAM clock pins counted | 0.6 ns at every corner | core 0.513, pixel 0.340 at the slow corner; 0.315 and 0.208 typical; 0.189 and 0.141 fast | the base's (clock tree unchanged, `eco-check`) | `check-skew-fix` |
-| Port registers against the mean clock arrival | 0.5 ns | 0.261 ns | 0.268 ns | sign-off `clocks` |
-| Clock-pin slew at the typical corner | 150 ps | 135.4 ps | 135.0 ps | sign-off `clocks` |
+| Port registers against the mean clock arrival | 0.5 ns | 0.261 ns | passed, figure not read out | sign-off `clocks` |
+| Clock-pin slew at the typical corner | 150 ps | 135.4 ps | passed, figure not read out | sign-off `clocks` |
 | Slew, capacitance | 1.5 ns (ECO 1.0 ns), Liberty and SDC limits | none over | none over | sign-off `electrical` |
 | Antennas | none | none | none | sign-off `antenna` |
 | Routing, DRC, LVS | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop | 2% | 0.14% | 0.14% | sign-off `ir` |
+| Static IR drop | 2% | 0.14% | passed, figure not read out | sign-off `ir` |
 | Power, workload at the typical corner | reported | 139.1 mW | 139.5 mW | sign-off `power` |
-| Hold buffers | under 8% of cell area | 808 cells, 1.26% | 808 cells, 1.23% | `hold-area`, `eco-hold-area` |
-| Moved instances | ECO: at most 4% | not applicable | 851 of 108,943 (0.78%); macros, pass-through registers and clock tree unchanged | `eco-check` |
+| Hold buffers | under 8% of cell area | 808 cells, 1.26% | 821 cells, 1.25% | `hold-area`, `eco-hold-area` |
+| Moved instances | ECO: at most 4% | not applicable | 850 of 108,943 (0.78%); macros, pass-through registers and clock tree unchanged | `eco-check` |
 | Scan | 8 chains, one domain each, within 10% | 4 x 1,309 pixel, 4 x 1,207 core; shift simulation clean | not checked on the ECO | `scan-check`, `scan-sim` |
 | Capture and replay throughput | 1,000 pairs per 1,000 core cycles | 1,000 and 1,000 | the base's RTL | sign-off `bench` |
 | Testbench | every run passes, under 40 s | every run passes, 14.8 s of simulation | the base's RTL | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all, 90% of control | the base's RTL | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.3%, 98.2% | the base's RTL | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` of 5f1bf72: **SIGNOFF PASS** (30 checks) | **SIGNOFF FAIL** (29 passed, failed `slack`); `--release` not run | sign-off command |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` of 5f1bf72: **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (30 checks, `--record`); `--release` not run | sign-off command |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's.
 
