@@ -4,7 +4,7 @@ Alyssum-DLI is the dual-link OpenLDI capture and injection block of a display ha
 
 ![Routed layout](runs/routed_s1.png)
 
-The picture is the routed base layout of run `s1`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel. The worst paths of each mode and corner are in runs/s1_paths.txt (base) and runs/e8_eco_paths.txt (ECO of release 1.2); runs/s1_eco_paths.txt holds those of `s1`'s ECO, which missed.
+The picture is the routed base layout of run `s1`, drawn from its GDS by `flow/routed_image.py`: met2 to met5 over the capture ring's macros in the north row and the replay ring's in the south row, the pass-through buses in the channel between the banks, and the logic in the middle channel. The worst paths of each mode and corner are in runs/s1_paths.txt (base) and runs/e8_eco_paths.txt (ECO of release 1.2); runs/s1_eco_paths.txt holds those of `s1`'s ECO, which missed. runs/routed_e8_eco.png is the same picture of the ECO layout of run `e8`.
 
 ## Status
 
@@ -37,12 +37,12 @@ Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `
 | Setup, every mode and corner | 0 ns | +0.431 ns at the slow corner | +0.541 ns at the slow corner | sign-off `slack` |
 | Hold, every mode and corner | 0 ns, 40 ps uncertainty (ECO 60 ps) | +0.238 slow, +0.073 typical, +0.020 fast | +0.281 slow, +0.064 typical, +0.016 fast | sign-off `slack` |
 | Skew per domain, SRAM clock pins counted | 0.6 ns at every corner | core 0.513, pixel 0.340 at the slow corner; 0.315 and 0.208 typical; 0.189 and 0.141 fast | the base's (clock tree unchanged, `eco-check`) | `check-skew-fix` |
-| Port registers against the mean clock arrival | 0.5 ns | 0.261 ns | passed, figure not read out | sign-off `clocks` |
-| Clock-pin slew at the typical corner | 150 ps | 135.4 ps | passed, figure not read out | sign-off `clocks` |
+| Port registers against the mean clock arrival | 0.5 ns | 0.261 ns | 0.265 ns | sign-off `clocks` |
+| Clock-pin slew at the typical corner | 150 ps | 135.4 ps | 135.5 ps | sign-off `clocks` |
 | Slew, capacitance | 1.5 ns (ECO 1.0 ns), Liberty and SDC limits | none over | none over | sign-off `electrical` |
 | Antennas | none | none | none | sign-off `antenna` |
 | Routing, DRC, LVS | clean | clean | clean | sign-off `routing`, `drc`, `lvs` |
-| Static IR drop | 2% | 0.14% | passed, figure not read out | sign-off `ir` |
+| Static IR drop | 2% | 0.14% | 0.14% | sign-off `ir` |
 | Power, workload at the typical corner | reported | 139.1 mW | 139.5 mW | sign-off `power` |
 | Hold buffers | under 8% of cell area | 808 cells, 1.26% | 821 cells, 1.25% | `hold-area`, `eco-hold-area` |
 | Moved instances | ECO: at most 4% | not applicable | 850 of 108,943 (0.78%); macros, pass-through registers and clock tree unchanged | `eco-check` |
