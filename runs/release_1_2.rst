@@ -170,3 +170,16 @@ Stage times at 8 threads, beside ``e8``: placement 21 min, route 74 min, fix sta
     SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with setup +0.299 ns at ss, hold +0.224 ss, +0.067 tt, +0.018 ff, cell area 642,025 um2, wire 3.875 m, 138.8 mW. Hold buffers 792 cells, 1.23%; the scan shift simulation read 0 mismatches on the 4 x 1,309 and 4 x 1,207 chains, and the chain check's failing twin failed. Its record went to the clone's copy of ``runs/signoff.csv`` and is not committed, since the release's base is ``s1``'s layout. Its ECO was ended in its second route, so ``s2`` gives no verdict on the ECO, and the base's ``--release`` was not run on it.
+
+Runs z1 and z2
+--------------
+
+``signoff run --release`` of b6791f3, each from a clean clone whose ``build`` pointed at the run's build folder, with three jobs each at nice 5, side by side and beside run ``y1``. On ``e8``'s ECO (``-D build`` at ``e8``'s build folder, ``-D base`` at ``s1``'s routed base), in 87 min::
+
+    SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+and on ``s1``'s base, in 83 min::
+
+    SIGNOFF PASS alyssum_dli: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both passed ``record`` (18 of 18 items), so the figures of ``runs/signoff.csv`` at b6791f3 are those of the two layouts. The ECO's port skew (0.265 ns), clock-pin slew (135.5 ps) and IR drop (0.139%) were read from ``e8``'s sign-off report.

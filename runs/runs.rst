@@ -657,3 +657,23 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing); 0 antenna nets
      - 0.642
      - release_1_2
+   * - z1: ``signoff run --release`` of the ECO on e8's layout
+     - b6791f3
+     - ECO SIGNOFF PASS (31, ``record`` among them), on e8's build folder with s1's routed base
+     - as e8
+     - not read apart
+     - as e8
+     - 0
+     - clean (sign-off drc, lvs, routing)
+     - 0.655
+     - release_1_2
+   * - z2: ``signoff run --release`` of the base on s1's layout
+     - b6791f3
+     - base SIGNOFF PASS (30, ``record`` among them), on s1's build folder
+     - as s1
+     - not read apart
+     - as s1
+     - 0
+     - clean (sign-off drc, lvs, routing)
+     - 0.643
+     - release_1_2

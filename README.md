@@ -14,6 +14,7 @@ Closed in release 1.2:
 
 - Run `s1` laid out 2a13ef7 from an empty build folder. The base's stages to its views were made by `make views THREADS=8` at 07c9552, whose flow, RTL and constraints are those of 2a13ef7, and `make -j2 signoff THREADS=8 SIGNOFF_FLAGS=--record` at 2a13ef7 then found them up to date and made the rest. The base read SIGNOFF PASS (29 checks, `--record`), and `signoff run --release` of 5f1bf72 on the same layout read SIGNOFF PASS (30 checks, `record` among them).
 - Run `e8` made the ECO of 6081269 on `s1`'s routed base, in a build folder of its own (`make eco ECO_BASE=...`), and `make eco-signoff` of fe6477f on it read SIGNOFF PASS for `alyssum_dli_eco` (30 checks, `--record`; 8c61b3d commits its record), with hold +0.016 ns at the fast corner, where `s1`'s ECO had missed by 0.0003 ns. The ECO's repair and check sessions now read the parasitics before the constraints, so that port budgets count from the register that the sign-off command picks, and its routed check counts hold below 10 ps as a miss.
+- `signoff run --release` of b6791f3 read SIGNOFF PASS on both revisions: on `e8`'s ECO (run `z1`, 31 checks) and on `s1`'s base (run `z2`, 30 checks), `record` among them.
 - Every project check of both revisions passed, and each failing twin failed.
 - The bench has a case for each mend. Each fails on the RTL of release 1.1 and passes on the mended RTL, and `make bench-misses` passes.
 - The clean-checkout CI run of 6081269, with an empty HOME, passed (11 checks) in 38 minutes with `THREADS=4` and `SIGNOFF_JOBS=4`, beside `s2` and `e8`.
@@ -21,7 +22,6 @@ Closed in release 1.2:
 Open in release 1.2:
 
 - No single `make signoff` from an empty build folder has signed off both revisions. `s1` and `e8` took three make commands in two build folders, and run `s2`, which rebuilt everything from an empty build folder (`make views` of 843d217, then `make -j2 signoff` of 6081269), read SIGNOFF PASS for its base but was ended in its ECO's second route for the session's time.
-- `signoff run --release` was not run on the ECO of `e8`, for the session's time, and not run on this commit's base: the base's `--release` PASS is of 5f1bf72.
 - `s2` did not repeat `s1`, although both ran on one machine at 8 threads from the same base inputs: their logs part at the placement stage's global route. So a rebuild of this commit can give another base layout than `s1`'s, and the ECO's sign-off holds for `e8`'s layout.
 - The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
 - The bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
@@ -51,7 +51,7 @@ Release 1.0 is commit 416074f. Its sign-off holds only for the layouts of runs `
 | Testbench | every run passes, under 40 s | every run passes, 14.8 s of simulation | the base's RTL | sign-off `bench` |
 | Mutants | 85% of 30, 70% of 20 in control logic | 90% of all, 90% of control | the base's RTL | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 98.3%, 98.2% | the base's RTL | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` of 5f1bf72: **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (30 checks, `--record`); `--release` not run | sign-off command |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--record`); `--release` of 5f1bf72 and of b6791f3 (run `z2`): **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (30 checks, `--record`); `--release` of b6791f3 (run `z1`): **SIGNOFF PASS** (31 checks) | sign-off command |
 
 Figures that rest on the SRAMs' typical-only model are estimates. Stage reports time one corner a session on the stage's own extraction; they are the flow's view, not sign-off's.
 
