@@ -183,3 +183,35 @@ and on ``s1``'s base, in 83 min::
     SIGNOFF PASS alyssum_dli: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Both passed ``record`` (18 of 18 items), so the figures of ``runs/signoff.csv`` at b6791f3 are those of the two layouts. The ECO's port skew (0.265 ns), clock-pin slew (135.5 ps) and IR drop (0.139%) were read from ``e8``'s sign-off report.
+
+Run y1
+------
+
+``y1`` is one ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` of b6791f3, in a clean clone whose build folder was empty, beside runs ``z1`` and ``z2`` for its first 88 minutes. It built every stage of the base, the base's views and sign-off, the ECO on that base, the ECO's views and sign-off, and every project check with its failing twin.
+
+Its base layout is byte for byte that of ``s2`` (the routed and final DEF files are identical), so two rebuilds from an empty build folder on this machine at 8 threads agreed, while ``s1``, whose base stages ``make views`` of 07c9552 made, is another layout. Stage times: synthesis and floorplan 1 min, placement 24 min, tree and hold 5 min, route 62 min (0 markers), fix stage 73 min, whose first round buffered the slow corner's two slew pins and whose second found every corner met::
+
+    slow     setup 0.299 ns, hold 0.238 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    typical  setup 3.310 ns, hold 0.081 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+    fast     setup 3.974 ns, hold 0.052 ns, 0 pins over the slew limit, 0 over the capacitance limit: met
+
+The views were written 2 h 54 min after the start. The base's sign-off command read, in 59 min beside the ECO::
+
+    SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.299 ns at ss, hold +0.224 ss, +0.067 tt, +0.018 ff, port skew 0.151 ns, clock-pin slew 134.1 ps, IR 0.139%, cell area 642,025 um2, wire 3.875 m, 138.8 mW, 13.2 s of simulation, lines 98.3% and branches 98.2%, mutants 90% and 90% (the five survivors of ``q1``). The project's checks passed: floorplan and outline on the final layout; skew core 0.505 and pixel 0.347 ns at ss, 0.326 and 0.214 at tt, 0.201 and 0.146 at ff (``check-skew-fix``); hold buffers 792 cells, 1.23%; the eight chains traced, 4 x 1,309 pixel and 4 x 1,207 core flops, and the shift simulation read 0 mismatches on each. Each failing twin failed: ``check-skew-bad``, ``hold-area-bad``, ``views-sdc-bad``, ``fix-verify-bad``, ``scan-check-bad`` and ``scan-sim-bad``.
+
+The ECO's slow session added 494 cells (2,290 new or resized cells legalized), the typical session none, and the fast session 16 hold buffers. It routed in two passes (07:23 to 08:24), its second slow repair added 9 cells on 14 nets over the transition limit and routed in one pass, and its routed check met every figure in round 0::
+
+    eco verify: PASS, every figure meets its limit, hold with 0.010 ns, after 0 rounds
+
+with setup +0.376 ns at ss and hold +0.299 ss, +0.053 tt, +0.032 ff in its own table. ``eco-check``: 870 of 108,667 base instances moved (0.80%), 1,804 resized, 1,002 added; macros, pass-through registers and clock tree unchanged. ``eco-hold-area``: 808 cells, 1.24%. Both failing twins failed. The ECO's sign-off command failed ``parasitics``, ``lvs`` and ``routing``, all three on the same two nets, which are open::
+
+    FAIL  parasitics   0 of 3 items passed, 2354 s
+            fail ss_100C_1v60: 2 of 50422 loaded nets have no or partial parasitics (unrouted or open?): net12390, net12393
+    FAIL  lvs          9 of 10 items passed, 2358 s
+            fail opens: 2 opens: net12390 is in 2 pieces, the smallest with u_cap_b0_hi.u_macro/addr0[7] (1343.05, 1434.73), net12393 is in 2 pieces, the smallest with u_cap_b0_hi.u_macro/addr0[4] (1343.05, 1434.73)
+    FAIL  routing      5 of 6 items passed, 3165 s
+            fail opens: 2 of 50452 signal nets open: net12390 (u_cap_b0_hi.u_macro/addr0[7] on met3 at 1684.070 1463.290 um does not reach place6443/A), net12393 (u_cap_b0_hi.u_macro/addr0[4] on met3 at 1684.070 1487.770 um does not reach cap_write_address[0]$_DFF_P_/SCD)
+
+The ECO's route passes reported 0 global-route overflow, 0 router markers and 0 antenna nets, and its routed check judges timing, slew and capacitance only, so nothing in the ECO's flow saw the two opens at the capture macro's address pins. Their cause was not found: the session ended its work with the command's verdict still to come, so no further ECO attempt was made, and ``drc`` had not reported when the run records were written. Every other check of the ECO that had reported passed, among them ``slack``, ``clocks``, ``electrical``, ``antenna`` and ``ir``; ``slack`` and ``electrical`` time the two nets without their wires, so they say nothing about them. So ``y1`` gives SIGNOFF PASS for the base and not for the ECO. Its record and the base's went to the clone's copy of ``runs/signoff.csv`` and are not committed, since the committed record is that of ``s1`` and ``e8``, which runs ``z1`` and ``z2`` compared. ``signoff run --release`` was not run on ``y1``'s layouts, for the session's time.

@@ -677,3 +677,13 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - clean (sign-off drc, lvs, routing)
      - 0.643
      - release_1_2
+   * - y1: one ``make signoff`` of release 1.2 from an empty build folder
+     - b6791f3
+     - base and ECO in one make command; base byte for byte ``s2``'s; routed check met after one round; base SIGNOFF PASS (29, ``--record``, not committed); ECO's routed check met in round 0, ECO sign-off failed ``parasitics``, ``lvs`` and ``routing`` on two open nets at ``u_cap_b0_hi``'s address pins
+     - +0.299 / 0 (sign-off); ECO +0.376 (ECO's own check)
+     - not read apart
+     - +0.018 ns fast, +0.067 typical, +0.224 slow (sign-off); ECO +0.032 fast (ECO's own check)
+     - 0
+     - base clean (sign-off drc, lvs, routing); ECO 2 open nets
+     - 0.642
+     - release_1_2

@@ -8,7 +8,7 @@ The picture is the routed base layout of run `s1`, drawn from its GDS by `flow/r
 
 ## Status
 
-Release 1.2 is commit 8c61b3d. Both of its revisions are signed off: the base on the layout of run `s1`, the ECO on that of run `e8`, which ran the ECO of this commit's flow on `s1`'s routed base. The base stages of this commit have the same inputs as those of 2a13ef7, which `s1` built. Release 1.2 mends five RTL faults that tests against the interface document found in release 1.1 (the JEIDA switch at a live VSYNC, three faults of the replay frame numbering, and `CAPTURE_LINES` inside a frame), bounds the core-to-pixel crossings to one core period (12.195 ns), limits the reset-copy crossing waiver to the two `sync_2ff` copies in `func`, and adds a bench case for each mend. The record is runs/release_1_2.rst.
+Release 1.2 is commit b6791f3, whose flow, RTL, constraints, sign-off configuration and record are those of 8c61b3d. Both of its revisions are signed off: the base on the layout of run `s1`, the ECO on that of run `e8`, which ran the ECO of this commit's flow on `s1`'s routed base. The base stages of this commit have the same inputs as those of 2a13ef7, which `s1` built. Release 1.2 mends five RTL faults that tests against the interface document found in release 1.1 (the JEIDA switch at a live VSYNC, three faults of the replay frame numbering, and `CAPTURE_LINES` inside a frame), bounds the core-to-pixel crossings to one core period (12.195 ns), limits the reset-copy crossing waiver to the two `sync_2ff` copies in `func`, and adds a bench case for each mend. The record is runs/release_1_2.rst.
 
 Closed in release 1.2:
 
@@ -21,8 +21,8 @@ Closed in release 1.2:
 
 Open in release 1.2:
 
-- No single `make signoff` from an empty build folder has signed off both revisions. `s1` and `e8` took three make commands in two build folders, and run `s2`, which rebuilt everything from an empty build folder (`make views` of 843d217, then `make -j2 signoff` of 6081269), read SIGNOFF PASS for its base but was ended in its ECO's second route for the session's time.
-- `s2` did not repeat `s1`, although both ran on one machine at 8 threads from the same base inputs: their logs part at the placement stage's global route. So a rebuild of this commit can give another base layout than `s1`'s, and the ECO's sign-off holds for `e8`'s layout.
+- No single `make signoff` from an empty build folder has signed off both revisions. Run `y1`, one `make -j2 signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record` of b6791f3 from an empty build folder, read SIGNOFF PASS for the base (29 checks; every project check passed and each failing twin failed), and its ECO's own routed check met every figure, but the ECO's sign-off failed `parasitics`, `lvs` and `routing` on two open nets at the address pins `addr0[7]` and `addr0[4]` of `u_cap_b0_hi.u_macro`. Nothing in the ECO's flow checks for opens (its route passes read 0 overflow, 0 markers, 0 antenna nets), and the cause was not found. `s1` and `e8`, which are signed off, took three make commands in two build folders. `signoff run --release` was not run on `y1`'s layouts.
+- `s2` did not repeat `s1`, although both ran on one machine at 8 threads from the same base inputs: their logs part at the placement stage's global route. `y1` repeated `s2` byte for byte (identical routed and final DEF files). So a rebuild of this commit gives `s2`'s base layout rather than `s1`'s, and the ECO's sign-off holds for `e8`'s layout only.
 - The `--release` runs of release 1.1 (run `p2`) were ended before their verdicts.
 - The bench's scoreboard checks `REPLAY_UNDERRUNS` only as a lower bound after a core reset cuts a frame off (`underruns_uncertain`); only `underrun_after_reset` checks the exact count there.
 
