@@ -215,3 +215,5 @@ with setup +0.376 ns at ss and hold +0.299 ss, +0.053 tt, +0.032 ff in its own t
             fail opens: 2 of 50452 signal nets open: net12390 (u_cap_b0_hi.u_macro/addr0[7] on met3 at 1684.070 1463.290 um does not reach place6443/A), net12393 (u_cap_b0_hi.u_macro/addr0[4] on met3 at 1684.070 1487.770 um does not reach cap_write_address[0]$_DFF_P_/SCD)
 
 The ECO's route passes reported 0 global-route overflow, 0 router markers and 0 antenna nets, and its routed check judges timing, slew and capacitance only, so nothing in the ECO's flow saw the two opens at the capture macro's address pins. Their cause was not found: the session ended its work with the command's verdict still to come, so no further ECO attempt was made, and ``drc`` had not reported when the run records were written. Every other check of the ECO that had reported passed, among them ``slack``, ``clocks``, ``electrical``, ``antenna`` and ``ir``; ``slack`` and ``electrical`` time the two nets without their wires, so they say nothing about them. So ``y1`` gives SIGNOFF PASS for the base and not for the ECO. Its record and the base's went to the clone's copy of ``runs/signoff.csv`` and are not committed, since the committed record is that of ``s1`` and ``e8``, which runs ``z1`` and ``z2`` compared. ``signoff run --release`` was not run on ``y1``'s layouts, for the session's time.
+
+The routed base layout of ``y1`` is in ``runs/routed_y1.png`` (``flow/routed_image.py``), and the worst paths of each mode and corner in ``runs/y1_paths.txt`` (base) and ``runs/y1_eco_paths.txt`` (ECO), both written by ``scripts/path_excerpts.py`` from the sign-off command's timing reports.
