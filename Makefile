@@ -39,7 +39,8 @@ signoff:
 signoff-command:
 	signoff run signoff/alyssum_dli.toml --out $(BUILD)/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-scripts: floorplan-final check-skew-fix check-skew-bad hold-area hold-area-bad views-sdc-bad fix-verify-bad
+signoff-scripts: floorplan-final check-skew-fix check-skew-bad hold-area hold-area-bad views-sdc-bad fix-verify-bad \
+	opens opens-bad
 
 signoff-scan:
 	$(MAKE) -k scan-check scan-check-bad scan-sim scan-sim-bad SCAN_DB=$(BUILD)/final/$(DESIGN_TOP).odb

@@ -10,7 +10,7 @@ ECO_MOVED_LIMIT_PCT ?= 4.0
 eco_spefs = $(foreach corner,$(ECO_CORNERS),$1/$(DESIGN_TOP).$(corner).spef)
 eco_role = $(if $(filter ss%,$1),slow,$(if $(filter tt%,$1),typical,fast))
 
-.PHONY: eco eco-report eco-check eco-check-bad eco-hold-area eco-hold-area-bad eco-signoff eco-signoff-command \
+.PHONY: eco eco-report eco-check eco-check-bad eco-hold-area eco-hold-area-bad eco-opens eco-opens-bad eco-signoff eco-signoff-command \
 	eco-signoff-scripts eco-clean
 
 eco: $(ECO_FINAL)/$(DESIGN_TOP).odb $(call eco_spefs,$(ECO_FINAL)) $(ECO_DIR)/verify.txt eco-report
@@ -45,7 +45,7 @@ $(call eco_spefs,$(ECO_DIR)/base) &: $(ECO_DIR)/base/inputs.sha
 # estimates, and takes the wires off every net that it changes.
 $(ECO_DIR)/inputs.sha: $(ECO_BASE)/$(DESIGN_TOP).odb $(call eco_spefs,$(ECO_DIR)/base) $(ECO_SDC_DIR)/func.sdc FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/spef_keep.py \
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/net_opens.py $(FLOW_DIR)/spef_keep.py \
 		$(BACKEND_INPUTS) -- THREADS=$(THREADS) "DONT_USE=$(DONT_USE)" ECO_ROUTE_PASSES=$(ECO_ROUTE_PASSES)
 
 ECO_SESSION = ECO_SDC=$(ECO_SDC_DIR)/func.sdc ECO_OUT=$(@D)
@@ -65,11 +65,11 @@ $(ECO_DIR)/fast/$(DESIGN_TOP).odb: $(ECO_DIR)/typical/$(DESIGN_TOP).odb
 	$(ECO_SESSION) ECO_FROM=$< ECO_SPEF=$(ECO_DIR)/base/$(DESIGN_TOP).ff_n40C_1v95.spef \
 		$(FAST_SESSION) -log $(ECO_DIR)/fast.log $(FLOW_DIR)/eco.tcl
 
-# Route what changed in passes of one session each, until a pass leaves no marker and no antenna net, reroutes
-# nothing or the passes run out; then fill
+# Route what changed in passes of one session each, until a pass leaves no marker, no antenna net and no open net,
+# reroutes nothing or the passes run out; then fill. The fill session fails if the last pass left an open net.
 define eco_route_passes
 	@mkdir -p $(@D)
-	rm -f $(@D)/pass_* $(@D)/route_*.log
+	rm -f $(@D)/pass_* $(@D)/opens_* $(@D)/route_*.log
 	@from=$<; \
 	for pass in $$(seq 1 $(ECO_ROUTE_PASSES)); do \
 		echo "eco: route pass $$pass from $$from, $$(date +%T)"; \
@@ -77,7 +77,8 @@ define eco_route_passes
 			$(FLOW_DIR)/eco_route.tcl > /dev/null || { tail -20 $(@D)/route_$$pass.log; exit 1; }; \
 		from=$(@D)/pass_$$pass.odb; \
 		cat $(@D)/pass_$$pass.txt; \
-		grep -qx "markers 0" $(@D)/pass_$$pass.txt && grep -qx "antenna_nets 0" $(@D)/pass_$$pass.txt && break; \
+		grep -qx "markers 0" $(@D)/pass_$$pass.txt && grep -qx "antenna_nets 0" $(@D)/pass_$$pass.txt && \
+			grep -qx "open_nets 0" $(@D)/pass_$$pass.txt && break; \
 		grep -qx "rerouted 0" $(@D)/pass_$$pass.txt && break; \
 	done; \
 	ECO_FROM=$$from ECO_OUT=$(@D) ECO_PASS=finish $(SLOW_SESSION) -log $(@D)/route_finish.log \
@@ -122,7 +123,7 @@ ECO_VERIFY_SETTINGS = ECO_VERIFY_ROUNDS=$(ECO_VERIFY_ROUNDS) ECO_VERIFY_SLEW_MAR
 
 $(ECO_VERIFY_DIR)/inputs.sha: $(addprefix $(ECO_VERIFY_SDC_DIR)/,func.sdc shift.sdc limits.txt) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(addprefix $(FLOW_DIR)/,eco_verify.tcl eco_report.tcl eco.tcl eco_route.tcl \
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(addprefix $(FLOW_DIR)/,eco_verify.tcl eco_report.tcl eco.tcl eco_route.tcl net_opens.py \
 		eco_extract.tcl spef_keep.py) scripts/check_eco.tcl scripts/check_hold_area.tcl $(BACKEND_INPUTS) -- \
 		THREADS=$(THREADS) "DONT_USE=$(DONT_USE)" $(ECO_VERIFY_SETTINGS)
 
@@ -205,6 +206,13 @@ eco-hold-area: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
 eco-hold-area-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
 	$(MAKE) hold-area-bad HOLD_DB=$<
 
+# Open nets of the ECO layout, and the failing twin
+eco-opens: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
+	$(MAKE) opens OPENS_DB=$< OPENS_DIR=$(BUILD)/eco_opens
+
+eco-opens-bad: $(ECO_FINAL)/$(DESIGN_TOP).odb $(ECO_VERIFY_DIR)/layout.sha
+	$(MAKE) opens-bad OPENS_DB=$< OPENS_DIR=$(BUILD)/eco_opens
+
 # Sign-off of the ECO, and the project's own checks of it
 eco-signoff:
 	@mkdir -p $(BUILD)
@@ -217,4 +225,4 @@ eco-signoff-command:
 	signoff run signoff/alyssum_dli_eco.toml --out $(BUILD)/signoff/eco -j $(ECO_SIGNOFF_JOBS) -D build=$(BUILD) \
 		-D base=$(ECO_BASE) $(SIGNOFF_FLAGS)
 
-eco-signoff-scripts: eco-check eco-check-bad eco-hold-area eco-hold-area-bad
+eco-signoff-scripts: eco-check eco-check-bad eco-hold-area eco-hold-area-bad eco-opens eco-opens-bad

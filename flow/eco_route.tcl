@@ -17,10 +17,61 @@ proc pass_figures {number} {
     set file [open $::out_dir/pass_$number.txt]
     set figures [dict create {*}[read $file]]
     close $file
-    if {![dict exists $figures markers] || ![dict exists $figures antenna_nets]} {
-        error "eco: no marker or antenna count in $::out_dir/pass_$number.txt"
+    foreach name {markers antenna_nets open_nets} {
+        if {![dict exists $figures $name] || ![string is integer -strict [dict get $figures $name]]} {
+            error "eco: no $name count in $::out_dir/pass_$number.txt"
+        }
     }
     return $figures
+}
+
+# Check that each signal net's wires join all of its pins, in a session of its own (flow/net_opens.py), and return
+# the number of open nets. The detailed router can leave a pin out of a net and count no marker: in run y1's ECO,
+# pass 2 routed again two nets whose wires it had taken off for the antenna ratio, and left each one's SRAM address
+# pin apart from the rest (u_cap_b0_hi.u_macro addr0[7] and addr0[4]), with 0 markers and 0 antenna nets. Trials
+# from that ECO's first pass tie it to the antenna jumpers: the same pass without them left no net open, and a
+# further pass that routed the two open nets again joined both. The next pass routes the open nets again.
+proc count_opens {db report} {
+    file delete $report
+    if {[catch {exec openroad -python -no_splash $::env(FLOW_DIR)/net_opens.py $db $report 2>@1} output]} {
+        error "eco: the open check failed on $db: [join [lrange [split $output \n] end-5 end] \n]"
+    }
+    puts [lindex [split [string trim $output] \n] end]
+    if {![file readable $report]} {
+        error "eco: the open check wrote no $report"
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^open_nets (\d+)$} $text -> opens] || ![regexp -line {^checked_nets (\d+)$} $text -> checked]
+        || $checked == 0} {
+        error "eco: no open or checked net count in $report"
+    }
+    if {[llength [regexp -all -line -inline {^open \S+ } $text]] != $opens} {
+        error "eco: $report lists another number of open nets than $opens"
+    }
+    return $opens
+}
+
+# Take the wires off the nets that a pass left open, so that they are routed again
+proc clear_open_nets {report_path} {
+    set report [open $report_path]
+    set cleared 0
+    while {[gets $report line] >= 0} {
+        if {![regexp {^open (\S+) } $line -> name]} continue
+        set net [marker_net $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name in the database"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr cleared
+    }
+    close $report
+    puts "eco: $cleared open nets lose their wires"
+    return $cleared
 }
 
 # Find a net by the name that a marker gives
@@ -122,24 +173,34 @@ if {$pass eq "finish"} {
     puts $summary "global_route_overflow [dict get [pass_figures 1] overflow]"
     puts $summary "router_markers [dict get $figures markers]"
     puts $summary "antenna_nets [dict get $figures antenna_nets]"
+    puts $summary "open_nets [dict get $figures open_nets]"
     puts $summary "route_passes [llength $passes]"
     close $summary
     puts [exec cat $out_dir/route.txt]
+    if {[dict get $figures open_nets] > 0} {
+        error "eco: the last route pass left [dict get $figures open_nets] open nets, listed in\
+            $out_dir/opens_[lindex $passes end].txt"
+    }
     puts [format "eco route: finished in %.1f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
     exit
 }
 
-# Each pass after the first mends what the one before left: the nets at its markers lose their wires, or, with no
-# marker left, the nets over the antenna ratio do. Each pass is a session of its own, since a second detailed route
-# in one session kept the first one's 4,292 markers of run c9's ECO after their nets had lost their wires, while a
-# new session routed them clean.
+# Each pass after the first mends what the one before left: the nets at its markers and the open nets lose their
+# wires, or, with neither left, the nets over the antenna ratio do. Each pass is a session of its own, since a second
+# detailed route in one session kept the first one's 4,292 markers of run c9's ECO after their nets had lost their
+# wires, while a new session routed them clean.
 set antenna_pass 0
 if {$pass > 1} {
     set previous [pass_figures [expr {$pass - 1}]]
     if {[dict get $previous markers] > 0} {
         step "clear markers"
         clear_marker_nets $out_dir/drc_[expr {$pass - 1}].rpt
-    } else {
+    }
+    if {[dict get $previous open_nets] > 0} {
+        step "clear open nets"
+        clear_open_nets $out_dir/opens_[expr {$pass - 1}].txt
+    }
+    if {[dict get $previous markers] == 0 && [dict get $previous open_nets] == 0} {
         step "clear antenna nets"
         set antenna_pass [expr {[clear_antenna_nets $out_dir/antenna_[expr {$pass - 1}].rpt] > 0}]
     }
@@ -302,11 +363,14 @@ if {$markers == 0 && $antenna_nets > 0 && $unrouted > 0} {
 }
 
 write_db $out_dir/pass_$pass.odb
+step "open check"
+set open_nets [count_opens $out_dir/pass_$pass.odb $out_dir/opens_$pass.txt]
 set summary [open $out_dir/pass_$pass.txt w]
 puts $summary "overflow $overflow"
 puts $summary "markers $markers"
 puts $summary "antenna_nets $antenna_nets"
+puts $summary "open_nets $open_nets"
 puts $summary "rerouted $unrouted"
 close $summary
-puts "eco: pass $pass left $markers markers and $antenna_nets antenna nets"
+puts "eco: pass $pass left $markers markers, $antenna_nets antenna nets and $open_nets open nets"
 puts [format "eco route pass %s: finished in %.1f s" $pass [expr {([clock milliseconds] - $stage_start) / 1000.0}]]

@@ -93,6 +93,28 @@ proc check_layout {check_dir layout} {
     return $rows
 }
 
+# Count the layout's open nets (flow/net_opens.py): a signal net whose wires do not join all of its pins
+proc count_layout_opens {check_dir layout} {
+    file mkdir $check_dir
+    set report $check_dir/opens.txt
+    file delete $report
+    if {[catch {exec openroad -python -no_splash $::flow_dir/net_opens.py $layout/$::design.odb $report 2>@1} \
+        output]} {
+        error "eco verify: the open check failed on $layout: [join [lrange [split $output \n] end-5 end] \n]"
+    }
+    if {![file readable $report]} {
+        error "eco verify: the open check wrote no $report"
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^open_nets (\d+)$} $text -> opens] || ![regexp -line {^checked_nets (\d+)$} $text -> checked]
+        || $checked == 0} {
+        error "eco verify: no open or checked net count in $report"
+    }
+    return [list $opens $checked $report]
+}
+
 # List what misses its limit, and the corner whose session repairs it. Setup is repaired at the slow corner only.
 proc find_misses {rows} {
     set misses {}
@@ -169,8 +191,17 @@ while 1 {
     foreach row $rows {
         lappend table [join [list $round {*}[lmap name [list mode corner {*}$columns] {dict get $row $name}]] \t]
     }
+    lassign [count_layout_opens $work_dir/round_$round/check $layout] opens checked opens_report
+    say "round $round: $opens open nets of $checked"
+    if {$opens > 0} {
+        lappend misses route "$opens open nets, listed in $opens_report"
+    }
     foreach {role text} $misses {
         say "round $round: $text"
+    }
+    if {$opens > 0} {
+        say "round $round: no round mends an open net"
+        break
     }
     if {[llength $misses] == 0} {
         say "round $round: every figure meets its limit"
@@ -239,18 +270,20 @@ while 1 {
         session $route_dir/route_$pass.log $flow_dir/eco_route.tcl [dict create CORNERS slow ECO_FROM $from \
             ECO_OUT $route_dir ECO_PASS $pass]
         set from $route_dir/pass_$pass.odb
-        set figures [read_figures $route_dir/pass_$pass.txt {markers antenna_nets rerouted}]
-        say "round $round: route pass $pass left [dict get $figures markers] markers and\
-            [dict get $figures antenna_nets] antenna nets, rerouted [dict get $figures rerouted] nets"
-        if {[dict get $figures markers] == 0 && [dict get $figures antenna_nets] == 0} break
+        set figures [read_figures $route_dir/pass_$pass.txt {markers antenna_nets open_nets rerouted}]
+        say "round $round: route pass $pass left [dict get $figures markers] markers,\
+            [dict get $figures antenna_nets] antenna nets and [dict get $figures open_nets] open nets, rerouted\
+            [dict get $figures rerouted] nets"
+        if {[dict get $figures markers] == 0 && [dict get $figures antenna_nets] == 0
+            && [dict get $figures open_nets] == 0} break
         if {[dict get $figures rerouted] == 0} break
     }
     session $route_dir/route_finish.log $flow_dir/eco_route.tcl [dict create CORNERS slow ECO_FROM $from \
         ECO_OUT $route_dir ECO_PASS finish]
-    set route [read_figures $route_dir/route.txt {router_markers antenna_nets route_passes}]
+    set route [read_figures $route_dir/route.txt {router_markers antenna_nets open_nets route_passes}]
     lappend notes "round $round: repaired at [join $repair_roles {, }], $changed nets routed in\
-        [dict get $route route_passes] passes, [dict get $route router_markers] markers and\
-        [dict get $route antenna_nets] antenna nets left"
+        [dict get $route route_passes] passes, [dict get $route router_markers] markers,\
+        [dict get $route antenna_nets] antenna nets and [dict get $route open_nets] open nets left"
     say [lindex $notes end]
 
     # Extract the routed round at the three corners

@@ -47,3 +47,35 @@ hold-area-bad:
 	@grep -q "^FAIL check_hold_area: hold cells take" $(BUILD)/check_bad/hold_area.log || { \
 		echo "hold-area-bad: the check failed for another reason"; cat $(BUILD)/check_bad/hold_area.log; exit 1; }
 	@echo "hold-area-bad: the check failed with no allowance, as expected"
+
+# Open nets of a routed layout (flow/net_opens.py): every signal net's wires must join all of its pins. The failing
+# twin moves one routed cell 10 um away from its wires (scripts/open_damage.tcl), and must find its net open.
+OPENS_DB ?= $(BUILD)/final/$(DESIGN_TOP).odb
+OPENS_DIR ?= $(BUILD)/opens
+NET_OPENS = openroad -python -no_splash $(FLOW_DIR)/net_opens.py
+
+.PHONY: opens opens-bad
+opens:
+	@mkdir -p $(OPENS_DIR)
+	@rm -f $(OPENS_DIR)/opens.txt
+	$(NET_OPENS) $(OPENS_DB) $(OPENS_DIR)/opens.txt
+	@grep -q "^checked_nets [1-9]" $(OPENS_DIR)/opens.txt || { echo "FAIL opens: no net checked"; exit 1; }
+	@grep -qx "open_nets 0" $(OPENS_DIR)/opens.txt || { \
+		echo "FAIL opens: $$(sed -n 's/^open_nets //p' $(OPENS_DIR)/opens.txt) open nets in $(OPENS_DB)"; \
+		grep "^open " $(OPENS_DIR)/opens.txt | head -20; exit 1; }
+	@echo "opens: PASS, $$(sed -n 's/^checked_nets //p' $(OPENS_DIR)/opens.txt) nets checked, none open"
+
+opens-bad:
+	@mkdir -p $(OPENS_DIR)/bad
+	@rm -f $(OPENS_DIR)/bad/*
+	DAMAGE_FROM=$(OPENS_DB) DAMAGE_TO=$(OPENS_DIR)/bad/$(DESIGN_TOP).odb openroad -exit -no_init -no_splash \
+		scripts/open_damage.tcl > $(OPENS_DIR)/bad/damage.log 2>&1 || { tail -5 $(OPENS_DIR)/bad/damage.log; exit 1; }
+	@grep "^open_damage: moved" $(OPENS_DIR)/bad/damage.log
+	$(NET_OPENS) $(OPENS_DIR)/bad/$(DESIGN_TOP).odb $(OPENS_DIR)/bad/opens.txt
+	@net=$$(sed -n 's/^open_damage: moved .* on net //p' $(OPENS_DIR)/bad/damage.log); \
+	if [ -z "$$net" ]; then echo "opens-bad: the damage named no net"; exit 1; fi; \
+	if grep -qx "open_nets 0" $(OPENS_DIR)/bad/opens.txt; then \
+		echo "opens-bad: the check found no open net after a cell moved"; exit 1; fi; \
+	grep -qF "open $$net " $(OPENS_DIR)/bad/opens.txt || { \
+		echo "opens-bad: the check did not find $$net open"; exit 1; }; \
+	echo "opens-bad: the check found $$net and $$(($$(sed -n 's/^open_nets //p' $(OPENS_DIR)/bad/opens.txt) - 1)) more nets open at the moved cell, as expected"
