@@ -217,3 +217,73 @@ with setup +0.376 ns at ss and hold +0.299 ss, +0.053 tt, +0.032 ff in its own t
 The ECO's route passes reported 0 global-route overflow, 0 router markers and 0 antenna nets, and its routed check judges timing, slew and capacitance only, so nothing in the ECO's flow saw the two opens at the capture macro's address pins. Their cause was not found: the session ended its work with the command's verdict still to come, so no further ECO attempt was made, and ``drc`` had not reported when the run records were written. Every other check of the ECO that had reported passed, among them ``slack``, ``clocks``, ``electrical``, ``antenna`` and ``ir``; ``slack`` and ``electrical`` time the two nets without their wires, so they say nothing about them. So ``y1`` gives SIGNOFF PASS for the base and not for the ECO. Its record and the base's went to the clone's copy of ``runs/signoff.csv`` and are not committed, since the committed record is that of ``s1`` and ``e8``, which runs ``z1`` and ``z2`` compared. ``signoff run --release`` was not run on ``y1``'s layouts, for the session's time.
 
 The routed base layout of ``y1`` is in ``runs/routed_y1.png`` (``flow/routed_image.py``), and the worst paths of each mode and corner in ``runs/y1_paths.txt`` (base) and ``runs/y1_eco_paths.txt`` (ECO), both written by ``scripts/path_excerpts.py`` from the sign-off command's timing reports.
+
+The opens of y1's ECO
+---------------------
+
+Read from ``y1``'s ECO databases with ``flow/net_opens.py`` (added at 3971823; it joins each signal net's wire segments, via boxes and pin shapes by layer): route pass 1 joined both nets, ``net12390`` reaching ``addr0[7]`` on met3. Pass 1 left 8 nets over the antenna ratio, these two among them (``net12390`` at its SRAM pin, met3 side area ratio 954 for 400; ``net12393`` at the scan input of ``cap_write_address[0]``, met2 side area ratio 828 for 400), so pass 2 took their wires off, routed them globally again, ran the antenna jumper step (``repair_antennas -jumper_only``) and routed in detail. Its wires of both nets end among the standard cells and never reach the SRAM, with 0 markers and 0 antenna nets reported; ``post`` and ``final`` kept them so. The global route guides of ``net12390`` after pass 2's global route cover the SRAM pin, with or without the jumper step.
+
+Trials from ``y1``'s pass 1 database, each one session of ``flow/eco_route.tcl`` as pass 2 or 3, checked with ``flow/net_opens.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What changed
+     - Threads
+     - Outcome
+   * - repeat
+     - none
+     - 8
+     - the same two nets open; 1,164 markers after the first detailed iteration, 0 after the sixth
+   * - no restart
+     - ``net5394`` (the net of the DRT-1231 pin) taken off before the detailed route, so the route did not restart
+     - 7
+     - the same two nets open
+   * - no jumpers
+     - the antenna jumper step left out
+     - 8
+     - no net open; 131 markers after the first iteration, 0 after the fifth; 0 antenna nets
+   * - pass 3
+     - from the repeat's pass 2, the two open nets' wires taken off before the global route
+     - 7
+     - no net open, 0 markers, 0 antenna nets (one diode added)
+
+So the opens come with the jumper step, and a further pass mends them. The flow at 3971823 keeps the jumper step (it took three nets under the ratio in run ``h1``) and checks every pass for opens: ``eco_route.tcl`` runs ``flow/net_opens.py`` on each pass's database and writes ``open_nets`` among its figures, the next pass takes the open nets' wires off and routes them again, the pass loops go on while a net is open, and the fill session fails if the last pass left one. The ECO's routed check counts the layout's open nets as a miss as well. ``make opens`` and ``make eco-opens`` run the same check on the final layouts; their twins (``opens-bad``, ``eco-opens-bad``) move one routed cell 10 um (``scripts/open_damage.tcl``) and must find its net open. On ``y1``'s layouts the check read 0 open of 49,903 nets on the base and 2 of 50,422 on the ECO, ``net12390`` and ``net12393``, the nets that sign-off named.
+
+Run y2
+------
+
+``y2`` is one ``make -j2 signoff THREADS=8 SIGNOFF_JOBS=4 ECO_SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` of 3971823, in a clean clone whose build folder was ``y1``'s. Between b6791f3 and 3971823 only the ECO's route, its routed check, the new open checks and the documents changed, so every base stage found its inputs' content unchanged and was not redone; the base's views were written again, since their rule compares the dates of its scripts and constraints, which a new clone renews. Then came, as in any ``make signoff``, the base's sign-off command and project checks, the whole ECO (its stamp holds ``eco_route.tcl`` and ``net_opens.py``), its sign-off command, checks and views. So ``y2`` is not a run from an empty build folder: its base is the one that ``y1`` built from empty at b6791f3.
+
+The base's sign-off command read, in 68 min beside the ECO::
+
+    SIGNOFF PASS alyssum_dli: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with every figure as in ``y1`` (setup +0.299 ns at ss, hold +0.224 ss, +0.067 tt, +0.018 ff, 642,025 um2, 138.8 mW). The project's checks passed with ``y1``'s figures (floorplan; skew core 0.505 and pixel 0.347 ns at ss, 0.326 and 0.214 at tt, 0.201 and 0.146 at ff; hold buffers 792 cells, 1.23%; eight chains and their shift simulation), and ``opens`` read 0 open of 49,903 nets. Each failing twin failed: ``check-skew-bad``, ``hold-area-bad``, ``views-sdc-bad``, ``fix-verify-bad``, ``scan-check-bad``, ``scan-sim-bad`` and ``opens-bad`` (it moved one cell 10 um and found its two nets open, ``net5373`` among them).
+
+The ECO started at 14:57 and repeated ``y1``'s up to its second route pass: the slow session added 494 cells, the typical none and the fast 16 hold buffers; pass 1 routed 5,255 nets and left 8 antenna nets and no open net; pass 2 routed those 8 again and left 0 markers, 0 antenna nets and 2 open nets, ``net12390`` and ``net12393`` at ``u_cap_b0_hi.u_macro`` ``addr0[7]`` and ``addr0[4]``, as in ``y1``. Pass 3 took their wires off, routed them again and left 0 markers, 0 antenna nets and 0 open nets (16:31). The second slow repair added 9 cells on 55 nets, routed in one pass with no open net (16:47), and the routed check met every figure in round 0::
+
+    eco verify: round 0: 0 open nets of 50422 (5 min)
+    eco verify: PASS, every figure meets its limit, hold with 0.010 ns, after 0 rounds
+
+with setup +0.376 ns at ss and hold +0.299 ss, +0.053 tt, +0.032 ff in its own table. ``eco-check``: 870 of 108,667 base instances moved (0.80%), 1,804 resized, 1,001 added; macros, pass-through registers and clock tree unchanged. ``eco-hold-area``: 808 cells, 1.24%. ``eco-opens``: 0 open of 50,422 nets. Each twin failed: ``eco-check-bad``, the ECO's ``hold-area-bad`` and ``eco-opens-bad``. The ECO's sign-off command read::
+
+    SIGNOFF PASS alyssum_dli_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+in 55 min, with setup +0.375 ns at ss, hold +0.299 ss, +0.051 tt, +0.033 ff (60 ps uncertainty), port skew 0.152 ns, clock-pin slew 134.4 ps, IR 0.139%, cell area 654,411 um2, wire 3.910 m, 139.1 mW; ``parasitics``, ``lvs`` and ``routing`` passed. Its record went to the clone's ``runs/signoff.csv`` and is committed at the commit that follows 2c4ea2f.
+
+The routed ECO layout of ``y2`` is in ``runs/routed_y2_eco.png`` (``flow/routed_image.py``), and the worst paths of each mode and corner in ``runs/y2_eco_paths.txt`` (``scripts/path_excerpts.py``, from the sign-off command's timing reports). The base's are those of ``y1`` (``runs/y1_paths.txt``), whose layout it is.
+
+Runs y3 and y4
+--------------
+
+``signoff run --release`` of 2c4ea2f, which commits ``y2``'s base figures to ``runs/signoff.csv``, from a clean clone whose ``build`` pointed at ``y1``'s build folder. On ``y2``'s base, with three jobs at nice 5 beside ``y2``'s ECO, in 93 min::
+
+    SIGNOFF PASS alyssum_dli: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``record`` among the passes. On ``y2``'s ECO (``-D build=build -D base=build/final``), with four jobs at nice 5 beside the end of ``y2``, in 70 min::
+
+    SIGNOFF PASS alyssum_dli_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with ``record`` passed (18 of 18 items) against the ECO rows of 2c4ea2f, which were still those of run ``e8``: every figure of ``y2``'s ECO lies within 2% of them (setup within 2% of the period). The commit after 2c4ea2f replaces those rows with ``y2``'s own; ``--release`` was not run again on it.

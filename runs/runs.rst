@@ -687,3 +687,33 @@ Each row is one run of the flow that decided something. Timing is at ss_100C_1v6
      - base clean (sign-off drc, lvs, routing); ECO 2 open nets
      - 0.642
      - release_1_2
+   * - y2: ``make signoff`` of 3971823 (ECO open check) in y1's build folder
+     - 3971823
+     - base stages up to date from y1 (same inputs), views redone, ECO made again with the open check: pass 2 left the same two nets open, pass 3 routed them again; routed check met in round 0; base SIGNOFF PASS (29, ``--record``, base rows committed at 2c4ea2f); ECO SIGNOFF PASS (30, ``--record``)
+     - +0.299 / 0 (sign-off); ECO +0.375 (sign-off)
+     - not read apart
+     - +0.018 ns fast, +0.067 typical, +0.224 slow (sign-off); ECO +0.033 fast, +0.051 typical, +0.299 slow (sign-off, 60 ps uncertainty)
+     - 0
+     - base clean (sign-off drc, lvs, routing); ECO clean (sign-off drc, lvs, routing); 0 open nets
+     - 0.642
+     - release_1_2
+   * - y3: ``signoff run --release`` of the base on y2's layout
+     - 2c4ea2f
+     - base SIGNOFF PASS (30, ``record`` among them), on y1's build folder
+     - as y2
+     - not read apart
+     - as y2
+     - 0
+     - clean (sign-off drc, lvs, routing)
+     - 0.642
+     - release_1_2
+   * - y4: ``signoff run --release`` of the ECO on y2's layout
+     - 2c4ea2f (ECO record rows of e8)
+     - ECO SIGNOFF PASS (31, ``record`` among them), on y1's build folder
+     - as y2
+     - not read apart
+     - as y2
+     - 0
+     - clean (sign-off drc, lvs, routing)
+     - 0.654
+     - release_1_2

@@ -18,16 +18,16 @@ alyssum_dli,wire_length_um,3.87527e+06
 alyssum_dli_eco,bench_capture_pairs_per_kcycle,1000
 alyssum_dli_eco,bench_live_latency_pixclk,5
 alyssum_dli_eco,bench_replay_pairs_per_kcycle,1000
-alyssum_dli_eco,cell_area_um2,655489
+alyssum_dli_eco,cell_area_um2,654411
 alyssum_dli_eco,core_area_um2,6.32207e+06
 alyssum_dli_eco,die_area_um2,6.43916e+06
 alyssum_dli_eco,excepted_endpoints,1088
 alyssum_dli_eco,exceptions,17
-alyssum_dli_eco,hold_slack_ns,0.01642
+alyssum_dli_eco,hold_slack_ns,0.032671
 alyssum_dli_eco,max_delays_ns,75.528
 alyssum_dli_eco,period_ns,12.195
-alyssum_dli_eco,power_mw,139.481
-alyssum_dli_eco,setup_slack_ns,0.541115
+alyssum_dli_eco,power_mw,139.123
+alyssum_dli_eco,setup_slack_ns,0.375216
 alyssum_dli_eco,synth_cells,39967
 alyssum_dli_eco,timed_endpoints,48130
-alyssum_dli_eco,wire_length_um,3.90568e+06
+alyssum_dli_eco,wire_length_um,3.90951e+06
